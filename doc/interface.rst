@@ -214,6 +214,16 @@ or without the other, and must be held low for at least 4 cycles of the slower c
 to its clock, on assertion and on release, with two flops. SRAM contents survive both resets, and a distribution write
 that is under way when a reset asserts is done whole or not at all. No port accepts a transfer while the logic behind
 it is in reset: ``in_ready``, ``rsp_valid`` and ``pix_valid`` are low while the reset that concerns them is asserted.
+Because each reset is synchronized on assertion, the ports follow it with the latencies given below. A word taken in
+that window is treated as a word accepted before the reset.
+
+===================  ====================================  ==================================================
+Reset falls          Port                                  Low after at most
+===================  ====================================  ==================================================
+``fabric_rst_n``     ``in_ready``, ``rsp_valid``           2 ``fabric_clk`` rising edges
+``core_rst_n``       ``pix_valid``                         2 ``core_clk`` rising edges
+``core_rst_n``       ``in_ready``                          2 ``core_clk`` and then 3 ``fabric_clk`` rising edges
+===================  ====================================  ==================================================
 
 6.1 Fabric reset alone
 ----------------------
@@ -233,8 +243,9 @@ abandoned, and both FIFOs are flushed. The fabric side is not reset. It discards
 when it saw the core reset, up to its ``in_last``. Every read that the fabric side had accepted and not yet fully
 answered is then ended with one response word of zero with ``rsp_last`` set, in request order, ahead of any later
 response, and the words of its answer that were still missing are not sent. A packet that had been accepted but was not
-fully executed when the core reset asserted may be partly executed. ``in_ready`` rises once the core is out of reset and
-the cut packet has ended, and a packet offered in the first cycle it is high is taken and executed. A frame sync event
+fully executed when the core reset asserted may be partly executed. ``in_ready`` rises once the core is out of reset.
+The words of the cut packet that follow are then taken and discarded up to its ``in_last``, and the next packet,
+including one offered in the first cycle ``in_ready`` is high after a packet boundary, is taken and executed. A frame sync event
 in the first core cycle after the reset ends starts a frame.
 
 6.3 Both resets

@@ -1,0 +1,82 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst  Review findings and their coverage
+   ---------------------------------------------------------------------------
+
+==========================
+Saentis-ADB design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases through it: area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the block's own hazards.
+Each finding below gives the failing case, its severity, the fix now in the specification, and the bench run or flow
+run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+1.1 First review
+----------------
+
+The findings of the first review are listed below.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+R1     A host write that waits one cycle on a collision meets the next     serious   Each write is held one cycle before it issues. A fetch that     ``test=host_write``, with the
+       fetch of the same word, which is fetched about 14 cycles in a                 meets it waits one cycle and reads the new word. The write      SRAM model's collision check
+       row, and that fetch reads undefined data.                                     never waits.                                                    at the macro pins
+R2     A core reset after 20 of 64 payload words makes word 31 a header,   serious   ``in_last`` and ``rsp_last`` added. The fabric side discards    ``test=core_reset``
+       and reads outstanding at the reset are never answered.                        the cut packet up to ``in_last``. Outstanding reads end early
+                                                                                     (second review, case S4).
+R3     A core reset 2.5 ns before a host write's edge clears the address   serious   Chip selects, write enable and the port 0 clock-gate enable     ``test=core_reset`` (reset at
+       flops before the chip select, and the data goes into word 0.                  are reset synchronously, the address and data flops have no     varied phases in a write burst,
+                                                                                     reset, and the reset is synchronized on assertion (S3).         then full readback)
+R4     A commit during frame N followed by writes of set B lets the frame  serious   A commit takes effect at the end of the frame in progress, or   ``test=commit``
+       start copy a mix of sets A and B.                                             at once when none runs. Pending-set writes wait meanwhile.
+R5     A 64-word readback at 80 MHz into a 50 MHz drain loses the two or   serious   A read is started only against reserved response space.         ``test=readback``
+       three reads in flight when the response FIFO reports full.
+R6     Below a port 0 tap there is one clock stage and below a gated       serious   Equal stage count below every tap, clock gates at the leaf      Insertion and skew script on
+       logic tap three, so skew reaches 0.9 to 1.5 ns.                               level, taps of at most about 300 sinks, padded macro taps,      the first clock tree run
+                                                                                     trimming after the tree, a 3.2 ns insertion budget.             (not yet run)
+R7     A read that runs past the end of the map is skipped, and the next   minor     Every requested word is answered, zero where out of range,      ``test=errors``
+       status word is taken as its first word.                                       and the error flag is set.
+R8     The SRAM address and mask pins' 0.04 ns slew limit is met by no     minor     Run-time copy of the view without the limit, a maximum          First placement run and the
+       cell at the slow corner, and repair stops on it.                              transition in the SDC, and the pins listed as macro pins.       sign-off electrical check
+R9     ``addr1[1:0]`` and ``addr1[8:7]`` lie on the top and bottom edges,  minor     Pin sides corrected, and the first 80 um of each P0 gap and     Floorplan check script and the
+       not the right edge.                                                           channel mouth kept open for those nets.                         first global route
+R10    The longest read-data and bank-address wires are about 1.8 mm.      minor     Budget raised to 1.8 mm, with a cycle of nothing else.          Placed timing at the slow corner
+R11    A stress run with steps of four samples produces no conflict and    minor     Thresholds corrected: conflicts need more than one sample       ``test=stress``
+       leaves the stall untested.                                                    vertically or five horizontally.
+R12    The distribution cannot be double-buffered, and a reload takes      minor     Distribution writes take effect at once and a frame may mix     Interface datasheet, section
+       longer than the gap between frames.                                           old and new words.                                              4.2 and 5.4
+R13    FIFO data words through two-flop synchronizers put a storage mux    minor     Data words are read from storage under the synchronized         Sign-off crossings check
+       ahead of each first stage.                                                    pointer, as qualified crossings.
+R14    Nominal layer RC is about 35% below the maximum rules on met1 and   minor     The set-up takes each corner's layer RC from the rules that     RC correlation record
+       met3, which sign-off extracts the slow corner with.                           sign-off extracts it with.
+=====  ==================================================================  ========  ==============================================================  ===============================
+
+1.2 Second review
+-----------------
+
+A second reading of the plan gave the cases below. Each is answered by a directed run or assertion on the design as
+it stands.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+S1     A pair held in arbitration for a credit, or an odd request          serious   The coming write is compared in every cycle with every request  ``test=host_write`` with
+       deferred by a conflict, is granted as the host writes its word,               that could be granted, held and deferred ones included, and a   ``pix_ready`` toggled, and the
+       because its comparison was made in the request stage.                         request waits for as long as it matches.                        SRAM model's collision check
+S2     A fabric reset that asserts just before a core edge clears the      serious   The core side is cleared by a synchronized copy of the fabric   ``test=fabric_reset``; the
+       core-side read pointer while the decoder samples the FIFO, or                 reset that blocks pushes and pops at once, and the Gray         ordering is by construction and
+       lets a cleared write pointer reach the core before the flush.                 pointers take one synchronizer stage more than that reset.      is not visible in zero-delay
+                                                                                                                                                     simulation
+S3     A core reset 0.5 ns before an edge clears the host port's register  serious   The core reset is synchronized on assertion too, so every       ``test=core_reset`` (readback
+       while the macro's control flops still see an active write, so a               flop sees it at the same edge and the macro controls go         after resets at varied phases)
+       wrong word is written.                                                        inactive with it.
+S4     A core reset cuts a response without ``rsp_last``, and the next     serious   The fabric side counts unfinished reads and, after a core       ``test=core_reset``
+       answer is taken as its remaining data.                                        reset, ends each with one zero word with ``rsp_last``.
+S5     A word count and ``in_last`` that disagree give the decoder and     serious   ``in_last`` always ends a packet. Missing words are not         ``test=errors``
+       the fabric side different packet boundaries.                                  written, extra words are skipped, and both set the error flag.
+=====  ==================================================================  ========  ==============================================================  ===============================
