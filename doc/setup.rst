@@ -1,0 +1,535 @@
+..
+   ---------------------------------------------------------------------------
+   setup.rst  Technology set-up datasheet
+   ---------------------------------------------------------------------------
+
+==============================
+Technology set-up for sky130hd
+==============================
+
+1 Set-up
+========
+
+The technology set-up adapts the flow's stock sky130hd platform to the
+lighting line's sign-off. It is written at every build by
+``flow/setup/tech_setup.py`` from the installed kit and the stock platform
+files, and it names nothing of any one block, so another block on the same
+kit can take it unchanged. Against the stock platform it only removes cells or
+tightens values.
+
+The set-up is written with this command::
+
+    python3 flow/setup/tech_setup.py --pdk-root $PDK_ROOT --out build/setup
+
+The stock platform is found through ``$FLOW_HOME`` (or ``--flow-home``). The
+generator stops with a message and exit code 1 when a file, cell family,
+routing or cut layer, or rules table that it needs is missing, when the three
+corners' Liberty files hold different cells, and when a selected tap, tie or
+fill cell differs from the stock platform's.
+
+The files written are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``setup.mk``
+     - Make variables ``DONT_USE_CELLS``, ``CTS_BUF_LIST``, ``CLOCK_CELLS``,
+       ``TAP_CELL_NAME``, ``TIEHI_CELL_AND_PORT``, ``TIELO_CELL_AND_PORT``,
+       ``FILL_CELLS`` and ``LAYER_PARASITICS_FILE``
+   * - ``rc_slow.tcl``, ``rc_typical.tcl``, ``rc_fast.tcl``
+     - ``set_layer_rc`` for met1 to met5 and the five cut layers, and
+       ``set_wire_rc`` for signal and clock wires, one corner each
+   * - ``layer_rc.tcl``
+     - The stock ``setRC.tcl``, then the corner file of every corner that
+       the session defines
+   * - ``layer_rc_CORNER.rules``
+     - The corner's extraction rules with met1 to met5 replaced by the
+       set-up's values, for the correlation check (section 5.1)
+   * - ``margins.tcl``
+     - Setup margins per stage (section 4)
+   * - ``README``
+     - The files read, and a summary of the values
+
+2 Cells
+=======
+
+2.1 Don't-use list
+------------------
+
+``DONT_USE_CELLS`` holds the stock list (36 cells) and every cell of three
+families, found by name in the Liberty files of all three corners. It has 50
+cells in the installed kit. The families are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Family
+     - Pattern
+     - Cells
+     - Reason
+   * - Delay
+     - ``dlygate*``, ``dlymetal*``, ``clkdlybuf*``
+     - 14
+     - Long intrinsic delay, and most of them share the footprint of
+       ``buf_*``
+   * - Probe
+     - ``probe*``
+     - 2
+     - Metal on every layer for probing. Already in the stock list.
+   * - Low power
+     - ``lpflow_*``
+     - 34
+     - Need a second supply, isolation or a level shift. Already in the
+       stock list.
+
+The clock delay buffers ``clkdlybuf4s*`` are delay cells despite their name.
+The rise delay of some buffer and delay cells, read from the
+``ss_100C_1v60`` Liberty at the smallest input slew and load, is compared
+below.
+
+=================== ============ ==========
+Cell                Footprint    Delay (ns)
+=================== ============ ==========
+``buf_1``           ``buf``      0.092
+``clkbuf_1``        ``clkbuf``   0.091
+``clkdlybuf4s15_1`` ``buf``      0.272
+``clkdlybuf4s50_1`` ``buf``      0.734
+``dlygate4sd1_1``   ``buf``      0.315
+``dlygate4sd3_1``   ``buf``      0.974
+``dlymetal6s2s_1``  ``delay``    0.119
+``dlymetal6s6s_1``  ``delay``    0.392
+=================== ============ ==========
+
+Because resizing keeps the footprint, a buffer can become a delay cell at any
+repair. In a stock run of the flow's ``gcd`` example, port buffering put
+``clkdlybuf4s50_1`` on all 35 inputs and 18 outputs::
+
+    [INFO RSZ-0027] Inserted 35 sky130_fd_sc_hd__clkdlybuf4s50_1 input buffers.
+    [INFO RSZ-0028] Inserted 18 sky130_fd_sc_hd__clkdlybuf4s50_1 output buffers.
+
+The same run with this list took ``buf_1`` for them. The results of both
+runs at the end of the flow, at its typical corner with the example's 1.1 ns
+clock, are compared below.
+
+============================ =========== ============
+Figure                       Stock list  Set-up list
+============================ =========== ============
+Worst setup slack (ns)       -1.531      -1.422
+Cell area (um2)              5211        4616
+Delay family cells           38          0
+============================ =========== ============
+
+Hold repair then uses ordinary buffers.
+
+2.2 Clock cells
+---------------
+
+``CTS_BUF_LIST`` holds the clock buffers ``clkbuf_1``, ``_2``, ``_4``,
+``_8`` and ``_16``. ``CLOCK_CELLS`` holds these and the clock inverters
+``clkinv_1`` to ``clkinv_16``, for hand-built trunks and for checks of the
+clock network. Neither list holds a cell of the don't-use list.
+
+The clock inverters are kept out of ``CTS_BUF_LIST`` because the tree builder
+takes every cell of its list for a buffer. Given clock inverters alone, it
+built a two-level tree of them and reported them as clock buffers, so a tree
+with an odd number of levels would invert its sinks. Inverters in a
+hand-built trunk must be placed in pairs.
+
+2.3 Tap, tie and fill cells
+---------------------------
+
+The fixed cells and the rule that selects each are given below. Each equals
+the stock platform's choice. The stock ``config.mk`` is read after the
+design's and assigns the tap and tie cells again, so the generator stops if
+the kit would give another cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Variable
+     - Cell
+     - Rule
+   * - ``TAP_CELL_NAME``
+     - ``tapvpwrvgnd_1``
+     - Narrowest ``CORE WELLTAP`` cell, outside the low-power family, whose
+       only supply pins are one power and one ground pin
+   * - ``TIEHI_CELL_AND_PORT``
+     - ``conb_1 HI``
+     - Smallest cell of at most two pins with an output of constant 1
+   * - ``TIELO_CELL_AND_PORT``
+     - ``conb_1 LO``
+     - Smallest cell of at most two pins with an output of constant 0
+   * - ``FILL_CELLS``
+     - ``fill_1``, ``_2``, ``_4``, ``_8``
+     - ``CORE SPACER`` cells without a Liberty view (decap cells have one)
+
+3 Layer RC
+==========
+
+3.1 Corners
+-----------
+
+Each corner takes its layer RC from the extraction rules that sign-off
+extracts it with. The corners are listed below. The rules files lie in
+``$PDK_ROOT/sky130A/libs.tech/openlane``.
+
+=========== ================ =======================================
+Corner      Liberty          Extraction rules
+=========== ================ =======================================
+``slow``    ``ss_100C_1v60`` ``rules.openrcx.sky130A.max.calibre``
+``typical`` ``tt_025C_1v80`` ``rules.openrcx.sky130A.nom.calibre``
+``fast``    ``ff_n40C_1v95`` ``rules.openrcx.sky130A.min.calibre``
+=========== ================ =======================================
+
+The ``*.spef_extractor`` rules are never used, because they give about half
+the capacitance of the ``*.calibre`` rules.
+
+3.2 Derivation
+--------------
+
+In the rules, ``Metal N`` is the N-th routing layer of the technology LEF
+(li1 is ``Metal 1``, met5 is ``Metal 6``). Each table is made for a wire of
+the layer's minimum width, and the generator checks that width against the
+LEF. Resistance is in kohm/um and capacitance in pF/um, the Liberty units.
+
+Resistance per length is the first row of the layer's ``RESOVER 0`` table,
+taken unchanged. Fitting the extracted net resistance of a routed layout
+against its routed length per layer gave values within 3% of it.
+
+Capacitance per length is built from the ``OVER``, ``UNDER`` and
+``OVER ... UNDER`` tables. A row gives, for one side of the wire and one
+spacing to a neighbour, the coupling to that neighbour and the fringe to the
+layers around. The last row gives the fringe of a side with no neighbour.
+Every table is read at the track spacing (pitch less width: 0.20 um on met1,
+0.32 on met2, 0.38 on met3, 0.62 on met4, 1.80 on met5), interpolated
+linearly between rows. Two assumptions then fix the wire's surroundings:
+
+- each side has a neighbour on the next track with a chance of one half,
+- each routing layer is covered with wires over half its area, so the
+  nearest covered layer below is the next one with a chance of 1/2, the one
+  after it with 1/4, and so on down to the substrate. The same holds above.
+
+Each pair of nearest layers below and above selects one table, and the
+capacitance is the weighted sum over all pairs of twice the mean side
+(coupling and fringe with a neighbour, or the fringe alone). Diagonal
+coupling (``DIAGUNDER``) is left out. These assumptions are the constants
+``TRACK_OCCUPANCY`` and ``LAYER_COVERAGE`` of the generator.
+
+The rules hold no via resistance. Sign-off sets every cut layer to the value
+of the kit's nominal technology LEF (``sky130_fd_sc_hd__nom.tlef``) at every
+corner, and the set-up does the same.
+
+Before global routing, the placer's estimate has no layers. ``set_wire_rc``
+then averages met1 and met3 for horizontal and met2 and met4 for vertical
+signal wires, and met3 and met4 for clock wires.
+
+3.3 Values
+----------
+
+The values below were written by the command of section 1 on the installed
+kit, next to those of the stock ``setRC.tcl``. R is in ohm/um and C in
+fF/um.
+
+====== ======= ======= ======= ======= ======= ======= ======= =======
+Layer  Slow R  Slow C  Typ. R  Typ. C  Fast R  Fast C  Stock R Stock C
+====== ======= ======= ======= ======= ======= ======= ======= =======
+met1   1.6647  0.1977  1.2376  0.1790  0.9367  0.1552  0.8929  0.1724
+met2   1.6647  0.1771  1.2376  0.1533  0.9367  0.1369  0.8929  0.1362
+met3   0.2322  0.2220  0.1709  0.2022  0.1270  0.1747  0.1567  0.2150
+met4   0.2322  0.1890  0.1709  0.1666  0.1270  0.1493  0.1567  0.1481
+met5   0.0242  0.2473  0.0189  0.2063  0.0144  0.1818  0.0178  0.1541
+====== ======= ======= ======= ======= ======= ======= ======= =======
+
+The cut resistance, the same at every corner, is compared with the stock one
+below. The stock via3 value is the kit's via4 value, and the stock via4 value
+matches no layer of the kit.
+
+====== ========= ===========
+Cut    Ohm       Stock ohm
+====== ========= ===========
+mcon   9.30      9.249
+via    4.50      4.500
+via2   3.41      3.369
+via3   3.41      0.377
+via4   0.38      0.006
+====== ========= ===========
+
+At the slow corner every met1 to met5 value and every cut value is at least
+the stock one, which the generator checks. The RC product at the slow corner
+is compared with the nominal rules and with the stock values below. This is
+the shortfall that design review finding R14 reports.
+
+====== ==================== ==================
+Layer  Nominal rules below  Stock values below
+====== ==================== ==================
+met1   33%                  53%
+met3   33%                  35%
+====== ==================== ==================
+
+At the fast corner the values follow the minimum rules, and some lie above
+the stock values (met1 R by 5%, met5 C by 18%). The fast corner is held to
+sign-off's extraction with the same rules by the correlation check, not to the
+stock values, which were fitted for one corner.
+
+li1 keeps its stock values, because ``layer_rc.tcl`` sources the stock file
+first and signals are not routed on li1.
+
+4 Setup margins
+===============
+
+Repair holds a setup margin at placement, after the clock tree and after
+global routing. Each margin must cover the worst-slack loss from its stage to
+extracted sign-off. The starting values below assume a block clocked at
+80 MHz, critical data paths of about 11.5 ns at the slow corner of which a
+quarter (2.9 ns) depends on wire load, and a clock skew budget of 0.45 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Stage
+     - Margin (ns)
+     - Loss to sign-off that it covers
+   * - Global route
+     - 0.20
+     - Layer RC error up to the correlation limit of 5% on the 2.9 ns
+       (0.15 ns), and detours of detailed routing (0.05 ns)
+   * - Clock tree
+     - 0.35
+     - The above, and global routes 5% longer than the Steiner trees of the
+       placement estimate (0.15 ns)
+   * - Placement
+     - 0.60
+     - The above, and clock skew against a path, taken as half the skew
+       budget (0.25 ns)
+
+Without each corner's own rules, the slow-corner layer RC would lie a third
+below extraction (section 3.3), and the loss on the same 2.9 ns would be
+near 1.0 ns, more than any of these margins.
+
+``margins.tcl`` sets them as ``::setup_margin_ns(place)``, ``(cts)`` and
+``(grt)``. The margin coverage check (section 5.2) judges them on every
+sign-off run and the two before it.
+
+5 Checks
+========
+
+5.1 RC correlation
+------------------
+
+``scripts/rc_correlation.py`` holds the set-up's layer RC to sign-off's
+extraction on a routed layout, at one corner. It extracts the layout again
+with ``layer_rc_CORNER.rules``, which gives every met1 to met5 wire the
+set-up's R and C per length, in the same OpenROAD extractor that sign-off
+uses. Both sets of parasitics are then timed in OpenROAD with the mode's
+constraints and propagated clocks. For each of the 200 worst setup endpoints
+under sign-off's parasitics, the data path delay (from the launching clock
+pin or input port to the endpoint) is compared. The check passes when the
+following hold:
+
+- every path delay is within 5% of sign-off's,
+- the total capacitance of all nets is within 10% of sign-off's,
+- at least 99% of the extracted nets are in both files.
+
+A layout with fewer constrained endpoints is compared on all of them, with a
+note. An example for the slow corner::
+
+    python3 scripts/rc_correlation.py --corner slow \
+        --design build/flow/results/6_final.def --lef TECH.lef CELLS.lef SRAM.lef \
+        --sdc constraints/func.sdc --liberty SS_CELLS.lib SRAM.lib \
+        --spef build/signoff/saentis_adb/parasitics/ss_100C_1v60.spef \
+        --flow-db build/flow/results/6_final.odb
+
+Results and per-path tables go to ``build/setup/correlation/CORNER``. With
+``--flow-db``, the flow's own estimate from its global routes, made by the
+tool that ``OPENROAD_EXE`` names, is reported too. It is judged only with
+``--judge-global-route``, because it measures the global router's wire
+lengths as well as the layer RC.
+
+The check was run on two routed layouts of the flow's ``gcd`` example, one
+made by OpenROAD and a sparser one by the project's place-and-route tool,
+against extraction made the way sign-off makes it. The results are given
+below, with the stock values for comparison at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 16 16 16 14
+
+   * - Layout
+     - Corner
+     - RC
+     - Mean delay error
+     - Worst delay error
+     - Capacitance error
+     - Verdict
+   * - OpenROAD
+     - slow
+     - set-up
+     - +0.36%
+     - +0.92%
+     - +3.68%
+     - pass
+   * - OpenROAD
+     - slow
+     - stock
+     - -1.17%
+     - -2.36%
+     - -13.44%
+     - fail
+   * - OpenROAD
+     - typical
+     - set-up
+     - +0.11%
+     - +0.78%
+     - +2.13%
+     - pass
+   * - OpenROAD
+     - fast
+     - set-up
+     - +0.01%
+     - -0.56%
+     - +0.40%
+     - pass
+   * - OpenROAD
+     - fast
+     - stock
+     - +0.60%
+     - +1.40%
+     - +7.49%
+     - pass
+   * - Sparse
+     - slow
+     - set-up
+     - +1.10%
+     - +2.38%
+     - +22.14%
+     - fail
+   * - Sparse
+     - slow
+     - stock
+     - -0.02%
+     - -0.87%
+     - +3.09%
+     - pass
+   * - Sparse
+     - typical
+     - set-up
+     - +1.18%
+     - +2.46%
+     - +18.78%
+     - fail
+   * - Sparse
+     - fast
+     - set-up
+     - +0.66%
+     - +1.55%
+     - +15.41%
+     - fail
+   * - Sparse
+     - fast
+     - stock
+     - +1.04%
+     - +2.62%
+     - +24.79%
+     - fail
+
+Both layouts have 85 constrained endpoints. On the sparse layout the wires
+have fewer neighbours than the half assumed in section 3.2, so capacitance
+reads high while path delays stay within 2.4%. The global-route estimate read
++36% in capacitance and +6.5% in mean path delay on the OpenROAD layout,
+because global routes on met1 were twice as long as the detailed routes.
+
+Two bad inputs are kept. Each must end in ``RC CORRELATION FAIL`` with exit
+code 1::
+
+    python3 scripts/rc_correlation.py --judge tests/cases/rc_correlation_mismatch
+    python3 scripts/rc_correlation.py --judge tests/cases/rc_correlation_other_path
+
+The first has a path 8% slow and 12% more capacitance, the second reports a
+path to another endpoint than sign-off's.
+
+5.2 Margin coverage
+-------------------
+
+``scripts/margin_coverage.py`` reads the stage worst slacks of the runs from
+``runs/stage_wns.tsv``, a tab-separated table whose columns are given below.
+Other columns are allowed.
+
+==================== =============================================
+Column               Contents
+==================== =============================================
+``run``              Name of the run
+``place_wns_ns``     Worst setup slack at the end of placement
+``cts_wns_ns``       Worst setup slack after the clock tree
+``grt_wns_ns``       Worst setup slack after global routing
+``signoff_wns_ns``   Sign-off's ``setup_slack_ns``, with extraction
+==================== =============================================
+
+The check takes the last three rows, computes each stage's loss (stage slack
+less sign-off slack) and compares it with that stage's margin from
+``build/setup/margins.tcl``. It fails when a loss exceeds its margin, when
+fewer than three runs are recorded, and when a file or value cannot be
+read::
+
+    python3 scripts/margin_coverage.py check
+
+A row for a finished run is printed from the flow's stage metrics and
+sign-off's report::
+
+    python3 scripts/margin_coverage.py row NAME --flow-logs LOGS \
+        --signoff-report build/signoff/saentis_adb/report.json
+
+The bad inputs below must each end in ``MARGIN COVERAGE FAIL`` with exit
+code 1. ``margin_coverage_covered.tsv`` passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Arguments
+     - Fault
+   * - ``check --runs tests/cases/margin_coverage_uncovered.tsv``
+     - Clock tree loss of 0.76 ns
+   * - ``check --runs tests/cases/margin_coverage_two_runs.tsv``
+     - Two runs only
+   * - ``check --runs tests/cases/margin_coverage_unreadable.tsv``
+     - A slack that is not a number
+   * - ``check --runs tests/cases/margin_coverage_covered.tsv --margins tests/cases/margins_unreadable.tcl``
+     - A misnamed margin
+   * - ``row case --flow-logs tests/cases/flow_metrics --signoff-report tests/cases/signoff_report_without_setup_slack.json``
+     - No ``setup_slack_ns`` in the report
+
+6 Use in the flow
+=================
+
+The design's flow configuration includes ``build/setup/setup.mk``, and the
+flow names its corners ``slow``, ``typical`` and ``fast``. Note the
+following:
+
+- The stock ``config.mk`` appends its own list to ``DONT_USE_CELLS``. These
+  cells are already in the set-up's list.
+- ``layer_rc.tcl`` stops with an error in a session that defines none of the
+  three corners, because the wires would then carry no load.
+- The stock detailed placement step sources the platform's ``setRC.tcl``
+  itself after its first hook, so the stock values hold for the rest of that
+  step, which only reports timing.
+- The flow hooks are sourced inside a procedure. Each stage sets
+  ``SETUP_SLACK_MARGIN`` from ``::setup_margin_ns`` before its repair.
+
+7 Open points
+=============
+
+The following have not been checked yet:
+
+- The RC correlation and the margin coverage have not run on a routed
+  Saentis-ADB layout. Until then the margins are starting values.
+- The capacitance model reads 22% high on a sparse layout (section 5.1). If
+  the correlation on the block reads high by more than 10%, the two
+  constants of section 3.2 are lowered in the generator.
+- The SRAM macros have typical Liberty only, so every path through them in
+  the correlation is an estimate.
