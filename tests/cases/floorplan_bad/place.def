@@ -1,3 +1,6 @@
+# ----------------------------------------------------------------------------
+# place.def  Placed block that breaks every floorplan target
+# ----------------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

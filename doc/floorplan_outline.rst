@@ -1,0 +1,86 @@
+..
+   ---------------------------------------------------------------------------
+   floorplan_outline.rst  Floorplan outline and bank sites
+   ---------------------------------------------------------------------------
+
+======================================
+Floorplan outline and bank sites
+======================================
+
+1 Outline
+=========
+
+The core is a 4:3 landscape rectangle at 45 % starting utilization, macros
+included. Its size follows from the area of the first synthesis of the RTL,
+as ``flow/outline.tcl`` computes it, and is then fixed in ``flow/config.mk``.
+
+The core area is the synthesized area divided by 0.45. The height is the
+square root of three quarters of that area, rounded up to whole rows of
+2.72 um, and the width is four thirds of the height, rounded to whole sites of
+0.46 um. The die keeps a margin of ten sites and two rows around the core, so
+that the met1 rails end inside the die and only the met5 straps become supply
+pins.
+
+The figures of the synthesis that fixed the outline are given below.
+
+==============================  ======================
+Figure                          Value
+==============================  ======================
+Synthesized area, macros in     2,721,278 um2
+Core                            2839.58 x 2129.76 um
+Rows                            783
+Starting utilization            45.00 %
+Aspect                          1.3333
+Die                             2848.78 x 2140.64 um
+==============================  ======================
+
+The floorplan check holds the outline to 4:3 within 0.5 % and the starting
+utilization to 45 % within one point.
+
+2 Bank sites
+============
+
+The banks stand in two columns of four, west (W0 to W3) and east (E0 to E3),
+numbered from south to north. The west column holds the banks of even quad
+rows (``qy[0]`` = 0) and the east column those of odd quad rows, each ordered
+by ``qx[1:0]``, so that a footprint reads two banks on each side. The bank
+index is taken from the number that follows ``bank`` in the instance path.
+
+The sites, orientations and port faces are listed below.
+
+======  ====  ===========  =====================================
+Site    Bank  Orientation  Port 1 faces
+======  ====  ===========  =====================================
+W0      0     R0           spine and the lower west P1 gap
+W1      1     MX           spine and the lower west P1 gap
+W2      2     R0           spine and the upper west P1 gap
+W3      3     MX           spine and the upper west P1 gap
+E0      4     MY           spine and the lower east P1 gap
+E1      5     R180         spine and the lower east P1 gap
+E2      6     MY           spine and the upper east P1 gap
+E3      7     R180         spine and the upper east P1 gap
+======  ====  ===========  =====================================
+
+3 Channels
+==========
+
+The columns stand 40 um from the west and east core edges. P1 gaps take the
+step of 6.9 um nearest to 110 um, and the P0 gap the first step of at least
+40 um, so that every top edge lies 0.8 um above a multiple of 6.9 um. The
+stack is centred, and the north and south channels share the rest of the
+height (at least 60 um each).
+
+The first 80 um of each gap and end channel next to the spine is kept from
+the placer. P1 gap mouths carry soft blockages. P0 gap and end channel
+mouths carry hard blockages and hold no cells, since ``addr1[8:7]`` leave the
+banks there, 66 um from the spine-side corner.
+
+4 Read data capture
+===================
+
+The read data pins of a bank drive at most 27.6 fF, so the flops that
+capture them, with the enable multiplexers before them, are held by a region
+to a band along the edge that carries the pins. The band runs 10 um past the
+pins at either end, starts 2 um from the bank and is 24 um deep, or half of
+the gap less 2 um where the gap is narrower (the P0 gap). Port 1 bands lie in
+the P1 gaps and port 0 bands in the P0 gaps and end channels.

@@ -1,0 +1,297 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains and the scan enable tree
+# ----------------------------------------------------------------------------
+# Runs after the first global placement. Chains 0 to 6 share the core_clk
+# flops in balanced strips, chain 7 takes the fabric_clk flops. Each chain
+# runs up one half of its strip and down the other, so that both of its ends
+# lie at the south edge with the scan ports.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Netlist tracing
+# ----------------------------------------------------------------------------
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# The input port behind a net, through buffers, inverters and clock gates.
+proc source_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[[$iterm getMTerm] getName] in {A CLK}} { set next $iterm }
+    }
+    if {$next eq ""} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+  regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|bufinv)_\d+$} [[$inst getMaster] getName]
+}
+
+# Twice the centre of a cell, in database units
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]
+}
+
+# ----------------------------------------------------------------------------
+# Flops by domain
+# ----------------------------------------------------------------------------
+set domain_of_port {core_clk core fabric_clk fabric}
+set flops {core {} fabric {}}
+set domain {}
+foreach inst [$block getInsts] {
+  if {![is_flop $inst]} continue
+  set clock_pin [$inst findITerm CLK]
+  set falling 0
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm CLK_N]
+    set falling 1
+  }
+  set port [source_port [$clock_pin getNet]]
+  if {![dict exists $domain_of_port $port]} {
+    utl::error FLW 921 "Flop [$inst getName] is clocked from '$port', no chain clock."
+  }
+  set name [$inst getName]
+  dict set domain $name [dict get $domain_of_port $port]
+  lassign [center $inst] x y
+  dict lappend flops [dict get $domain_of_port $port] [list $x $y $name $falling]
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizer first stages
+# ----------------------------------------------------------------------------
+# A first stage samples a flop of the other domain or an input port, through
+# a few gates at most (the reset synchronizers sample their port, the reset
+# handshakes a test multiplexer). Any flop that does so is treated as one,
+# and no chain may end on it. Constants feed the stages of some reset
+# synchronizers, so a flop loading a constant while a reset port clears it
+# counts too.
+proc foreign_source {net domain_name domain depth} {
+  if {$net eq "NULL" || $depth > 4} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} { return 0 }
+  set inst [$driver getInst]
+  if {[is_flop $inst]} {
+    return [expr {[dict get $domain [$inst getName]] ne $domain_name}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [foreign_source [$iterm getNet] $domain_name $domain [expr {$depth + ![is_buffer $inst]}]]} { return 1 }
+  }
+  return 0
+}
+
+set first_stages {}
+foreach {domain_name members} $flops {
+  foreach member $members {
+    set inst [$block findInst [lindex $member 2]]
+    set data_net [[$inst findITerm D] getNet]
+    if {[foreign_source $data_net $domain_name $domain 0]} {
+      dict set first_stages [$inst getName] 1
+      continue
+    }
+    set driver [expr {$data_net eq "NULL" ? "" : [net_driver $data_net]}]
+    if {$driver ne "" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      foreach control {RESET_B SET_B} {
+        set control_pin [$inst findITerm $control]
+        if {$control_pin ne "NULL" && [source_port [$control_pin getNet]] ne ""} {
+          dict set first_stages [$inst getName] 1
+        }
+      }
+    }
+  }
+}
+utl::info FLW 925 "[dict size $first_stages] flops sample another domain or a port."
+
+# ----------------------------------------------------------------------------
+# Ordering
+# ----------------------------------------------------------------------------
+# Up one half and down the other, in bands whose height balances the wire
+# along the bands against the wire across them.
+proc serpentine {members} {
+  set members [lsort -real -index 0 $members]
+  set half [expr {[llength $members] / 2}]
+  set order {}
+  foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] upward {1 0} {
+    if {![llength $part]} continue
+    set xs [lmap member $part { lindex $member 0 }]
+    set ys [lmap member $part { lindex $member 1 }]
+    set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set bands  [expr {max(1, round(sqrt([llength $part] * $height / (3.0 * $width))))}]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set banded {}
+    foreach member $part {
+      set band [expr {min($bands - 1, int(([lindex $member 1] - $bottom) / $height * $bands))}]
+      if {!$upward} { set band [expr {$bands - 1 - $band}] }
+      set along [expr {$band % 2 ? -[lindex $member 0] : [lindex $member 0]}]
+      lappend banded [list $band $along [lindex $member 2] [lindex $member 3]]
+    }
+    foreach member [lsort -integer -index 0 [lsort -real -index 1 $banded]] {
+      lappend order [lrange $member 2 3]
+    }
+  }
+  return $order
+}
+
+# Falling-edge flops shift first, so that no lockup latch is needed.
+proc finish_chain {order first_stages} {
+  set order [concat [lsearch -all -inline -index 1 $order 1] [lsearch -all -inline -index 1 $order 0]]
+  set names [lmap member $order { lindex $member 0 }]
+  for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
+    if {![dict exists $first_stages [lindex $names $index]]} break
+  }
+  if {$index < 0} { utl::error FLW 922 "A chain holds synchronizer first stages only." }
+  return [concat [lreplace $names $index $index] [list [lindex $names $index]]]
+}
+
+set chains {}
+set core_flops [lsort -real -index 0 [dict get $flops core]]
+set core_chains [expr {$::env(SCAN_CHAIN_COUNT) - 1}]
+set count [llength $core_flops]
+set start 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set length [expr {$count / $core_chains + ($chain < $count % $core_chains)}]
+  set strip [lrange $core_flops $start [expr {$start + $length - 1}]]
+  lappend chains [finish_chain [serpentine $strip] $first_stages]
+  incr start $length
+}
+lappend chains [finish_chain [serpentine [dict get $flops fabric]] $first_stages]
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Drivers left without loads once a scan output is taken off its tie.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [net_driver $net]
+  odb::dbNet_destroy $net
+  if {$driver eq ""} return
+  set inst [$driver getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+  }
+  set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"} }]
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    if {$input ne "NULL"} { remove_unloaded $input }
+  }
+}
+
+set chain_file [open $::env(SCAN_CHAINS_FILE) w]
+puts $chain_file "chain\tdomain\tposition\tinstance"
+set chain 0
+foreach names $chains {
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set position 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "scan_chain${chain}_q$position"]
+    }
+    set previous [$output getNet]
+    puts $chain_file "$chain\t[dict get $domain $name]\t$position\t$name"
+    incr position
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL"} { remove_unloaded $tied }
+  incr chain
+}
+close $chain_file
+
+# ----------------------------------------------------------------------------
+# Scan enable, test mode and scan input buffers
+# ----------------------------------------------------------------------------
+# scan_en reaches every flop. Its loads are split by location into groups
+# of at most 24, each behind a buffer at the group's centre, level by level
+# until the port drives a single buffer. test_mode and the scan inputs get
+# the same, which for their few loads is one port buffer. The repair steps
+# leave the nets of these ports alone under case analysis, and the trees are
+# kept from buffer removal.
+proc split_by_location {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  concat [split_by_location [lrange $loads 0 [expr {$half - 1}]] $limit] \
+         [split_by_location [lrange $loads $half end] $limit]
+}
+
+set port_buffers {scan_en buf_8 test_mode buf_4}
+for {set chain 0} {$chain < $::env(SCAN_CHAIN_COUNT)} {incr chain} {
+  lappend port_buffers "scan_in\[$chain\]" buf_2
+}
+foreach {port buffer_name} $port_buffers {
+  set buffer_master [$db findMaster sky130_fd_sc_hd__$buffer_name]
+  set root [[$block findBTerm $port] getNet]
+  set stem [string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [center [$iterm getInst]] x y
+    lappend loads [list $x $y $iterm]
+  }
+  set level 0
+  set tree {}
+  while {[llength $loads] > 1 || $level == 0} {
+    set groups [split_by_location $loads 24]
+    set loads {}
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / (2.0 * [llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / (2.0 * [llength $group]))}]
+      set buffer [odb::dbInst_create $block $buffer_master "${stem}_tree_${level}_$index"]
+      set net [odb::dbNet_create $block "${stem}_tree_${level}_$index"]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend tree $buffer $net
+      lappend loads [list [expr {2 * $x}] [expr {2 * $y}] [$buffer findITerm A]]
+      incr index
+    }
+    incr level
+  }
+  foreach object $tree { $object setDoNotTouch 1 }
+  utl::info FLW 923 "Buffer tree of $level levels on $port."
+}
+utl::info FLW 924 "Stitched [llength $chains] chains of [lmap names $chains { llength $names }] flops."

@@ -1,0 +1,356 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl  Placed block against floorplan and scan targets
+# ----------------------------------------------------------------------------
+# Run as: openroad -exit scripts/check_floorplan.tcl, with PLACED_DEF,
+# SCAN_CHAINS, SYNTH_AREA and FLOW_CONFIG in the environment. Prints each
+# fault and exits with 1 if there is any.
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set aspect_target      [expr {4.0 / 3.0}]
+set aspect_tolerance   0.005
+set start_utilization  0.45
+set utilization_margin 0.01
+set edge_channel       40.0
+set end_channel        60.0
+set p1_gap             110.0
+set p0_gap             40.0
+set top_step           6.9
+set top_offset         0.8
+set mouth_depth        80.0
+set bank_sites         {W0 W1 W2 W3 E0 E1 E2 E3}
+set site_orients       {W0 R0 W1 MX W2 R0 W3 MX E0 MY E1 R180 E2 MY E3 R180}
+set chain_domains      {core core core core core core core fabric}
+set clock_domains      {core_clk core fabric_clk fabric}
+set signal_layers      {met1 met2 met3 met4}
+set grid_layers        {met4 met5}
+
+set pin_sides {
+  north {in_* rsp_* fabric_clk fabric_rst_n}
+  east  {pix_* frame_sync}
+  south {core_clk core_rst_n test_mode scan_en scan_in* scan_out*}
+}
+
+set faults {}
+proc fault {text} { lappend ::faults $text }
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/sky130hd/lef
+read_lef $platform/sky130_fd_sc_hd.tlef
+read_lef $platform/sky130_fd_sc_hd_merged.lef
+read_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_def $::env(PLACED_DEF)
+
+set block [ord::get_db_block]
+set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / $dbu} }] \
+  core_left core_bottom core_right core_top
+set core_width  [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set aspect [expr {$core_width / $core_height}]
+if {abs($aspect / $aspect_target - 1) > $aspect_tolerance} {
+  fault [format "outline aspect %.4f, not 4:3 within %.1f %%" $aspect [expr {100 * $aspect_tolerance}]]
+}
+set channel [open $::env(SYNTH_AREA)]
+regexp {area\s+([0-9.]+)} [read $channel] -> synth_area
+close $channel
+set utilization [expr {$synth_area / ($core_width * $core_height)}]
+if {abs($utilization - $start_utilization) > $utilization_margin} {
+  fault [format "starting utilization %.1f %%, not 45 %% within 1 point" [expr {100 * $utilization}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro sites and orientations
+# ----------------------------------------------------------------------------
+set columns {W {} E {}}
+set open_mouths {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set macro [list [expr {[$box yMin] / $dbu}] [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}] \
+    [expr {[$box yMax] / $dbu}] [$inst getOrient] [$inst getName]]
+  dict lappend columns [expr {[$box xMin] / $dbu < ($core_left + $core_right) / 2 ? "W" : "E"}] $macro
+}
+foreach column {W E} {
+  set macros [lsort -real -index 0 [dict get $columns $column]]
+  if {[llength $macros] != 4} {
+    fault "column $column holds [llength $macros] macros, not 4"
+    continue
+  }
+  set row 0
+  foreach macro $macros {
+    lassign $macro bottom left right top orient name
+    set site $column$row
+    if {[dict get $site_orients $site] ne $orient} {
+      fault "$name at $site is $orient, not [dict get $site_orients $site]"
+    }
+    if {![regexp -nocase {bank\D*?(\d+)} $name -> bank] || [lindex $bank_sites $bank] ne $site} {
+      fault "$name stands at $site, which is not its bank's site"
+    }
+    set step [expr {fmod($top - $top_offset, $top_step)}]
+    if {min($step, $top_step - $step) > 0.05} {
+      fault [format "$name top edge %.2f is not 0.8 um above a multiple of 6.9 um" $top]
+    }
+    set edge [expr {$column eq "W" ? $left - $core_left : $core_right - $right}]
+    if {$edge < $edge_channel || $edge > $edge_channel + 1} {
+      fault [format "$name leaves a %.2f um channel at the core edge, not 40 um" $edge]
+    }
+    incr row
+  }
+  lassign [lmap macro $macros { lindex $macro 0 }] bottom0 bottom1 bottom2 bottom3
+  lassign [lmap macro $macros { lindex $macro 3 }] top0 top1 top2 top3
+  set gaps [list south [expr {$bottom0 - $core_bottom}] p1 [expr {$bottom1 - $top0}] \
+    p0 [expr {$bottom2 - $top1}] p1 [expr {$bottom3 - $top2}] north [expr {$core_top - $top3}]]
+  foreach {kind gap} $gaps {
+    set wrong [switch $kind {
+      p1      { expr {abs($gap - $p1_gap) > $top_step} }
+      p0      { expr {$gap < $p0_gap || $gap > $p0_gap + $top_step} }
+      default { expr {$gap < $end_channel} }
+    }]
+    if {$wrong} { fault [format "column $column: $kind gap of %.2f um" $gap] }
+  }
+
+  # Blockages at the mouth of every gap, spine side: soft at P1 gaps, hard
+  # at P0 gaps and end channels, which stay free of cells
+  set mouth_x [expr {$column eq "W" ? [list [expr {$right - $mouth_depth}] $right] : [list $left [expr {$left + $mouth_depth}]]}]
+  set spans [list 0 [list $core_bottom $bottom0] 1 [list $top0 $bottom1] 0 [list $top1 $bottom2] \
+    1 [list $top2 $bottom3] 0 [list $top3 $core_top]]
+  foreach {soft span} $spans {
+    lassign $mouth_x x1 x2
+    lassign $span y1 y2
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$blockage isSoft] == $soft && [$box xMin] <= round($x1 * $dbu) && [$box xMax] >= round($x2 * $dbu)
+          && [$box yMin] <= round($y1 * $dbu) && [$box yMax] >= round($y2 * $dbu)} {
+        set covered 1
+      }
+    }
+    set kind [expr {$soft ? "soft" : "hard"}]
+    if {!$covered} { fault [format "column $column: no $kind blockage over the mouth at y %.1f to %.1f" $y1 $y2] }
+    if {!$soft} { lappend open_mouths [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }] }
+  }
+}
+
+# Cells in a mouth that must stay open, taps aside
+set crowded 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach mouth $open_mouths {
+    lassign $mouth x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { incr crowded }
+  }
+}
+if {$crowded} { fault "$crowded cells stand in the open mouths of P0 gaps and end channels" }
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fault "port $name has no pin"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set side [expr {$y >= [$die yMax] / $dbu - 1 ? "north" : $y <= [$die yMin] / $dbu + 1 ? "south" :
+                  $x >= [$die xMax] / $dbu - 1 ? "east" : $x <= [$die xMin] / $dbu + 1 ? "west" : "inside"}]
+  set wanted ""
+  dict for {edge patterns} $pin_sides {
+    foreach pattern $patterns { if {[string match $pattern $name]} { set wanted $edge } }
+  }
+  if {$side ne $wanted} { fault "port $name is on the $side side, not $wanted" }
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni $signal_layers} { fault "port $name is on $layer" }
+  if {$name eq "core_clk" && abs($x - ($core_left + $core_right) / 2) > 5} {
+    fault [format "core_clk enters at x %.1f, not the middle of the south edge" $x]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers and grid
+# ----------------------------------------------------------------------------
+set channel [open $::env(FLOW_CONFIG)]
+set config [read $channel]
+close $channel
+foreach {variable wanted} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4} {
+  if {![regexp -line "^export\\s+$variable\\s*=\\s*(\\S+)" $config -> value] || $value ne $wanted} {
+    fault "flow setting $variable is not $wanted"
+  }
+}
+set strap_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {[$box getWireShapeType] in {FOLLOWPIN DRCFILL}} continue
+      dict set strap_layers $layer 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "met5"} { fault "supply pin [$bterm getName] on [[$box getTechLayer] getName]" }
+      }
+    }
+  }
+}
+if {[lsort [dict keys $strap_layers]] ne $grid_layers} {
+  fault "grid straps on [lsort [dict keys $strap_layers]], not on met4 and met5"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+proc is_buffer {inst} {
+  regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|bufinv)_\d+$} [[$inst getMaster] getName]
+}
+
+# The cell pin that drives a net, behind the buffers and inverters that
+# repair put in; an odd number of inverters marks it with a tilde.
+proc data_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set tilde [expr {$inverted % 2 ? "~" : ""}]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return $tilde[$bterm getName] }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv|clkinvlp|bufinv)_\d+$} \
+          [[$inst getMaster] getName] -> kind]} {
+      return "$tilde[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    if {[string match *inv* $kind]} { incr inverted }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+    }
+  }
+  return ""
+}
+
+proc flop_clock {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} { set pin [$inst findITerm CLK_N] }
+  clock_port [$pin getNet]
+}
+
+# Whether a net carries, through a few gates at most, a flop of another
+# clock than the given one or an input port: a synchronizer's first stage.
+proc foreign_source {net clock depth} {
+  if {$net eq "NULL" || $depth > 4} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} { return 0 }
+  set inst [$driver getInst]
+  if {[string match *__sdf* [[$inst getMaster] getName]]} {
+    return [expr {[flop_clock $inst] ne $clock}]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [foreign_source [$iterm getNet] $clock [expr {$depth + ![is_buffer $inst]}]]} { return 1 }
+  }
+  return 0
+}
+
+set chains {}
+set channel [open $::env(SCAN_CHAINS)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] chain domain position name
+  dict lappend chains $chain [list $domain $name]
+}
+close $channel
+
+if {[lsort -integer [dict keys $chains]] ne {0 1 2 3 4 5 6 7}} {
+  fault "chains [lsort -integer [dict keys $chains]], not 0 to 7"
+}
+set chained {}
+set core_lengths {}
+dict for {chain members} $chains {
+  if {$chain < 7} { lappend core_lengths [llength $members] }
+  set previous "scan_in\[$chain\]"
+  foreach member $members {
+    lassign $member domain name
+    dict incr chained $name
+    if {$domain ne [lindex $chain_domains $chain]} { fault "chain $chain holds $name of the $domain domain" }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fault "chain $chain names $name, which the design lacks"
+      set previous ""
+      continue
+    }
+    set port [flop_clock $inst]
+    if {![dict exists $clock_domains $port] || [dict get $clock_domains $port] ne [lindex $chain_domains $chain]} {
+      fault "chain $chain: $name is clocked by '$port'"
+    }
+    if {$previous eq "" || [data_source [[$inst findITerm SCD] getNet]] ne $previous} {
+      fault "chain $chain is broken before $name"
+    }
+    set previous "$name/Q"
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_out eq "NULL" || [data_source [$scan_out getNet]] ne $previous} {
+    fault "chain $chain does not end on scan_out\[$chain\]"
+  }
+  set last [$block findInst [lindex $members end 1]]
+  if {$last ne "NULL" && [foreign_source [[$last findITerm D] getNet] [flop_clock $last] 0]} {
+    fault "chain $chain ends on [$last getName], which samples another domain or a port"
+  }
+}
+if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+  fault "core chains of [lsort -integer $core_lengths] flops are not balanced within one"
+}
+foreach inst [$block getInsts] {
+  if {![string match *__sdf* [[$inst getMaster] getName]]} continue
+  set count [expr {[dict exists $chained [$inst getName]] ? [dict get $chained [$inst getName]] : 0}]
+  if {$count != 1} { fault "scan flop [$inst getName] is in $count chains" }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+foreach text $faults { puts "FAULT $text" }
+puts [format "outline %.2f x %.2f um, aspect %.4f, starting utilization %.2f %%, chains %s" \
+  $core_width $core_height $aspect [expr {100 * $utilization}] [lmap {chain members} $chains { llength $members }]]
+if {[llength $faults]} {
+  puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
