@@ -22,7 +22,6 @@ package adb_model_pkg;
   localparam int QUADS          = SAMPLES / 2;
   localparam int DIST_WORDS     = QUADS * QUADS;
   localparam int BANKS          = 8;
-  localparam int BANK_WORDS     = DIST_WORDS / BANKS;
 
   localparam int MAX_BOXES      = 16;
   localparam int FULL_LIGHT     = 256;
@@ -270,8 +269,8 @@ package adb_model_pkg;
       int fx;
       int fy;
       footprint(u, v, xi, yi, fx, fy);
-      return bilinear(sample(xi, yi), sample(xi + 1, yi), sample(xi, yi + 1), sample(xi + 1, yi + 1),
-                      fx, fy);
+      return bilinear(sample(xi, yi), sample(xi + 1, yi),
+                      sample(xi, yi + 1), sample(xi + 1, yi + 1), fx, fy);
     endfunction
 
     function int pixel(input int u, input int v);
@@ -279,15 +278,13 @@ package adb_model_pkg;
     endfunction
 
     // True when the observed pixel equals the model with each footprint
-    // word taken old or new. The four samples lie in four different words
-    // or share one word, so a choice per sample is a choice per word.
+    // word taken old or new. Samples that share a word take the same one.
     function bit pixel_allowed(input int u, input int v, input int observed);
       int xi;
       int yi;
       int fx;
       int fy;
       int att;
-      int choices;
       int sample_x [4];
       int sample_y [4];
       int address [4];
@@ -299,8 +296,7 @@ package adb_model_pkg;
       foreach (address[n])
         address[n] = sample_in_range(sample_x[n], sample_y[n])
                      ? dist_address(sample_x[n], sample_y[n]) : -1;
-      choices = 16;
-      for (int mask = 0; mask < choices; mask++) begin
+      for (int mask = 0; mask < 16; mask++) begin
         bit consistent;
         consistent = 1'b1;
         foreach (use_new[n])
