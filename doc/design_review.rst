@@ -29,12 +29,12 @@ R1     A host write that waits one cycle on a collision meets the next     serio
 R2     A core reset after 20 of 64 payload words makes word 31 a header,   serious   ``in_last`` and ``rsp_last`` added. The fabric side discards    ``test=core_reset``
        and reads outstanding at the reset are never answered.                        the cut packet up to ``in_last``. Outstanding reads end early
                                                                                      (second review, case S4).
-R3     A core reset 2.5 ns before a host write's edge clears the address   serious   Chip selects, write enable and the port 0 clock-gate enable     ``test=core_reset`` (reset at
+R3     A core reset 2.5 ns before a host write's edge clears the address   serious   Chip selects, write enable and the port 0 clock-gate enable     ``test=reset_phases`` (reset at
        flops before the chip select, and the data goes into word 0.                  are reset synchronously, the address and data flops have no     varied phases in a write burst,
                                                                                      reset, and the reset is synchronized on assertion (S3).         then full readback)
 R4     A commit during frame N followed by writes of set B lets the frame  serious   A commit takes effect at the end of the frame in progress, or   ``test=commit``
        start copy a mix of sets A and B.                                             at once when none runs. Pending-set writes wait meanwhile.
-R5     A 64-word readback at 80 MHz into a 50 MHz drain loses the two or   serious   A read is started only against reserved response space.         ``test=readback``
+R5     A 64-word readback at 80 MHz into a 50 MHz drain loses the two or   serious   A read is started only against reserved response space.         ``test=read_back``
        three reads in flight when the response FIFO reports full.
 R6     Below a port 0 tap there is one clock stage and below a gated       serious   Equal stage count below every tap, clock gates at the leaf      Insertion and skew script on
        logic tap three, so skew reaches 0.9 to 1.5 ns.                               level, taps of at most about 300 sinks, padded macro taps,      the first clock tree run
@@ -72,7 +72,7 @@ S2     A fabric reset that asserts just before a core edge clears the      serio
        core-side read pointer while the decoder samples the FIFO, or                 reset that blocks pushes and pops at once, and the Gray         ordering is by construction and
        lets a cleared write pointer reach the core before the flush.                 pointers take one synchronizer stage more than that reset.      is not visible in zero-delay
                                                                                                                                                      simulation
-S3     A core reset 0.5 ns before an edge clears the host port's register  serious   The core reset is synchronized on assertion too, so every       ``test=core_reset`` (readback
+S3     A core reset 0.5 ns before an edge clears the host port's register  serious   The core reset is synchronized on assertion too, so every       ``test=reset_phases`` (readback
        while the macro's control flops still see an active write, so a               flop sees it at the same edge and the macro controls go         after resets at varied phases)
        wrong word is written.                                                        inactive with it.
 S4     A core reset cuts a response without ``rsp_last``, and the next     serious   The fabric side counts unfinished reads and, after a core       ``test=core_reset``

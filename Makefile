@@ -1,0 +1,78 @@
+#==============================================================================
+# Makefile  Build, test and sign-off of saentis_adb
+#==============================================================================
+
+SHELL        := /bin/bash
+.DEFAULT_GOAL := help
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PYTHON       ?= python3
+SIGNOFF      ?= signoff
+CONFIG       := signoff/saentis_adb.toml
+export PDK_ROOT FLOW_HOME
+
+#------------------------------------------------------------------------------
+# Technology set-up
+#------------------------------------------------------------------------------
+# Written afresh from the installed kit whenever the generator changes or the
+# build folder is new.
+SETUP_DIR    := $(CURDIR)/build/setup
+
+$(SETUP_DIR)/setup.mk: flow/setup/tech_setup.py
+	$(PYTHON) flow/setup/tech_setup.py --pdk-root $(PDK_ROOT) --out $(SETUP_DIR)
+
+.PHONY: setup
+setup: $(SETUP_DIR)/setup.mk
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+include tb/tb.mk
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+# Each partial run gets its own folder, since a run empties its folder first.
+.PHONY: signoff-function signoff-early signoff signoff-quick
+
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+
+signoff-early: $(BLOCK_DIR)/place.def
+	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+#------------------------------------------------------------------------------
+# Continuous integration
+#------------------------------------------------------------------------------
+# Every step runs even when an earlier one fails, and the closing line counts
+# them.
+CI_STEPS := signoff-function place check_floorplan check_floorplan_case equivalence signoff-early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+#------------------------------------------------------------------------------
+# Help
+#------------------------------------------------------------------------------
+.PHONY: help
+help:
+	@echo "make sim TEST=name | sim-all | sim-verilator   testbench runs"
+	@echo "make synth | floorplan | place | equivalence       flow stages"
+	@echo "make check_floorplan | signoff-early             placed-design checks"
+	@echo "make signoff-function | signoff                  sign-off runs"
+	@echo "make ci                                          what CI runs"
