@@ -110,3 +110,13 @@ define run_eqcheck
 	cd $(EQCHECK_DIR) && $(PINNED) $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
+
+#------------------------------------------------------------------------------
+# Tool presence
+#------------------------------------------------------------------------------
+.PHONY: check-tools
+check-tools:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "team tools: $(SYNTH_VERSION); $(LAYOUT_VERSION); $$($(EQCHECK) --version); $(SIM_VERSION)"
