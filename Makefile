@@ -10,6 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 CONFIG       := signoff/saentis_adb.toml
+SIGNOFF_JOBS ?= 8
 export PDK_ROOT FLOW_HOME
 
 #------------------------------------------------------------------------------
@@ -28,6 +29,7 @@ setup: $(SETUP_DIR)/setup.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include tools/checks.mk
 include tb/tb.mk
 
 #------------------------------------------------------------------------------
@@ -37,7 +39,7 @@ include tb/tb.mk
 .PHONY: signoff-function signoff-early signoff signoff-quick
 
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 signoff-early: $(BLOCK_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
@@ -50,7 +52,7 @@ signoff:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := signoff-function place check_floorplan check_floorplan_case equivalence signoff-early
+CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case equivalence signoff-early
 
 .PHONY: ci
 ci:
@@ -74,5 +76,7 @@ help:
 	@echo "make sim TEST=name | sim-all | sim-verilator   testbench runs"
 	@echo "make synth | floorplan | place | equivalence       flow stages"
 	@echo "make check_floorplan | signoff-early             placed-design checks"
+	@echo "make scan-shift | four-state                    own netlist checks"
+	@echo "make scan-shift-cases | four-state-case         their bad inputs"
 	@echo "make signoff-function | signoff                  sign-off runs"
 	@echo "make ci                                          what CI runs"
