@@ -203,6 +203,9 @@ proc remove_unloaded {net} {
   }
 }
 
+set output_gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+
 set chain_file [open $::env(SCAN_CHAINS_FILE) w]
 puts $chain_file "chain\tdomain\tposition\tinstance"
 set chain 0
@@ -222,11 +225,21 @@ foreach names $chains {
     incr position
   }
 
+  # The chain's last flop may have no reset, so the output is gated by
+  # test_mode. It then stays low in function mode, as the RTL ties it.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
   if {$tied ne "NULL"} { remove_unloaded $tied }
+  set gate [odb::dbInst_create $block $output_gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  $port connect $gated
+  lassign [[$block findInst [lindex $names end]] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   incr chain
 }
 close $chain_file

@@ -241,6 +241,11 @@ proc data_source {net} {
     set driver [net_driver $net]
     if {$driver eq ""} { return "" }
     set inst [$driver getInst]
+    # The test_mode gate ahead of each scan output passes the chain on A.
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
     if {![regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+|inv|clkinv|clkinvlp|bufinv)_\d+$} \
           [[$inst getMaster] getName] -> kind]} {
       return "$tilde[$inst getName]/[[$driver getMTerm] getName]"
