@@ -52,7 +52,8 @@ signoff:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case equivalence signoff-early
+CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case \
+            scan-shift four-state equivalence signoff-early
 
 .PHONY: ci
 ci:

@@ -225,3 +225,55 @@ first stage of a synchronizer. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cell
 ``scan_en`` on their test input. They gate the configuration registers, each bank's port 0 clock and the pipeline
 stages behind the stall. The scan ports stand in the RTL with the outputs tied low, and the flow stitches the chains
 after the first global placement.
+
+5 Floorplan
+===========
+
+The outline is a 4:3 landscape rectangle at 45% starting utilization, macros included, derived from the first
+synthesis as the floorplan datasheet (Saentis-ADB floorplan outline and bank sites) gives it. With 2,276,000 um2 of
+macros and about 445,000 um2 of cells, the core is 2839.58 x 2129.76 um.
+
+The macros stand in two columns of four, unrotated or mirrored, at the west and east sides, with a logic spine of
+about 1,380 um between them. Port 1 of every macro faces the spine or a P1 gap, where two mirrored macros face each
+other and their 64 read-data bits are captured. Port 0 faces a 40 um channel at the die edge or a P0 gap. Every gap
+keeps at least 60 um between macros, and its rows are at least 14 um high so that they get taps. The first 80 um of
+each gap mouth is kept free of logic, because ``addr1[8:7]`` leave each macro there. Inside the spine the ingress
+interface and decoder sit at the north, the arbiter and lanes in the middle between the four P1-gap mouths, the output
+stage toward the east edge, and the glare rasterizer at the south.
+
+Ingress, response and the fabric clock and reset are on the north edge, the pixel port and ``frame_sync`` on the east
+edge, and the core clock and reset and the test ports on the south edge.
+
+The power grid has met1 followpins, met4 vertical straps in the spine and channels, and met5 horizontal straps across
+the whole core, which are the block's supply pins and are shared with the chip's grid. Every met5 strap that crosses a
+macro's met4 ring carries vias to it. Signals route on met1 to met4 only.
+
+6 Clock tree
+============
+
+``core_clk`` enters at the middle of the south edge and must reach every flop and every macro clock pin with an
+insertion delay of at most 3.5 ns and a skew within 0.6 ns at the slow corner, because the formatter and the vision
+interface are balanced to that latency. The budget is 3.2 ns and 0.45 ns. The plan is a trunk from the pin to the
+spine's centre that branches to taps near each pair of ``clk1`` pins, each group of ``clk0`` gates and each logic
+region, with the same number of stages below every tap, clock gates at the leaf level and at most about 300 sinks a
+tap. Registers on port paths stay within 0.3 ns of the mean arrival. ``fabric_clk`` has a tree of its own on the
+fabric side of the two FIFOs.
+
+7 Timing budgets
+================
+
+The core period is 12.5 ns. Setup uncertainty is 0.375 ns, and 5% derates on cells and nets take about 0.5 ns more
+from a full-period path. The paths that set the pipeline are listed below.
+
+========================================================  ==============================================================
+Path                                                      Budget
+========================================================  ==============================================================
+Arbitration and stall to the generator's clock gates      One cycle from flops, at most 6 ns before the enable fan-out
+Bank address register to SRAM port 1, up to 1.8 mm        One cycle, buffers only
+SRAM read data from the falling edge to the capture flop  Half a cycle less about 0.6 ns of derated clock-to-output
+Capture flop to the read return, up to 1.8 mm             One cycle, nothing else on it
+``pix_ready`` to the output FIFO's pop                    5.6 ns outside, a few gates inside
+Pixel outputs                                             Driven directly by flops
+========================================================  ==============================================================
+
+Timing through a macro rests on the kit's typical-only view with a 10% derate, so those figures are estimates.
