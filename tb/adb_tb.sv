@@ -264,18 +264,22 @@ module adb_tb;
   int            ingress_gap_percent;
   longint        ingress_transfers;
   longint        ingress_blocked;
+  longint        transfer_core_cycle;
+  longint        previous_transfer_core_cycle;
   bit            offered_at_rise;
   logic          in_ready_before;
 
   initial begin
-    in_valid               = 1'b0;
-    in_last                = 1'b0;
-    in_data                = '0;
-    ingress_gap_percent    = 0;
-    ingress_transfers      = 0;
-    ingress_blocked        = 0;
-    offered_at_rise        = 1'b0;
-    in_ready_before        = 1'b0;
+    in_valid                     = 1'b0;
+    in_last                      = 1'b0;
+    in_data                      = '0;
+    ingress_gap_percent          = 0;
+    ingress_transfers            = 0;
+    transfer_core_cycle          = 0;
+    previous_transfer_core_cycle = 0;
+    ingress_blocked              = 0;
+    offered_at_rise              = 1'b0;
+    in_ready_before              = 1'b0;
   end
 
   always @(posedge fabric_clk) begin
@@ -290,6 +294,8 @@ module adb_tb;
       ingress_word_t word;
       word = ingress_queue.pop_front();
       ingress_transfers++;
+      previous_transfer_core_cycle = transfer_core_cycle;
+      transfer_core_cycle          = core_cycle;
       if (word.read_header) begin
         read_request request;
         request = read_headers.pop_front();
@@ -610,6 +616,7 @@ module adb_tb;
   localparam int PIXEL_HIGH   = 0;
   localparam int PIXEL_RANDOM = 1;
   localparam int PIXEL_LOW    = 2;
+  localparam int PIXEL_HELD   = 3;
 
   initial begin
     pix_ready         = 1'b1;
@@ -639,8 +646,56 @@ module adb_tb;
     pixels_lit        = 0;
   end
 
+  // -------------------------------------------------------------------------
+  // pix_ready over the fetched part of each line
+  // -------------------------------------------------------------------------
+
+  // In the held mode pix_ready is toggled while the output is in the first
+  // pairs of a line, and high over the rest. Single-cycle pulses keep the
+  // output FIFO full, so that every pair waits at the arbiter for a credit.
+  localparam int REGIME_PULSES  = 0;
+  localparam int REGIME_RANDOM  = 1;
+  localparam int HELD_LAST_PAIR = 34;
+
+  int held_regime [BAND_LINES];
+  int ready_low_cycles;
+
+  initial begin
+    foreach (held_regime[v])
+      held_regime[v] = REGIME_PULSES;
+    ready_low_cycles = 0;
+  end
+
+  function automatic logic held_ready();
+    if (!in_frame || line_index >= BAND_LINES || pair_index > HELD_LAST_PAIR)
+      return 1'b1;
+    if (ready_low_cycles > 0) begin
+      ready_low_cycles--;
+      return 1'b0;
+    end
+    if (rng.percent(4)) begin
+      ready_low_cycles = rng.range(30, 90);
+      return 1'b0;
+    end
+    if (held_regime[line_index] == REGIME_PULSES) begin
+      ready_low_cycles = rng.range(3, 8);
+      return 1'b1;
+    end
+    return rng.percent(50);
+  endfunction
+
   function automatic void check_pixel(input int u, input int v, input logic [9:0] observed);
     int expected;
+    if (plan.other != null) begin
+      bit fitted;
+      fitted = plan.fits_model || plan.fits_other;
+      plan.fits_model &= observed === 10'(plan.model.pixel(u, v));
+      plan.fits_other &= observed === 10'(plan.other.pixel(u, v));
+      if (fitted && !plan.fits_model && !plan.fits_other)
+        fail($sformatf("frame %0d (%s) pixel (%0d, %0d): got %0d, so the frame fits neither set",
+                       frame_number, plan.name, u, v, observed));
+      return;
+    end
     if (plan.old_or_new) begin
       if (^observed === 1'bx || !plan.model.pixel_allowed(u, v, int'(observed)))
         fail($sformatf("frame %0d (%s) pixel (%0d, %0d): got %0d, expected %0d with old words",
@@ -724,6 +779,7 @@ module adb_tb;
       case (pixel_mode)
         PIXEL_RANDOM: pix_ready <= rng.percent(pixel_percent);
         PIXEL_LOW:    pix_ready <= 1'b0;
+        PIXEL_HELD:   pix_ready <= held_ready();
         default:      pix_ready <= 1'b1;
       endcase
     end
@@ -1025,10 +1081,10 @@ module adb_tb;
       "workload":     watchdog_us = 1500.0;
       "nominal":      watchdog_us = 1500.0;
       "stress":       watchdog_us = 1500.0;
-      "host_write":   watchdog_us = 1500.0;
+      "host_write":   watchdog_us = 3000.0;
       "core_reset":   watchdog_us = 2000.0;
       "reset_phases": watchdog_us = 1500.0;
-      "commit":       watchdog_us = 7000.0;
+      "commit":       watchdog_us = 8500.0;
       "read_back":    watchdog_us = 1500.0;
       "errors":       watchdog_us = 500.0;
       "fabric_reset": watchdog_us = 1500.0;
@@ -1193,10 +1249,38 @@ module adb_tb;
   // Distribution writes under the fetched region
   // -------------------------------------------------------------------------
 
+  // Words written during a frame, oldest first
+  int     written_address [$];
+  longint written_cycle [$];
+
+  // A changed word is final once its write is surely done
+  function automatic void settle_writes(input adb_model model);
+    while (written_address.size() > 0 && core_cycle - written_cycle[0] > 1500) begin
+      int address;
+      address = written_address.pop_front();
+      void'(written_cycle.pop_front());
+      model.distribution[address] = model.distribution_new[address];
+      model.changed[address]      = 1'b0;
+    end
+  endfunction
+
+  // Consecutive words that the frame may fetch old or new
+  function automatic void write_fetched(input adb_model model, input int address,
+                                        input int count);
+    word_t values [$];
+    for (int n = 0; n < count; n++) begin
+      values.push_back(rng.word());
+      model.distribution_new[address + n] = values[n];
+      model.changed[address + n]          = 1'b1;
+      written_address.push_back(address + n);
+      written_cycle.push_back(core_cycle);
+    end
+    write_distribution(address, values);
+  endfunction
+
   task automatic run_host_write();
     word_t words [DIST_WORDS];
     frame_plan band;
-    longint written_cycle [DIST_WORDS];
     int writes;
     int hits;
     word_t host_stalls;
@@ -1206,13 +1290,10 @@ module adb_tb;
     configure(H_NOMINAL, BUILD_BOXES);
     band = make_plan(BAND_LINES, "host writes");
     band.old_or_new = 1'b1;
-    foreach (written_cycle[a])
-      written_cycle[a] = -1;
     writes = 0;
     start_frame(band);
 
-    // Each write goes to a word of a footprint a little ahead of the output.
-    // A changed word is final once its write is surely done.
+    // Each write goes to a word of a footprint a little ahead of the output
     while (bands_seen == 0 && errors == 0) begin
       int ahead;
       int pair;
@@ -1224,13 +1305,7 @@ module adb_tb;
       int x;
       int y;
       int address;
-      word_t values [$];
-      foreach (written_cycle[a])
-        if (written_cycle[a] >= 0 && core_cycle - written_cycle[a] > 1500) begin
-          band.model.distribution[a] = band.model.distribution_new[a];
-          band.model.changed[a]      = 1'b0;
-          written_cycle[a]           = -1;
-        end
+      settle_writes(band.model);
       ahead = rng.range(0, 60);
       pair  = pair_index + ahead;
       line  = line_index;
@@ -1244,12 +1319,7 @@ module adb_tb;
       if (line < BAND_LINES && sample_in_range(x, y)) begin
         address = dist_address(x, y);
         if (!band.model.changed[address]) begin
-          values.delete();
-          values.push_back(rng.word());
-          band.model.distribution_new[address] = values[0];
-          band.model.changed[address]          = 1'b1;
-          written_cycle[address]               = core_cycle;
-          write_distribution(address, values);
+          write_fetched(band.model, address, 1);
           writes++;
         end
       end
@@ -1273,6 +1343,266 @@ module adb_tb;
     hits = int'(host_stalls);
     $display("FIGURE host_write_stalls %0d", hits);
     check_read_back("after host writes", no_ranges, no_ranges, words);
+    run_held_writes();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Host writes against held and deferred fetches
+  // -------------------------------------------------------------------------
+
+  localparam int WRITE_FIRST    = 0;
+  localparam int WRITE_DEFERRED = 1;
+  localparam int OFFSET_FIRST   = 4;
+  localparam int OFFSET_COUNT   = 10;
+  localparam int SWEEP_LINES    = 2 * OFFSET_COUNT;
+
+  // Adds the in-range quads of one pixel's footprint, by bank
+  function automatic void quad_addresses(input adb_model model, input int u, input int v,
+                                         ref int bank_word [BANKS], ref int bank_address [BANKS]);
+    int xi;
+    int yi;
+    int fx;
+    int fy;
+    int qx;
+    int qy;
+    model.footprint(u, v, xi, yi, fx, fy);
+    for (int dy = 0; dy < 2; dy++)
+      for (int dx = 0; dx < 2; dx++)
+        if (sample_in_range(xi + dx, yi + dy)) begin
+          qx = (xi + dx) >>> 1;
+          qy = (yi + dy) >>> 1;
+          bank_word[quad_bank(qx, qy)]    = quad_bank_word(qx, qy);
+          bank_address[quad_bank(qx, qy)] = QUADS * qy + qx;
+        end
+  endfunction
+
+  // Words of a pair granted in its first arbitration cycle, and the odd
+  // pixel's words that a bank conflict defers to the second
+  function automatic void pair_words(input adb_model model, input int pair, input int line,
+                                     output int first [$], output int deferred [$]);
+    int even_word [BANKS];
+    int even_address [BANKS];
+    int odd_word [BANKS];
+    int odd_address [BANKS];
+    foreach (even_word[bank]) begin
+      even_word[bank]    = -1;
+      odd_word[bank]     = -1;
+      even_address[bank] = -1;
+      odd_address[bank]  = -1;
+    end
+    quad_addresses(model, 2 * pair, line, even_word, even_address);
+    quad_addresses(model, 2 * pair + 1, line, odd_word, odd_address);
+    first.delete();
+    deferred.delete();
+    foreach (even_word[bank]) begin
+      if (even_word[bank] >= 0)
+        first.push_back(even_address[bank]);
+      if (odd_word[bank] >= 0 && even_word[bank] < 0)
+        first.push_back(odd_address[bank]);
+      else if (odd_word[bank] >= 0 && odd_word[bank] != even_word[bank])
+        deferred.push_back(odd_address[bank]);
+    end
+  endfunction
+
+  function automatic bit listed(input int address, input int addresses [$]);
+    foreach (addresses[n])
+      if (addresses[n] == address)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The stress mapping gives every pixel of a line its own rows of quads, so
+  // a written word is fetched by one pair of the line, and a step of
+  // HOST_STALLS belongs to a write that met the pair it was aimed at.
+  task automatic run_held_writes();
+    frame_plan   band;
+    read_request line_read [BAND_LINES];
+    int          line_offset [BAND_LINES];
+    int          line_kind [BAND_LINES];
+    int          line_writes [BAND_LINES];
+    int          line_hits [BAND_LINES];
+    int          best_offset [2];
+    int          sweep_writes [2][OFFSET_COUNT];
+    int          sweep_hits [2][OFFSET_COUNT];
+    int          aimed_writes [2][2];
+    int          aimed_hits [2][2];
+    int          bands_before;
+    int          writes;
+    int          double_writes;
+    int          one_edge;
+    bit          aimed;
+    longint      previous;
+    word_t       host_stalls;
+    word_t       stalls;
+    int          low;
+    int          high;
+    string       kind_name [2] = '{"first-cycle", "deferred"};
+    string       regime_name [2] = '{"pulsed", "random"};
+
+    // A core reset ends the frame and keeps the distribution
+    #(0.31 * core_period);
+    core_rst_n = 1'b0;
+    wait_fabric(5);
+    abandon_frame();
+    reset_expected_registers();
+    core_rst_n = 1'b1;
+    wait_in_ready(200);
+    written_address.delete();
+    written_cycle.delete();
+    configure(H_STRESS, BUILD_BOXES);
+    band = make_plan(BAND_LINES, "held and deferred");
+    band.old_or_new = 1'b1;
+
+    // The credit count is not seen at the ports, so the first lines sweep the
+    // distance from the output to the aimed pair, and the later lines keep
+    // the distance that cost the most fetch cycles.
+    foreach (line_offset[v]) begin
+      line_kind[v]   = v % 2;
+      line_offset[v] = OFFSET_FIRST + (v / 2) % OFFSET_COUNT;
+      line_writes[v] = 0;
+      line_hits[v]   = 0;
+      line_read[v]   = null;
+      held_regime[v] = v >= SWEEP_LINES && v % 3 == 2 ? REGIME_RANDOM : REGIME_PULSES;
+    end
+    foreach (sweep_writes[k, s]) begin
+      sweep_writes[k][s] = 0;
+      sweep_hits[k][s]   = 0;
+    end
+    foreach (aimed_writes[k, r]) begin
+      aimed_writes[k][r] = 0;
+      aimed_hits[k][r]   = 0;
+    end
+    best_offset     = '{-1, -1};
+    writes          = 0;
+    double_writes   = 0;
+    one_edge        = 0;
+    aimed           = 1'b0;
+    bands_before    = bands_seen;
+    pixel_mode      = PIXEL_HELD;
+    stop_after_band = 1'b1;
+    start_frame(band);
+
+    while (bands_seen == bands_before && errors == 0) begin
+      int v;
+      settle_writes(band.model);
+      v = line_index;
+      if (in_frame && v < BAND_LINES && pair_index <= HELD_LAST_PAIR
+          && ingress_queue.size() == 0) begin
+        int     target;
+        int     first [$];
+        int     deferred [$];
+        int     choices [$];
+        int     address;
+        int     count;
+        longint transfers;
+        target = pair_index + line_offset[v];
+        if (target < PAIRS_PER_LINE)
+          pair_words(band.model, target, v, first, deferred);
+        foreach (first[n])
+          if (line_kind[v] == WRITE_FIRST && !band.model.changed[first[n]])
+            choices.push_back(first[n]);
+        foreach (deferred[n])
+          if (line_kind[v] == WRITE_DEFERRED && !band.model.changed[deferred[n]])
+            choices.push_back(deferred[n]);
+        if (choices.size() > 0) begin
+          address = choices[rng.range(0, choices.size() - 1)];
+          count   = 1;
+
+          // Two quads of the pair side by side go in one packet
+          if (address % QUADS != QUADS - 1 && !band.model.changed[address + 1]
+              && (listed(address + 1, first) || listed(address + 1, deferred))
+              && rng.percent(70))
+            count = 2;
+          transfers = ingress_transfers;
+          write_fetched(band.model, address, count);
+          line_writes[v] += count;
+          writes         += count;
+          while (ingress_transfers - transfers < count + 1 && errors == 0)
+            @(posedge fabric_clk);
+
+          // Data words that cross one core clock edge apart can reach the
+          // host port in consecutive core cycles
+          if (count == 2) begin
+            double_writes++;
+            if (transfer_core_cycle - previous_transfer_core_cycle == 1)
+              one_edge++;
+          end
+        end
+      end else if (in_frame && v < BAND_LINES && pair_index > HELD_LAST_PAIR + 16
+                   && line_read[v] == null) begin
+        line_read[v] = read_registers(REG_HOST_STALLS, 1);
+      end
+
+      if (!aimed && line_read[SWEEP_LINES - 1] != null && line_read[SWEEP_LINES - 1].done) begin
+        int most [2];
+        aimed    = 1'b1;
+        most     = '{0, 0};
+        previous = 0;
+        for (int s = 0; s < SWEEP_LINES; s++) begin
+          if (line_read[s] == null || line_read[s].received.size() == 0)
+            continue;
+          if (line_read[s].received[0] - previous > most[line_kind[s]]) begin
+            most[line_kind[s]]        = int'(line_read[s].received[0] - previous);
+            best_offset[line_kind[s]] = line_offset[s];
+          end
+          previous = line_read[s].received[0];
+        end
+        for (int later = line_index + 1; later < BAND_LINES; later++)
+          if (best_offset[line_kind[later]] >= 0)
+            line_offset[later] = best_offset[line_kind[later]];
+        $display("[%0t] aiming %0d pairs ahead of the output for first-cycle words, %0d for deferred",
+                 $realtime, best_offset[WRITE_FIRST], best_offset[WRITE_DEFERRED]);
+      end
+      @(posedge fabric_clk);
+    end
+    if (errors > 0)
+      return;
+    wait_core(200);
+    wait_reads();
+    read_counter(REG_HOST_STALLS, host_stalls);
+    read_counter(REG_STALLS, stalls);
+
+    // Fetch cycles lost in each line, by what the writes were aimed at
+    previous = 0;
+    foreach (line_read[v]) begin
+      if (line_read[v] == null || !line_read[v].done || line_read[v].received.size() == 0) begin
+        fail($sformatf("no HOST_STALLS reading after line %0d", v));
+        continue;
+      end
+      line_hits[v] = int'(line_read[v].received[0] - previous);
+      previous     = line_read[v].received[0];
+      if (v < SWEEP_LINES) begin
+        sweep_writes[line_kind[v]][line_offset[v] - OFFSET_FIRST] += line_writes[v];
+        sweep_hits[line_kind[v]][line_offset[v] - OFFSET_FIRST]   += line_hits[v];
+      end else begin
+        aimed_writes[line_kind[v]][held_regime[v]] += line_writes[v];
+        aimed_hits[line_kind[v]][held_regime[v]]   += line_hits[v];
+      end
+    end
+    for (int s = 0; s < OFFSET_COUNT; s++)
+      $display("[%0t] %0d pairs ahead: first-cycle %0d of %0d writes met, deferred %0d of %0d",
+               $realtime, OFFSET_FIRST + s, sweep_hits[WRITE_FIRST][s],
+               sweep_writes[WRITE_FIRST][s], sweep_hits[WRITE_DEFERRED][s],
+               sweep_writes[WRITE_DEFERRED][s]);
+    foreach (aimed_writes[k, r])
+      $display("[%0t] aimed %s words, %s pix_ready: %0d of %0d writes met the fetch", $realtime,
+               kind_name[k], regime_name[r], aimed_hits[k][r], aimed_writes[k][r]);
+    $display("[%0t] %0d writes, %0d in two-word packets, %0d of those crossing one core edge apart",
+             $realtime, writes, 2 * double_writes, 2 * one_edge);
+    $display("[%0t] HOST_STALLS %0d, STALLS %0d", $realtime, host_stalls, stalls);
+
+    if (host_stalls > writes)
+      fail($sformatf("HOST_STALLS is %0d for %0d writes", host_stalls, writes));
+    if (aimed_hits[WRITE_FIRST][REGIME_PULSES] == 0
+        || aimed_hits[WRITE_DEFERRED][REGIME_PULSES] == 0)
+      fail("no write met a held or a deferred fetch, so the hazard was not exercised");
+
+    // Granted pairs run ahead of the stopped output by the credit count
+    low  = predicted_conflicts(band.model, 0, BAND_PAIRS - 1);
+    high = predicted_conflicts(band.model, 0, BAND_PAIRS + 24);
+    if (stalls < low || stalls > high)
+      fail($sformatf("STALLS is %0d, expected %0d to %0d", stalls, low, high));
+    check_read_back("after held writes", no_ranges, no_ranges, pending_set.distribution);
   endtask
 
   // -------------------------------------------------------------------------
@@ -1518,6 +1848,113 @@ module adb_tb;
     read_counter(REG_DROPPED, value);
     if (value != 32'hFFFF)
       fail($sformatf("DROPPED is %0d, expected to stay at 65535", value));
+    run_commit_order();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Commits against a pending commit and against frame starts
+  // -------------------------------------------------------------------------
+
+  localparam int COMMIT_OFFSETS = 10;
+
+  // Ends the frame and every packet in flight, and keeps the distribution
+  task automatic clear_core();
+    #(0.37 * core_period);
+    core_rst_n = 1'b0;
+    wait_fabric(5);
+    allow_early_end();
+    abandon_frame();
+    reset_expected_registers();
+    error_known = 1'b0;
+    core_rst_n  = 1'b1;
+    wait_in_ready(200);
+  endtask
+
+  task automatic run_commit_order();
+    frame_plan   running;
+    read_request behind;
+    int          outcome [COMMIT_OFFSETS];
+    int          new_set;
+    int          old_set;
+
+    // A second COMMIT waits at its header while the first is pending, and
+    // the read behind it waits too until a core reset ends it early
+    clear_core();
+    running = make_plan(2, "reset set");
+    start_frame(running);
+    set_homography(H_NOMINAL);
+    random_boxes(BUILD_BOXES);
+    write_configuration();
+    commit(no_words);
+    expect_status(status_bits(1, 1, 0), FLAG_BITS);
+    commit(no_words);
+    behind = read_registers(REG_ID, 1);
+    wait_ingress_empty();
+    wait_core(3000);
+    if (behind.received.size() > 0)
+      fail("a read behind a second COMMIT was answered while the first commit was pending");
+    clear_core();
+    wait_reads();
+    if (!behind.ended_early)
+      fail("the read behind the waiting COMMIT was not ended early by the core reset");
+
+    // The COMMIT reaches the core some cycles after its fabric transfer. A
+    // frame sync event moved over that time meets its decode in one of the
+    // trials. Each frame runs on one set, the new one exactly when no commit
+    // is left pending.
+    new_set = 0;
+    old_set = 0;
+    for (int k = 2; k < COMMIT_OFFSETS + 2; k++) begin
+      frame_plan   trial;
+      read_request status;
+      longint      transfers;
+      longint      event_cycle;
+      int          number;
+      bit          pending;
+      clear_core();
+      trial = make_plan(2, $sformatf("frame sync %0d core edges after the COMMIT", k));
+      set_homography(H_NOMINAL);
+      random_boxes(BUILD_BOXES);
+      write_configuration();
+      trial.other = snapshot();
+      wait_ingress_empty();
+      wait_fabric(20);
+      plans.push_back(trial);
+      sof_offered = 1'b0;
+      number      = frame_number + 1;
+      transfers   = ingress_transfers;
+      commit(no_words);
+      while (ingress_transfers == transfers)
+        @(posedge core_clk);
+      repeat (k - 2)
+        @(posedge core_clk);
+      frame_sync <= 1'b1;
+      @(posedge core_clk);
+      event_cycle = core_cycle;
+      frame_sync <= 1'b0;
+      check_frame_start(event_cycle);
+      wait_lines(number, 2, 20000);
+
+      status_expected = '0;
+      status_mask     = '0;
+      status = read_registers(REG_STATUS, 1);
+      wait_reads();
+      pending = status.received.size() > 0 && status.received[0][STATUS_COMMIT_PENDING];
+      outcome[k - 2] = trial.fits_other;
+      if (trial.fits_model && trial.fits_other)
+        fail("the old and the new set give the same checked lines");
+      else if (trial.fits_model != trial.fits_other && trial.fits_other == pending)
+        fail($sformatf("%s: the frame ran on the %s set with COMMIT_PENDING %b", trial.name,
+                       trial.fits_other ? "new" : "old", pending));
+      new_set += trial.fits_other;
+      old_set += trial.fits_model;
+    end
+    foreach (outcome[n])
+      $display("[%0t] frame sync %0d core edges after the COMMIT transfer: frame on the %s set",
+               $realtime, n + 2, outcome[n] ? "new" : "old");
+    if (new_set == 0 || old_set == 0)
+      fail($sformatf("%0d frames on the new set and %0d on the old, so no trial met the commit",
+                     new_set, old_set));
   endtask
 
   // -------------------------------------------------------------------------

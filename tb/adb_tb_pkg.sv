@@ -170,16 +170,23 @@ package adb_tb_pkg;
   // Frames to check
   // =========================================================================
 
+  // A frame with a second model runs on exactly one of the two sets
   class frame_plan;
     adb_model model;
+    adb_model other;
     int       check_lines;
     bit       old_or_new;
+    bit       fits_model;
+    bit       fits_other;
     string    name;
 
     function new(input adb_model model, input int check_lines, input string name);
       this.model       = model;
+      this.other       = null;
       this.check_lines = check_lines;
       this.old_or_new  = 1'b0;
+      this.fits_model  = 1'b1;
+      this.fits_other  = 1'b1;
       this.name        = name;
     endfunction
   endclass

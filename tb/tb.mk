@@ -101,7 +101,20 @@ sim-verilator: $(TB_DIR)/bench.f
 # Bad inputs
 #------------------------------------------------------------------------------
 # Each case must fail in its own way: the SRAM model flags a write and a
-# read of one word in one cycle, and the workload finds a stuck read bit.
+# read of one word in one cycle, the workload finds a stuck read bit, a
+# planted change that no run catches, or that does not build, fails the
+# fault target, and each bench case makes its run print the given error.
+# Arguments: case, run, text of the error.
+define bench_case
+	@if $(MAKE) --no-print-directory sim-fault FAULT=case_$(1) FAULT_TESTS=$(2) \
+	     FAULT_PATCH=tests/cases/$(1).patch > $(TB_DIR)/case_$(1).log 2>&1 \
+	   && grep -q '$(3)' $(TB_DIR)/faults/case_$(1)/build/tb/$(2).log; then \
+	  echo "PASS  $(1): $(3)"; \
+	else \
+	  echo "FAIL  $(1) did not print '$(3)', see $(TB_DIR)/case_$(1).log"; exit 1; \
+	fi
+endef
+
 sim-cases: $(TB_DIR)/collision.f $(TB_DIR)/stuck_bit.f
 	@$(call run_simulation,$(TB_DIR)/collision.f,sram_collision_tb,,$(TB_DIR)/case_collision.log); \
 	if grep -q 'port 0 write and port 1 read of word 7' $(TB_DIR)/case_collision.log \
@@ -116,3 +129,67 @@ sim-cases: $(TB_DIR)/collision.f $(TB_DIR)/stuck_bit.f
 	else \
 	  echo "PASS  stuck SRAM bit found: $$(grep -m 1 'ERROR' $(TB_DIR)/case_stuck_bit.log)"; \
 	fi
+	@if $(MAKE) --no-print-directory sim-fault FAULT=case_comment_only FAULT_TESTS="host_write errors" \
+	     FAULT_PATCH=tests/cases/fault_comment_only.patch > $(TB_DIR)/case_fault_missed.log 2>&1; then \
+	  echo "FAIL  a comment change counted as a caught fault"; exit 1; \
+	elif grep -q 'caught by 0 of 2 runs' $(TB_DIR)/case_fault_missed.log; then \
+	  echo "PASS  comment change caught by no run"; \
+	else \
+	  echo "FAIL  comment change case, see $(TB_DIR)/case_fault_missed.log"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory sim-fault FAULT=case_no_build FAULT_TESTS=errors \
+	     FAULT_PATCH=tests/cases/fault_no_build.patch > $(TB_DIR)/case_fault_broken.log 2>&1; then \
+	  echo "FAIL  a copy that does not build counted as a caught fault"; exit 1; \
+	elif grep -q '^broken  errors' $(TB_DIR)/case_fault_broken.log; then \
+	  echo "PASS  copy that does not build is no catch"; \
+	else \
+	  echo "FAIL  broken copy case, see $(TB_DIR)/case_fault_broken.log"; exit 1; \
+	fi
+	$(call bench_case,held_writes_unaimed,host_write,no write met a held or a deferred fetch)
+	$(call bench_case,commit_second_alone,commit,a read behind a second COMMIT was answered)
+	$(call bench_case,commit_sweep_short,commit,so no trial met the commit)
+	$(call bench_case,commit_new_set_shifted,commit,so the frame fits neither set)
+
+#------------------------------------------------------------------------------
+# Planted faults
+#------------------------------------------------------------------------------
+# The fault is planted in a copy of the project, and the runs go on there.
+# A run catches it when the bench or an assertion reports an error. A copy
+# that does not build, or a run that ends without a verdict, catches nothing
+# and fails the target, as does a fault that no run catches.
+FAULT       ?= pixel_held_hit_ignored
+FAULT_PATCH ?= tests/faults/$(FAULT).patch
+FAULT_TESTS ?= $(TB_TESTS)
+FAULT_DIR    = $(TB_DIR)/faults/$(FAULT)
+
+.PHONY: sim-fault sim-faults
+
+sim-fault:
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/build
+	@tar --exclude=./build --exclude=./.git -cf - . | tar -C $(FAULT_DIR) -xf -
+	@patch -d $(FAULT_DIR) -p1 --batch --forward -i $(abspath $(FAULT_PATCH)) \
+	  > $(FAULT_DIR)/patch.log 2>&1 || { cat $(FAULT_DIR)/patch.log; exit 1; }
+	@caught=0; broken=0; \
+	for test in $(FAULT_TESTS); do \
+	  log=$(FAULT_DIR)/build/tb/$$test.log; \
+	  if $(MAKE) --no-print-directory -C $(FAULT_DIR) sim TEST=$$test TB_DIR=build/tb \
+	       > /dev/null 2>&1; then \
+	    echo "missed  $$test"; \
+	  elif grep -qE 'BENCH FAIL|ERROR' $$log; then \
+	    caught=$$((caught + 1)); \
+	    echo "caught  $$test  $$(grep -m 1 -E 'ERROR|BENCH FAIL' $$log | cut -c 1-150)"; \
+	  else \
+	    broken=$$((broken + 1)); \
+	    echo "broken  $$test  no verdict, see $$log"; \
+	  fi; \
+	done; \
+	echo "$(FAULT): caught by $$caught of $(words $(FAULT_TESTS)) runs"; \
+	[ $$caught -gt 0 ] && [ $$broken -eq 0 ]
+
+sim-faults:
+	@failed=0; \
+	for patch in $(sort $(wildcard tests/faults/*.patch)); do \
+	  $(MAKE) --no-print-directory sim-fault FAULT=$$(basename $$patch .patch) || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(wildcard tests/faults/*.patch)) faults not caught"; \
+	[ $$failed -eq 0 ]
