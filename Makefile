@@ -29,6 +29,7 @@ setup: $(SETUP_DIR)/setup.mk
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/checks.mk
 include tb/tb.mk
 
@@ -36,7 +37,7 @@ include tb/tb.mk
 # Sign-off
 #------------------------------------------------------------------------------
 # Each partial run gets its own folder, since a run empties its folder first.
-.PHONY: signoff-function signoff-early signoff signoff-quick
+.PHONY: signoff-function signoff-early signoff signoff-slack signoff-quick
 
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
@@ -44,7 +45,11 @@ signoff-function:
 signoff-early: $(BLOCK_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
 
-signoff:
+# Timing and limits alone, between layouts
+signoff-slack: $(BLOCK_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
+
+signoff: $(BLOCK_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG)
 
 #------------------------------------------------------------------------------
@@ -53,7 +58,7 @@ signoff:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case \
-            scan-shift four-state equivalence signoff-early
+            scan-shift four-state check_handoff_case equivalence signoff-early
 
 .PHONY: ci
 ci:
@@ -76,8 +81,10 @@ ci:
 help:
 	@echo "make sim TEST=name | sim-all | sim-verilator   testbench runs"
 	@echo "make synth | floorplan | place | equivalence       flow stages"
+	@echo "make cts | grt | route | final                    layout stages to GDS"
 	@echo "make check_floorplan | signoff-early             placed-design checks"
+	@echo "make check_clock [CLOCK_STAGE=cts] | check_clock_case   clock tree check"
 	@echo "make scan-shift | four-state                    own netlist checks"
 	@echo "make scan-shift-cases | four-state-case         their bad inputs"
-	@echo "make signoff-function | signoff                  sign-off runs"
+	@echo "make signoff-function | signoff-slack | signoff  sign-off runs"
 	@echo "make ci                                          what CI runs"

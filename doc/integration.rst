@@ -54,8 +54,11 @@ through. The macros are not tested by scan.
 5 Hand-off views
 ================
 
-``make handoff`` builds the views below from a clean checkout. Timing figures through the macros rest on the kit's
-typical-only SRAM view with a 10% derate and are estimates.
+``make handoff`` builds the views below under ``build/handoff/`` from the final layout, and ``make check_handoff``
+holds them to one port list. Timing figures through the macros rest on the kit's typical-only SRAM view with a 10%
+derate and are estimates. The Liberty views are written in function mode, so the scan ports have no arcs, and they
+include the block's 5% derates, which a chip that applies its own derate must not count twice. The LEF obstructs met1
+to met4, not li1.
 
 ==========  ===================================================
 View        Content
