@@ -42,8 +42,16 @@ endef
 # ----------------------------------------------------------------------------
 # The ORFS make flow with laypnr in place of openroad. Its own stage steps
 # (do-*) are called, since flow.mk decides what needs to run.
+#
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, so
+# the fabric clock's tree is held to the skew budget of 0.45 ns and to slews
+# of 0.25 ns at the slow corner, which keeps the typical corner under the
+# 150 ps sign-off limit. Inverters are left out of its trees.
+TREE_BUILDER_BOUNDS = -no_inverters -max_skew 0.45 -max_slew 0.25
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO_DIR)/flow/config.mk \
+	TREE_BUILDER_BOUNDS="$(TREE_BUILDER_BOUNDS)" \
 	WORK_HOME=$(ORFS_DIR) \
 	OPENROAD_EXE=$(LAYPNR) \
 	NUM_CORES=$(THREADS) \
