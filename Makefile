@@ -57,7 +57,7 @@ signoff: $(BLOCK_DIR)/final.gds
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case \
+CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case check_clock_case \
             scan-shift four-state check_handoff_case equivalence signoff-early
 
 .PHONY: ci

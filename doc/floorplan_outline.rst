@@ -66,14 +66,39 @@ E3      7     R180         spine and the upper east P1 gap
 
 The columns stand 40 um from the west and east core edges. P1 gaps take the
 step of 6.9 um nearest to 110 um, and the P0 gap the first step of at least
-40 um, so that every top edge lies 0.8 um above a multiple of 6.9 um. The
+80 um, so that every top edge lies 0.8 um above a multiple of 6.9 um. The
 stack is centred, and the north and south channels share the rest of the
 height (at least 60 um each).
+
+The P0 gap is wider than the 60 um that every gap must keep, because it
+carries the port 0 wires of two banks: data in, address, mask and selects,
+and the captured read data on their way to the spine, about 170 nets through
+each mouth. At 66 um a gap offers about 180 horizontal tracks on met1 and
+met3, and global routing overflowed at both P0 mouths. At 80 um it offers
+about 220.
+
+The channels as built are given below.
+
+==================  =========
+Channel             Height
+==================  =========
+South channel       82.52 um
+P1 gaps             107.86 um
+P0 gap              80.26 um
+North channel       85.10 um
+==================  =========
 
 The first 80 um of each gap and end channel next to the spine is kept from
 the placer. P1 gap mouths carry soft blockages. P0 gap and end channel
 mouths carry hard blockages and hold no cells, since ``addr1[8:7]`` leave the
 banks there, 66 um from the spine-side corner.
+
+The 40 um edge channels carry hard blockages over their whole height and
+hold no cells. Repair placed buffer chains of the host bus there, which ran
+from bank to bank along the channel and overflowed its vertical tracks. The
+channels are left to the wires of the banks' outer pins. The floorplan check
+fails on a missing blockage and on any cell in an open mouth or an edge
+channel.
 
 4 Read data capture
 ===================
@@ -81,6 +106,10 @@ banks there, 66 um from the spine-side corner.
 The read data pins of a bank drive at most 27.6 fF, so the flops that
 capture them, with the enable multiplexers before them, are held by a region
 to a band along the edge that carries the pins. The band runs 10 um past the
-pins at either end, starts 2 um from the bank and is 24 um deep, or half of
-the gap less 2 um where the gap is narrower (the P0 gap). Port 1 bands lie in
-the P1 gaps and port 0 bands in the P0 gaps and end channels.
+pins at either end, starts 2 um from the bank and is 24 um deep, which is
+less than half of every gap less 2 um. Port 1 bands lie in the P1 gaps and
+port 0 bands in the P0 gaps and end channels.
+
+The registers that drive a bank's port 0 inputs stay outside the bands. Held
+in them, they drew the broadcast host bus to the outer ends of all eight
+banks, and its trees then ran along the edge channels.

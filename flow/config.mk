@@ -22,9 +22,10 @@ export SDC_FILE            = $(REPO_DIR)/constraints/func.sdc
 # ----------------------------------------------------------------------------
 # The slow corner times placement and the fast one joins for hold later. The
 # SRAM has a typical view only, read at both from the flow's copy without the
-# 0.04 ns pin limit. Layer RC of each corner comes from the set-up.
+# 0.04 ns pin limit, and its abstract from the copy with antenna gate areas.
+# Layer RC of each corner comes from the set-up.
 export SRAM_NAME           = sky130_sram_2kbyte_1rw1r_32x512_8
-export ADDITIONAL_LEFS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LEFS     = $(SRAM_VIEWS)/$(SRAM_NAME).lef
 export ADDITIONAL_LIBS     = $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 export CELL_LIB_DIR        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS             = slow fast
@@ -65,6 +66,7 @@ export POST_FLOORPLAN_TCL  = $(REPO_DIR)/flow/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/supplies.tcl
 export SCAN_CHAINS_FILE    = $(BLOCK_DIR)/scan_chains.tsv
 export SCAN_CHAIN_COUNT    = 8
@@ -72,6 +74,10 @@ export SCAN_CHAIN_COUNT    = 8
 # Repair after global placement holds the set-up's placement margin.
 export POST_RESIZE_TCL     = $(REPO_DIR)/flow/repair_place.tcl
 
-export PLACE_DENSITY       = 0.55
+export PLACE_DENSITY       = 0.40
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree, routing and finishing, kept apart so that their changes leave
+# the floorplan and placement keys alone
+include $(REPO_DIR)/flow/config_route.mk

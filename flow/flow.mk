@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement stages
+# flow.mk  Layout stages from synthesis to GDS
 # ----------------------------------------------------------------------------
 # Included by the top Makefile beside tools/tools.mk, which holds the tool
 # commands. Each stage keeps a key, the hash of the content of its inputs,
@@ -26,6 +26,7 @@ SRAM_LEF      := $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM_NAME).lef
 SRAM_KIT_LIB  := $(KIT_DIR)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_VIEWS    := $(BLOCK_DIR)/views
 SRAM_LIB      := $(SRAM_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_RUN_LEF  := $(SRAM_VIEWS)/$(SRAM_NAME).lef
 
 # ----------------------------------------------------------------------------
 # Stage files
@@ -42,19 +43,38 @@ SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
 LAYOUT_INPUTS := $(REPO_DIR)/constraints/func.sdc $(REPO_DIR)/flow/config.mk \
                  $(addprefix $(SETUP_DIR)/,setup.mk layer_rc.tcl rc_slow.tcl rc_typical.tcl rc_fast.tcl margins.tcl)
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_INPUTS) \
-                 $(addprefix $(REPO_DIR)/flow/,plan.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl write_def.tcl)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SRAM_RUN_LEF) $(LAYOUT_INPUTS) \
+                 $(addprefix $(REPO_DIR)/flow/,plan.tcl macro_place.tcl pins.tcl tapcell.tcl pdn.tcl \
+                   scan_swap.tcl write_def.tcl)
 
 PLACE_INPUTS  := $(BLOCK_DIR)/floorplan.odb $(LAYOUT_INPUTS) $(REPO_DIR)/constraints/shift.sdc \
-                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl repair_place.tcl supplies.tcl check_placed.tcl)
+                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl repair_place.tcl padding.tcl \
+                   supplies.tcl check_placed.tcl)
+
+CTS_INPUTS    := $(BLOCK_DIR)/place.odb $(LAYOUT_INPUTS) \
+                 $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl port_trees.tcl clock_tree.tcl cts_prepare.tcl cts_repair.tcl) \
+                 $(REPO_DIR)/tools/tools.mk
+
+GRT_INPUTS    := $(BLOCK_DIR)/cts.odb $(BLOCK_DIR)/cts.sdc $(LAYOUT_INPUTS) \
+                 $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl global_route_prepare.tcl antenna_repair.tcl)
+
+ROUTE_INPUTS  := $(BLOCK_DIR)/grt.odb $(BLOCK_DIR)/grt.sdc $(LAYOUT_INPUTS) \
+                 $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl)
+
+FINAL_INPUTS  := $(BLOCK_DIR)/route.odb $(BLOCK_DIR)/route.sdc $(LAYOUT_INPUTS) \
+                 $(addprefix $(REPO_DIR)/flow/,config_route.mk gds_pins.py)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place equivalence content_keys
+.PHONY: synth floorplan place cts grt route final equivalence content_keys
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BLOCK_DIR)/floorplan.odb
 place:     $(BLOCK_DIR)/place.def
+cts:       $(BLOCK_DIR)/cts.odb
+grt:       $(BLOCK_DIR)/grt.odb
+route:     $(BLOCK_DIR)/route.def
+final:     $(BLOCK_DIR)/final.gds
 
 # A key is rewritten only when the hash of its inputs differs from the one it
 # holds, so a stage reruns on changed content and never on a mere new date.
@@ -69,11 +89,23 @@ content_keys:
 $(BLOCK_DIR)/synth.key: content_keys
 	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(DONT_USE_CELLS))
 
-$(BLOCK_DIR)/floorplan.key: $(SYNTH_NETLIST) content_keys
+$(BLOCK_DIR)/floorplan.key: $(SYNTH_NETLIST) $(SRAM_RUN_LEF) content_keys
 	$(call write_key,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
 
 $(BLOCK_DIR)/place.key: $(BLOCK_DIR)/floorplan.odb content_keys
 	$(call write_key,$(PLACE_INPUTS),$(LAYOUT_VERSION))
+
+$(BLOCK_DIR)/cts.key: $(BLOCK_DIR)/place.def content_keys
+	$(call write_key,$(CTS_INPUTS),$(LAYOUT_VERSION))
+
+$(BLOCK_DIR)/grt.key: $(BLOCK_DIR)/cts.odb content_keys
+	$(call write_key,$(GRT_INPUTS),$(LAYOUT_VERSION))
+
+$(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.odb content_keys
+	$(call write_key,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
+
+$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/route.def content_keys
+	$(call write_key,$(FINAL_INPUTS),$(LAYOUT_VERSION))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -87,6 +119,14 @@ $(SYNTH_NETLIST): $(BLOCK_DIR)/synth.key
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The kit's SRAM abstract states no antenna gate area, so antenna repair
+# would pass nets into the banks that break the rule in the GDS. The flow
+# reads a copy with 0.06 um2 on every input pin.
+$(SRAM_RUN_LEF): $(SRAM_LEF)
+	mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.new
+	mv $@.new $@
+
 $(BLOCK_DIR)/floorplan.odb: $(BLOCK_DIR)/floorplan.key
 	rm -rf $(ORFS_DIR)
 	mkdir -p $(ORFS_RESULTS) $(REPORT_DIR)
@@ -112,6 +152,67 @@ $(BLOCK_DIR)/place.def: $(BLOCK_DIR)/place.key
 	cp $(ORFS_RESULTS)/3_place.odb $(BLOCK_DIR)/place.odb
 	$(call run_layout_script,flow/check_placed.tcl,INPUT_DB=$(BLOCK_DIR)/place.odb MODE=shift)
 	$(call run_layout_script,flow/check_placed.tcl,INPUT_DB=$(BLOCK_DIR)/place.odb MODE=func OUTPUT_DEF=$@.new)
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The scan enable trees rebuilt on the final placement, both clock trees,
+# then repair against the port budgets of the built trees.
+$(BLOCK_DIR)/cts.odb: $(BLOCK_DIR)/cts.key
+	rm -f $(ORFS_RESULTS)/4_* $@
+	cp $(BLOCK_DIR)/place.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(BLOCK_DIR)/floorplan.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(call run_layout_flow,do-cts)
+	cp $(ORFS_RESULTS)/4_cts.sdc $(BLOCK_DIR)/cts.sdc
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	$(call run_layout_script,flow/write_def.tcl,INPUT_DB=$@ OUTPUT_DEF=$(BLOCK_DIR)/cts.def)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global routing with repair and antenna repair, then detailed routing and
+# filler cells. Ideas are judged at global routing, so it has a target of
+# its own.
+$(BLOCK_DIR)/grt.odb: $(BLOCK_DIR)/grt.key
+	rm -f $(ORFS_RESULTS)/5_* $@
+	cp $(BLOCK_DIR)/cts.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(BLOCK_DIR)/cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(call run_layout_flow,do-5_1_grt)
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(BLOCK_DIR)/grt.sdc
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+$(BLOCK_DIR)/route.def: $(BLOCK_DIR)/route.key
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $@
+	cp $(BLOCK_DIR)/grt.odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(BLOCK_DIR)/grt.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(call run_layout_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(ORFS_RESULTS)/5_route.sdc $(BLOCK_DIR)/route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(BLOCK_DIR)/route.odb
+	$(call run_layout_script,flow/write_def.tcl,INPUT_DB=$(BLOCK_DIR)/route.odb OUTPUT_DEF=$@.new)
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+# Metal fill, the final report with extraction and drop, and the GDS from the
+# flow's KLayout merge, whose pin shapes are then copied to the drawing
+# datatype.
+FILL_LAYER_MAP := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+
+$(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.key
+	rm -f $(ORFS_RESULTS)/6_* $@
+	cp $(BLOCK_DIR)/route.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BLOCK_DIR)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	sed "s|layer_map(|layer_map($(FILL_LAYER_MAP)|" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(SRAM_VIEWS)/sky130hd_fill.lyt
+	$(call run_layout_flow,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	cp $(ORFS_RESULTS)/6_final.odb $(BLOCK_DIR)/final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(BLOCK_DIR)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(BLOCK_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(BLOCK_DIR)/final.sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(BLOCK_DIR)/final.spef
+	klayout -zz -rd in_gds=$(ORFS_RESULTS)/6_final.gds -rd out_gds=$@.new -rd top=$(BLOCK) \
+	  -r $(REPO_DIR)/flow/gds_pins.py
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -144,3 +245,42 @@ check_floorplan_case:
 	  status=$$?; grep -c '^FAULT' $(BLOCK_DIR)/check_floorplan_case.txt; \
 	  if [ $$status -eq 1 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_floorplan_case.txt; then \
 	    echo "bad floorplan case refused, as it must be"; else echo "bad floorplan case passed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew
+# ----------------------------------------------------------------------------
+# The routed block with the final report's slow-corner extraction, and the
+# kept bad case, which the same check must refuse. CLOCK_STAGE=cts measures
+# the tree after repair on the placement estimate instead.
+CHECK_CLOCK   = openroad -threads $(THREADS) -exit $(REPO_DIR)/scripts/clock_insertion.tcl
+CLOCK_LEFS    = $(TECH_LEF) $(STD_LEF) $(SRAM_RUN_LEF)
+CLOCK_LIBS    = $(STD_LIB) $(SRAM_LIB)
+CLOCK_STAGE  ?= final
+
+ifeq ($(CLOCK_STAGE),cts)
+CLOCK_LAYOUT     = $(BLOCK_DIR)/cts.odb
+CLOCK_DEF        = $(BLOCK_DIR)/cts.def
+CLOCK_PARASITICS = placement:$(SETUP_DIR)/rc_slow.tcl
+else
+CLOCK_LAYOUT     = $(BLOCK_DIR)/final.gds
+CLOCK_DEF        = $(BLOCK_DIR)/final.def
+CLOCK_PARASITICS = spef:$(BLOCK_DIR)/final.spef
+endif
+
+.PHONY: check_clock check_clock_case
+check_clock: $(CLOCK_LAYOUT)
+	LAYOUT_DEF=$(CLOCK_DEF) LEF_FILES="$(CLOCK_LEFS)" LIB_FILES="$(CLOCK_LIBS)" \
+	SDC_FILE=$(REPO_DIR)/constraints/func.sdc PARASITICS=$(CLOCK_PARASITICS) \
+	$(CHECK_CLOCK) > $(REPORT_DIR)/clock_insertion_$(CLOCK_STAGE).txt 2>&1; \
+	  status=$$?; grep -E '^(corner|clock|insertion|skew|port regs|FAULT|CLOCK)' $(REPORT_DIR)/clock_insertion_$(CLOCK_STAGE).txt; \
+	  exit $$status
+
+check_clock_case: $(SETUP_DIR)/setup.mk
+	@case=$(REPO_DIR)/tests/cases/clock_insertion_bad; mkdir -p $(BLOCK_DIR); \
+	LAYOUT_DEF=$$case/tree.def LEF_FILES="$(TECH_LEF) $(STD_LEF)" LIB_FILES="$(STD_LIB)" \
+	SDC_FILE=$$case/clocks.sdc PARASITICS=placement:$(SETUP_DIR)/rc_slow.tcl \
+	$(CHECK_CLOCK) > $(BLOCK_DIR)/check_clock_case.txt 2>&1; \
+	  status=$$?; grep -E '^(FAULT|CLOCK)' $(BLOCK_DIR)/check_clock_case.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAULT clock core_clk: insertion delay' $(BLOCK_DIR)/check_clock_case.txt && \
+	     grep -q '^FAULT clock core_clk: skew' $(BLOCK_DIR)/check_clock_case.txt; then \
+	    echo "bad clock case refused, as it must be"; else echo "bad clock case passed"; exit 1; fi

@@ -63,6 +63,15 @@ foreach {soft gap} $mouths {
 }
 
 # ----------------------------------------------------------------------------
+# Edge channels
+# ----------------------------------------------------------------------------
+# The 40 um channels between the columns and the core edges hold no cells.
+# Repair placed buffer chains of the host bus there, which ran from bank to
+# bank along the channel and overflowed its vertical tracks.
+add_blockage $block $dbu 0 $core_left $core_bottom $west_left $core_top
+add_blockage $block $dbu 0 $east_right $core_bottom $core_right $core_top
+
+# ----------------------------------------------------------------------------
 # Read data capture next to the pins
 # ----------------------------------------------------------------------------
 # The read data pins drive at most 27.6 fF, so the flops that capture them,

@@ -24,7 +24,7 @@ set macro_height  [expr {[$sram_master getHeight] / double($dbu)}]
 # ----------------------------------------------------------------------------
 set edge_channel  40.0
 set p1_gap        110.0
-set p0_gap        40.0
+set p0_gap        80.0
 set end_channel   60.0
 set mouth_depth   80.0
 set site_width    0.46
@@ -45,7 +45,7 @@ set east_right [expr {$east_left + $macro_width}]
 # Rows, bottom to top: P1 gap, P0 gap, P1 gap
 # ----------------------------------------------------------------------------
 # The stack is centred, so the north and south channels share what the outline
-# leaves. P1 gaps take the nearest grid step, P0 gaps never go below 40 um.
+# leaves. P1 gaps take the nearest grid step, P0 gaps never go below 60 um.
 set stack [expr {4 * $macro_height + 2 * $p1_gap + $p0_gap}]
 set south_channel [expr {($core_top - $core_bottom - $stack) / 2.0}]
 set wanted_top [expr {$core_bottom + $south_channel + $macro_height}]

@@ -204,6 +204,7 @@ proc remove_unloaded {net} {
 }
 
 set output_gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set output_buffer_master [$db findMaster sky130_fd_sc_hd__buf_16]
 set test_mode_net [[$block findBTerm test_mode] getNet]
 
 set chain_file [open $::env(SCAN_CHAINS_FILE) w]
@@ -236,10 +237,23 @@ foreach names $chains {
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm X] connect $gated
-  $port connect $gated
   lassign [[$block findInst [lindex $names end]] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Sign-off wants a buffer at every output that switches. Port buffering
+  # skips these outputs, which are constant under the functional case
+  # analysis, so each gets its own, kept from buffer removal. It is the
+  # largest buffer, since it may stand far from its port and no repair
+  # sizes it.
+  set port_buffer [odb::dbInst_create $block $output_buffer_master "scan_out_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$port_buffer findITerm A] connect $gated
+  [$port_buffer findITerm X] connect $buffered
+  $port connect $buffered
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+  foreach object [list $port_buffer $buffered] { $object setDoNotTouch 1 }
   incr chain
 }
 close $chain_file
@@ -249,27 +263,40 @@ close $chain_file
 # ----------------------------------------------------------------------------
 # scan_en reaches every flop. Its loads are split by location into groups
 # of at most 24, each behind a buffer at the group's centre, level by level
-# until the port drives a single buffer. test_mode and the scan inputs get
-# the same, which for their few loads is one port buffer. The repair steps
-# leave the nets of these ports alone under case analysis, and the trees are
-# kept from buffer removal.
-proc split_by_location {loads limit} {
-  if {[llength $loads] <= $limit} { return [list $loads] }
+# until the port drives a single buffer. test_mode and the
+# scan inputs get the same. The repair steps leave the nets of these ports
+# alone under case analysis, and the trees are kept from buffer removal.
+
+# Groups of at most limit loads and at most span across (in the doubled
+# units of center), split across the longer side.
+proc split_by_location {loads limit span} {
+  if {[llength $loads] <= 1} { return [list $loads] }
   set xs [lmap load $loads { lindex $load 0 }]
   set ys [lmap load $loads { lindex $load 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && max($width, $height) <= $span} { return [list $loads] }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set loads [lsort -real -index $axis $loads]
   set half [expr {[llength $loads] / 2}]
-  concat [split_by_location [lrange $loads 0 [expr {$half - 1}]] $limit] \
-         [split_by_location [lrange $loads $half end] $limit]
+  concat [split_by_location [lrange $loads 0 [expr {$half - 1}]] $limit $span] \
+         [split_by_location [lrange $loads $half end] $limit $span]
 }
+
+# Loads lying far apart get buffers of their own, since the trees are kept
+# from repair: a single buffer on test_mode, which reaches the scan output
+# gates at the ends of all chains, drove a net of 2 ns slew. A group spans
+# at most 300 um at the leaves, twice that at each level above, where the
+# buffers are the largest.
+set group_span [expr {2 * 300 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
 set port_buffers {scan_en buf_8 test_mode buf_4}
 for {set chain 0} {$chain < $::env(SCAN_CHAIN_COUNT)} {incr chain} {
-  lappend port_buffers "scan_in\[$chain\]" buf_2
+  lappend port_buffers "scan_in\[$chain\]" buf_4
 }
+set upper_master [$db findMaster sky130_fd_sc_hd__buf_16]
 foreach {port buffer_name} $port_buffers {
-  set buffer_master [$db findMaster sky130_fd_sc_hd__$buffer_name]
+  set leaf_master [$db findMaster sky130_fd_sc_hd__$buffer_name]
   set root [[$block findBTerm $port] getNet]
   set stem [string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
   set loads {}
@@ -281,14 +308,15 @@ foreach {port buffer_name} $port_buffers {
   set level 0
   set tree {}
   while {[llength $loads] > 1 || $level == 0} {
-    set groups [split_by_location $loads 24]
+    set groups [split_by_location $loads 24 [expr {$group_span * 2 ** $level}]]
+    set buffer_master [expr {$level == 0 ? $leaf_master : $upper_master}]
     set loads {}
     set index 0
     foreach group $groups {
       set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / (2.0 * [llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / (2.0 * [llength $group]))}]
       set buffer [odb::dbInst_create $block $buffer_master "${stem}_tree_${level}_$index"]
-      set net [odb::dbNet_create $block "${stem}_tree_${level}_$index"]
+      set net [odb::dbNet_create $block "${stem}_tree_net_${level}_$index"]
       foreach load $group {
         set iterm [lindex $load 2]
         $iterm disconnect

@@ -15,7 +15,7 @@ set utilization_margin 0.01
 set edge_channel       40.0
 set end_channel        60.0
 set p1_gap             110.0
-set p0_gap             40.0
+set p0_gap             80.0
 set top_step           6.9
 set top_offset         0.8
 set mouth_depth        80.0
@@ -141,7 +141,26 @@ foreach column {W E} {
   }
 }
 
-# Cells in a mouth that must stay open, taps aside
+# Edge channels between the columns and the core edges, hard-blocked over
+# their whole height
+foreach column {W E} {
+  set macros [dict get $columns $column]
+  if {![llength $macros]} continue
+  set x1 [expr {$column eq "W" ? $core_left : [tcl::mathfunc::max {*}[lmap macro $macros { lindex $macro 2 }]]}]
+  set x2 [expr {$column eq "W" ? [tcl::mathfunc::min {*}[lmap macro $macros { lindex $macro 1 }]] : $core_right}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= round($x1 * $dbu) && [$box xMax] >= round($x2 * $dbu)
+        && [$box yMin] <= round($core_bottom * $dbu) && [$box yMax] >= round($core_top * $dbu)} {
+      set covered 1
+    }
+  }
+  if {!$covered} { fault "column $column: no hard blockage over the edge channel" }
+  lappend open_mouths [lmap value [list $x1 $core_bottom $x2 $core_top] { expr {round($value * $dbu)} }]
+}
+
+# Cells in a mouth or edge channel that must stay open, taps aside
 set crowded 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -154,7 +173,7 @@ foreach inst [$block getInsts] {
     if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} { incr crowded }
   }
 }
-if {$crowded} { fault "$crowded cells stand in the open mouths of P0 gaps and end channels" }
+if {$crowded} { fault "$crowded cells stand in the open mouths and edge channels" }
 
 # ----------------------------------------------------------------------------
 # Pin sides

@@ -10,12 +10,12 @@ DIEAREA ( 0 0 ) ( 3000000 2000000 ) ;
 COMPONENTS 8 ;
     - g_bank[0].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 60000 ) N ;
     - g_bank[1].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 536540 ) N ;
-    - g_bank[2].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 1013080 ) FS ;
-    - g_bank[3].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 1489620 ) FS ;
+    - g_bank[2].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 993080 ) FS ;
+    - g_bank[3].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 1469620 ) FS ;
     - g_bank[4].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2276900 60000 ) FN ;
     - g_bank[5].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2276900 536540 ) S ;
-    - g_bank[6].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2276900 1013080 ) FN ;
-    - g_bank[7].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2276900 1489620 ) S ;
+    - g_bank[6].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2276900 993080 ) FN ;
+    - g_bank[7].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 2276900 1469620 ) S ;
 END COMPONENTS
 PINS 4 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
