@@ -109,7 +109,7 @@ def read_checks(path):
 def describe(check, where):
     """Startpoint, endpoint and data delay of one reported path."""
     try:
-        launch = check["source_clock_path"]
+        launch = check.get("source_clock_path") or []
         points = check["source_path"]
         start_time = launch[-1]["arrival"] if launch else points[0]["arrival"]
         first = launch[-1] if launch else points[0]
