@@ -53,6 +53,17 @@ signoff: $(BLOCK_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG)
 
 #------------------------------------------------------------------------------
+# Layout picture
+#------------------------------------------------------------------------------
+PICTURE_DEF ?= $(BLOCK_DIR)/final.def
+PICTURE     ?= build/saentis_adb/final.png
+
+.PHONY: picture
+picture:
+	TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) SRAM_LEF=$(SRAM_LEF) LAYOUT_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
+	  klayout -zz -r scripts/layout_picture.py
+
+#------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts

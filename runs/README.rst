@@ -1,0 +1,55 @@
+..
+   ---------------------------------------------------------------------------
+   README.rst  Run table and run records of the layout
+   ---------------------------------------------------------------------------
+
+===========================
+Layout runs
+===========================
+
+1 Run table
+===========
+
+``runs.csv`` has one row for each run of the layout that decided something.
+Its columns are given below.
+
+=====================  ===========================================================
+Column                 Contents
+=====================  ===========================================================
+``run``                Name of the run, used by the records and by
+                       ``stage_wns.tsv``
+``date``               Day of the run
+``commit``             Commit the run started from; ``+wt`` marks changes not yet
+                       committed
+``stage``              Last stage reached: a global route trial, or the sign-off
+                       groups that judged the layout
+``wns_ns``             Setup slack at the slow corner: of the placement with
+                       ideal clocks for a trial, of sign-off for a layout
+``tns_ns``             Total negative setup slack, measured alike
+``hold_wns_ns``        Hold slack of sign-off
+``overflow_tracks``    Global routing overflow, without repair for a trial and
+                       after repair for a layout
+``drc_count``          Violations left by detailed routing
+``cell_area_um2``      Area of the standard cells, macros left out
+``utilization_pct``    Cells, taps and macros over the core area
+=====================  ===========================================================
+
+An empty field was not measured in that run.
+
+``stage_wns.tsv`` holds the worst setup slack of each stage for the runs
+that reached sign-off, which the margin coverage check reads.
+
+2 Records
+=========
+
+The records below give the cause, the fix and the figures of the runs that
+decided something.
+
+=============================  ===========================================
+Record                         Runs
+=============================  ===========================================
+``global_route_overflow.rst``  r01 to r07: P0 gaps, density, edge channels
+``clock_tree_builder.rst``     r08: first complete pass, tree builder
+``clock_tree_designed.rst``    r09 to r13: designed core clock tree
+``signoff_full.rst``           The full sign-off run of the last layout
+=============================  ===========================================

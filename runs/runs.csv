@@ -1,0 +1,17 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc_count,cell_area_um2,utilization_pct
+r01_p0_60,2026-12-20,aaa7829+wt,global route trial,0.854,0.000,,1998,,,
+r02_density_030,2026-12-20,47b1a3e+wt,global route trial,0.873,0.000,,6231,,,
+r03_edge_soft_035,2026-12-20,47b1a3e+wt,global route trial,0.881,0.000,,2721,,,
+r04_port0_bands,2026-12-20,47b1a3e+wt,global route trial,0.971,0.000,,8432,,,
+r05_p0_80,2026-12-20,47b1a3e+wt,global route trial,0.877,0.000,,6543,,,
+r06_column_keepouts,2026-12-20,47b1a3e+wt,global route trial,0.704,0.000,,20474,,,
+r07_p0_80_density_040,2026-12-20,47b1a3e+wt,global route trial,0.920,0.000,,1766,,,
+r08_builder_tree,2026-12-20,47b1a3e+wt,sign-off slack and electrical,0.912,0.000,0.009,3,0,738108,49.8
+r09_designed_tree,2026-12-20,78ef5d5+wt,sign-off slack electrical clocks,1.099,0.000,0.088,7,0,794036,50.8
+r10_designed_tree_2,2026-12-20,78ef5d5+wt,sign-off slack electrical clocks,0.964,0.000,0.124,11,0,807888,51.0
+r11_test_enable_tree,2026-12-20,82162bf+wt,sign-off slack electrical clocks,1.089,0.000,0.127,1,0,810689,51.0
+r12_scan_tree_spans,2026-12-20,82162bf+wt,sign-off slack electrical clocks,1.155,0.000,0.113,1,0,806018,51.0
+r13_scan_tree_rebuild,2026-12-20,82162bf+wt,sign-off slack electrical clocks,1.106,0.000,0.100,1,0,803346,50.9
+r14_scan_out_buffers,2026-12-20,82162bf+wt,full sign-off,1.052,0.000,0.101,0,0,816946,51.1
+r15_scan_tree_pairs,2026-12-20,82162bf+wt,sign-off slack electrical clocks,1.142,0.000,0.080,1,0,830033,51.4
+r16_slew_margin,2026-12-20,82162bf+wt,full sign-off,1.145,0.000,0.081,1,0,830116,51.4
