@@ -49,8 +49,42 @@ signoff-early: $(BLOCK_DIR)/place.def
 signoff-slack: $(BLOCK_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
 
+# The sign-off command, then the project's own checks of what it does not
+# measure, each run even when an earlier one fails.
 signoff: $(BLOCK_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+OWN_CHECKS := check_clock scan-shift-final four-state-final handoff check_handoff rc-correlation margin-coverage
+
+.PHONY: signoff-own scan-shift-final four-state-final rc-correlation margin-coverage
+signoff-own:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift CHECK_DB=$(BLOCK_DIR)/final.odb
+
+four-state-final:
+	$(MAKE) --no-print-directory four-state CHECK_DB=$(BLOCK_DIR)/final.odb
+
+# The set-up's slow-corner layer RC against the parasitics of the last full
+# sign-off run, on the same layout.
+rc-correlation:
+	$(PYTHON) scripts/rc_correlation.py --corner slow --design $(BLOCK_DIR)/final.def \
+	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_VIEWS)/$(SRAM_NAME).lef --sdc constraints/func.sdc \
+	  --liberty $(STD_LIB) $(SRAM_LIB) --spef build/signoff/saentis_adb/parasitics/ss_100C_1v60.spef \
+	  --threads 4 --out build/rc-correlation
+
+margin-coverage:
+	$(PYTHON) scripts/margin_coverage.py check
 
 #------------------------------------------------------------------------------
 # Layout picture

@@ -40,11 +40,15 @@ Signed off: no. Run s1 passed 28 checks and failed two, listed in `signoff/pendi
 - electrical: eight buffers at the top of the `scan_en` tree reached 0.898 ns of slew against 0.75 ns.
 - record: `runs/signoff.csv` has no recorded run yet, since only a full run with `--record` writes it.
 
+The RTL is frozen at commit 9bbd7e7 (runs/rtl_freeze.rst): a change to `rtl/` now needs a reason from a report, a
+review finding or a failing test, named in its commit.
+
 Closed: the full-size RTL, its reference model and testbench (12 runs), coverage and mutants; the constraints for both
 modes; the technology set-up; the flow to GDS with scan, the designed clock tree, routing on met1 to met4, antenna
 repair and fill; equivalence of the placed netlist to the RTL; the floorplan, scan shift, four-state and hand-off
-checks. Open: the items above, the layer RC correlation and the margin coverage records (their scripts exist and
-have not yet been run against a sign-off extraction), and RTL freeze.
+checks. The layer RC lies within 3.35% of sign-off's extraction on the 200 worst setup paths and 0.75% on total capacitance
+(runs/rc_correlation_s1.rst), and each stage's setup margin covers the loss to extracted sign-off on the runs in
+runs/stage_wns.tsv (`make margin-coverage`). Open: the items above.
 
 ## Documents
 
@@ -68,7 +72,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants; the
 testbench's bad inputs; the flow through placement with scan stitched; the floorplan check and its bad input; the scan
 shift and four-state checks; the equivalence check of the placed netlist against the RTL; and early sign-off on the
-placed DEF. `make help` lists the other targets.
+placed DEF. `make signoff`, outside CI, builds the layout to GDS from a clean checkout, runs the full sign-off command
+and then the project's own checks on the final layout (clock insertion and skew, scan shift, four-state, hand-off
+views, RC correlation, margin coverage). `make help` lists the other targets.
 
 ## Requirements
 
