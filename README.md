@@ -39,6 +39,8 @@ Signed off: no. Run s1 passed 28 checks and failed two, listed in `signoff/pendi
 
 - electrical: eight buffers at the top of the `scan_en` tree reached 0.898 ns of slew against 0.75 ns.
 - record: `runs/signoff.csv` has no recorded run yet, since only a full run with `--record` writes it.
+- early placement (CI): 5.03% of the rows run over 15 um from a tap, against 2%. They are the row ends in the
+  hard-blocked edge channels and mouths, which hold no cells; every placed cell lies within 15 um of a tap.
 
 The RTL is frozen at commit 9bbd7e7 (runs/rtl_freeze.rst): a change to `rtl/` now needs a reason from a report, a
 review finding or a failing test, named in its commit.
