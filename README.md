@@ -13,7 +13,7 @@ macros, closed at 80 MHz.
 
 The table below sets the targets against the measured results. Figures marked s1 come from the first full sign-off
 run (runs/signoff_s1.rst), which read the layout of run r14 (runs/runs.csv), made from commit 82162bf with the layout
-scripts committed after it. Figures marked CI come from `make ci` on the commit that carries this README. Timing
+scripts committed after it. Figures marked CI come from `make ci` in a clean clone of the commit named. Timing
 through the SRAMs rests on their typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Limit | Result | Source |
@@ -30,7 +30,7 @@ through the SRAMs rests on their typical-only view with a 10% derate, so those p
 | Band at full steering | >= 1.6 pixels per clock | 2.0000 | bench `test=workload` |
 | Grant to pixel output | <= 10 cycles | 9 cycles, asserted in the RTL | bench, all runs |
 | Outline | 4:3 at 45% starting utilization | 1.3333 at 45.00% | CI, floorplan check |
-| Placed setup slack (milestone gate) | >= -0.625 ns | see runs/runs.csv | CI |
+| Placed setup slack, ideal clocks, ss | >= -0.625 ns | +0.924 ns (core_clk), +4.912 ns (fabric_clk) | CI at 86819fa |
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 96.7%, 100% | s1 |
 
 ## Status
