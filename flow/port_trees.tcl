@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# port_trees.tcl  Scan enable and test mode trees on the final placement
+# port_trees.tcl  Scan enable and test mode trees after placement
 # ----------------------------------------------------------------------------
 # The scan stitching builds these trees on the first global placement. The
 # final placement then moves their loads, the port bands among them, and a
