@@ -30,9 +30,9 @@ final      ``make final``   Metal fill, extraction and drop, GDS            ``fi
                                                                             ``final.spef``
 =========  ===============  ==============================================  ===============================
 
-``make signoff`` runs the full sign-off on the final layout. Between
-layouts, ``signoff run signoff/saentis_adb.toml --only slack,electrical
---out build/signoff-slack`` judges timing alone.
+``make signoff`` runs the full sign-off on the final layout, about 52
+minutes on 8 jobs. Between layouts, ``make signoff-slack`` judges timing and
+electrical limits alone in about 6 minutes.
 
 2 Placement
 ===========
@@ -207,8 +207,9 @@ core edges, and sign-off is given those 156 points for each supply. A strap
 of 2839.58 um has 50.6 ohm (0.0285 ohm a square). Fed at both ends with its
 current spread evenly, it drops I R / 8 at its middle, so the 2 % budget of
 36 mV on met5 alone holds up to 5.7 mA a strap, 445 mA for the 78 straps of
-a supply, or about 800 mW. The block draws about a tenth of that, the eight
-banks 64 mW of it.
+a supply, or about 800 mW. Sign-off puts the block at 157 mW at the typical
+corner, 82 mW of it in the banks, and measured a drop of 0.35 % (6.3 mV) on
+each supply, the largest near the middle of the die.
 
 7 Finishing
 ===========

@@ -30,7 +30,8 @@ Column                 Contents
 ``overflow_tracks``    Global routing overflow, without repair for a trial and
                        after repair for a layout
 ``drc_count``          Violations left by detailed routing
-``cell_area_um2``      Area of the standard cells, macros left out
+``cell_area_um2``      Area of the standard cells and taps, macros and filler
+                       cells left out
 ``utilization_pct``    Cells, taps and macros over the core area
 =====================  ===========================================================
 
@@ -50,6 +51,6 @@ Record                         Runs
 =============================  ===========================================
 ``global_route_overflow.rst``  r01 to r07: P0 gaps, density, edge channels
 ``clock_tree_builder.rst``     r08: first complete pass, tree builder
-``clock_tree_designed.rst``    r09 to r13: designed core clock tree
-``signoff_full.rst``           The full sign-off run of the last layout
+``clock_tree_designed.rst``    r09 to r16: designed core clock tree
+``signoff_full.rst``           r16: the full sign-off run of the last layout
 =============================  ===========================================

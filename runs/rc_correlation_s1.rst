@@ -24,3 +24,17 @@ The first attempt stopped with "cannot judge: a path lacks 'source_clock_path'",
 is bounded by a maximum delay and has no launching clock. The script now takes such a path from its first pin. Only
 the slow corner was compared. The typical and fast corners, and the flow's own global-route estimate against
 extraction, were not run on this block.
+
+Run r16
+=======
+
+The same comparison on the layout of r16, against the parasitics of its full sign-off run (``make rc-correlation``),
+holds as well::
+
+    paths compared      200
+    delay error mean    +0.60 %
+    delay error worst   +2.22 %  (pix_ready to ctree_gate_46_copy_3/GATE, 4.093 ns against 4.004 ns)
+    paths within 5 %    200 of 200
+    total capacitance   1057.9081 pF against 1048.5867 pF
+    capacitance error   +0.89 %
+    RC CORRELATION PASS

@@ -7,50 +7,55 @@ the DMD formatter. Configuration and the distribution arrive in band on a 32-bit
 It is one flat sky130hd block, `saentis_adb`, of about 38,000 cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros, closed at 80 MHz.
 
-![Routed saentis_adb, run r14, drawn by scripts/layout_picture.py without met5](doc/images/saentis_adb_r14.png)
+![Routed saentis_adb, run r16, drawn by scripts/layout_picture.py (make picture) without met5](doc/images/saentis_adb_r16.png)
 
 ## Targets and results
 
-The table below sets the targets against the measured results. Figures marked s1 come from the first full sign-off
-run (runs/signoff_s1.rst), which read the layout of run r14 (runs/runs.csv), made from commit 82162bf with the layout
-scripts committed after it. Figures marked CI come from `make ci` in a clean clone of the commit named. Timing
-through the SRAMs rests on their typical-only view with a 10% derate, so those paths are estimates.
+The table below sets the targets against the measured results. Figures marked r16 come from the full sign-off run on
+the layout of run r16 (runs/signoff_full.rst), which the layout scripts at commit 86819fa rebuild from a clean clone
+(`make final` gave the same final DEF there). Figures marked CI come from `make ci` in a clean clone of 86819fa.
+Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 80 MHz, setup slack >= 0 | +1.052 ns | s1 |
-| Fabric clock | 50 MHz | met (slack >= 0 in all modes and corners) | s1 |
-| Hold, fast corner included | >= 0 with 50 ps uncertainty | +0.101 ns | s1 |
-| Core insertion delay | <= 3.5 ns | 3.279 ns | s1 |
-| Core clock skew | <= 0.6 ns | 0.443 ns | s1 |
-| Static IR drop per rail | <= 2% at 8 mW per macro | 0.35% | s1 |
-| DRC and LVS | clean | 0 violations, LVS pass | s1 |
-| Cells | about 37,000 | 38,032 synthesized with N_BOXES = 12 | s1 |
+| Core clock at ss_100C_1v60 | 80 MHz, setup slack >= 0 | +1.145 ns | r16 |
+| Fabric clock | 50 MHz | met, setup slack >= 0 in both modes at every corner | r16 |
+| Hold, fast corner included | >= 0 with 50 ps uncertainty | +0.081 ns | r16 |
+| Core insertion delay, every flop and macro pin | <= 3.5 ns | 2.953 to 3.370 ns | r16, `make check_clock` |
+| Core clock skew | <= 0.6 ns | 0.417 ns (sign-off: 0.385 ns) | r16, `make check_clock` |
+| Port registers against the mean arrival | within 0.3 ns | 0.123 ns | r16, `make check_clock` |
+| Static IR drop per rail | <= 2% at 8 mW per macro | 0.35% | r16 |
+| DRC, LVS, antennas, routing | clean | clean | r16 |
+| Cells | about 37,000 | 38,032 synthesized with N_BOXES = 12 | r16 |
 | Conflict-free throughput | 2 pixels per clock | 2.0000 | bench `test=nominal` |
 | Band at full steering | >= 1.6 pixels per clock | 2.0000 | bench `test=workload` |
 | Grant to pixel output | <= 10 cycles | 9 cycles, asserted in the RTL | bench, all runs |
 | Outline | 4:3 at 45% starting utilization | 1.3333 at 45.00% | CI, floorplan check |
-| Placed setup slack, ideal clocks, ss | >= -0.625 ns | +0.924 ns (core_clk), +4.912 ns (fabric_clk) | CI at 86819fa |
-| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 96.7%, 100% | s1 |
+| Placed setup slack, ideal clocks, ss | >= -0.625 ns | +0.924 ns (core_clk), +4.912 ns (fabric_clk) | CI |
+| Layer RC against extraction | 5% on 200 paths, 10% on capacitance | 2.22% worst, 0.89% | r16, `make rc-correlation` |
+| Stage margins against sign-off | cover the loss | covered on r14 to r16 | `make margin-coverage` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 96.7%, 100% | r16 |
 
 ## Status
 
-Signed off: no. Run s1 passed 28 checks and failed two, listed in `signoff/pending` with their figures:
+The sign-off command gave SIGNOFF PASS on run r16 (29 checks passed; frozen, rebuilt, levels, faults and record not
+applicable), and the project's own checks pass on the same layout rebuilt from a clean clone: clock insertion and
+skew, scan shift through all eight chains, four-state on RTL and netlist, hand-off views, RC correlation and margin
+coverage. These ran as separate commands; one `make signoff` from a clean checkout, which runs them all in one go, has
+not been run yet.
 
-- electrical: eight buffers at the top of the `scan_en` tree reached 0.898 ns of slew against 0.75 ns.
-- record: `runs/signoff.csv` has no recorded run yet, since only a full run with `--record` writes it.
+Open, as listed in `signoff/pending`:
+
 - early placement (CI): 5.03% of the rows run over 15 um from a tap, against 2%. They are the row ends in the
   hard-blocked edge channels and mouths, which hold no cells; every placed cell lies within 15 um of a tap.
+- the locked limits plan 74,000 cells, twice the requirements' 37,000; the block is sized to the requirements.
+
+Also noted: the core insertion delay (3.37 ns) meets its 3.5 ns limit but not the plan's 3.2 ns budget, and the P0
+gaps are 80.26 um, wider than the plan's 60 um minimum, because narrower gaps overflowed at their mouths
+(runs/global_route_overflow.rst).
 
 The RTL is frozen at commit 9bbd7e7 (runs/rtl_freeze.rst): a change to `rtl/` now needs a reason from a report, a
 review finding or a failing test, named in its commit.
-
-Closed: the full-size RTL, its reference model and testbench (12 runs), coverage and mutants; the constraints for both
-modes; the technology set-up; the flow to GDS with scan, the designed clock tree, routing on met1 to met4, antenna
-repair and fill; equivalence of the placed netlist to the RTL; the floorplan, scan shift, four-state and hand-off
-checks. The layer RC lies within 3.35% of sign-off's extraction on the 200 worst setup paths and 0.75% on total capacitance
-(runs/rc_correlation_s1.rst), and each stage's setup margin covers the loss to extracted sign-off on the runs in
-runs/stage_wns.tsv (`make margin-coverage`). Open: the items above.
 
 ## Documents
 
