@@ -36,9 +36,9 @@ R4     A commit during frame N followed by writes of set B lets the frame  serio
        start copy a mix of sets A and B.                                             at once when none runs. Pending-set writes wait meanwhile.
 R5     A 64-word readback at 80 MHz into a 50 MHz drain loses the two or   serious   A read is started only against reserved response space.         ``test=read_back``
        three reads in flight when the response FIFO reports full.
-R6     Below a port 0 tap there is one clock stage and below a gated       serious   Equal stage count below every tap, clock gates at the leaf      Insertion and skew script on
-       logic tap three, so skew reaches 0.9 to 1.5 ns.                               level, taps of at most about 300 sinks, padded macro taps,      the first clock tree run
-                                                                                     trimming after the tree, a 3.2 ns insertion budget.             (not yet run)
+R6     Below a port 0 tap there is one clock stage and below a gated       serious   Equal stage count below every tap, clock gates at the leaf      Clock insertion check on runs
+       logic tap three, so skew reaches 0.9 to 1.5 ns.                               level, taps of at most about 300 sinks, padded macro taps,      r08 to r16; r16 gives 2.95 to
+                                                                                     trimming after the tree, a 3.2 ns insertion budget.             3.37 ns and 0.42 ns of skew
 R7     A read that runs past the end of the map is skipped, and the next   minor     Every requested word is answered, zero where out of range,      ``test=errors``
        status word is taken as its first word.                                       and the error flag is set.
 R8     The SRAM address and mask pins' 0.04 ns slew limit is met by no     minor     Run-time copy of the view without the limit, a maximum          First placement run and the
