@@ -78,3 +78,8 @@ min = 2276000
 [[goal]]
 figure = "bench_band_pixels_per_clock"
 min = 1.6
+
+[[goal]]
+figure = "die_area_um2"
+min = 6037000
+max = 6160000
