@@ -27,7 +27,15 @@ set_tie_cells -high $::env(SYNTH_TIE_HIGH) -low $::env(SYNTH_TIE_LOW)
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
+# SYNTH_PARAMETERS may set top-level parameters (NAME=VALUE ...), as for the
+# measurement of one box unit; the build itself sets none.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 
 # Registers keep their names and their stored polarity, and none is merged or
 # dropped as constant, so that the RTL check pairs them and the scan chains
