@@ -116,6 +116,26 @@ $(SYNTH_NETLIST): $(BLOCK_DIR)/synth.key
 	sed '/max_transition *: *0\.04 *;/d' $(SRAM_KIT_LIB) > $(SRAM_LIB)
 	$(run_synthesis)
 
+# The cost of one box unit: the same synthesis at N_BOXES = 11 and 12, each in
+# a folder of its own, whose counts the size section of the specification
+# uses.
+BOX_COST_DIR := $(REPO_DIR)/build/box-cost
+
+.PHONY: box-cost box-cost-synth
+box-cost:
+	for boxes in 11 12; do $(MAKE) --no-print-directory box-cost-synth BOX_COUNT=$$boxes || exit 1; done
+	@for boxes in 11 12; do \
+	  printf 'N_BOXES %s: ' $$boxes; grep -h '^cells\|^area' $(BOX_COST_DIR)/$$boxes/synth.log | tr '\n' ' '; echo; \
+	done
+
+box-cost-synth: SYNTH_DIR = $(BOX_COST_DIR)/$(BOX_COUNT)
+box-cost-synth: SYNTH_NETLIST = $(BOX_COST_DIR)/$(BOX_COUNT)/netlist.v
+box-cost-synth: SYNTH_PARAMETERS = N_BOXES=$(BOX_COUNT)
+box-cost-synth: $(SETUP_DIR)/setup.mk
+	mkdir -p $(SRAM_VIEWS) $(SYNTH_DIR)
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_KIT_LIB) > $(SRAM_LIB)
+	$(run_synthesis)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
