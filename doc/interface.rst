@@ -115,7 +115,7 @@ after a core reset in section 6.2.
 
 The register map is given below. Addresses count 32-bit words. Bits that a register does not implement read as 0 and
 ignore writes. A write to a read-only register or to any address not listed is out of range: it is dropped and sets
-the error flag. ``N_BOXES`` is the build's box count (12), readable at address 0x006.
+the error flag. ``N_BOXES`` is the build's box count (11), readable at address 0x006.
 
 ==============  ============  ======  ==========  ==================================================
 Address         Name          Access  Reset       Content

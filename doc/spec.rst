@@ -20,8 +20,12 @@ clock domain, and status reads are answered on a 32-bit response stream. The por
 rules are given in the Saentis-ADB interface datasheet.
 
 The block is one flat level named ``saentis_adb`` on sky130hd, with one instance on the chip. ``N_BOXES`` is its sizing
-parameter, 12 in this build and 8 to 16 accepted. Every box is evaluated in every cycle, so the box count never
-changes throughput.
+parameter, 8 to 16 accepted. Every box is evaluated in every cycle, so the box count never changes throughput.
+
+``N_BOXES`` is set to the value that brings the synthesized block nearest its size of about 37,000 cells. At the
+synthesis settings of the layout, one synthesis at 12 boxes gave 38,040 cells and 2,721,278 um2, and one at 11 boxes
+gave 36,792 cells and 2,706,878 um2 (``make box-cost``). One box unit therefore costs 1,248 cells and 14,400 um2.
+Eleven boxes come within 0.6% of the size and twelve lie 2.8% above it, so the build uses ``N_BOXES`` = 11.
 
 2 Pixel function
 ================
@@ -231,7 +235,9 @@ after the first global placement.
 
 The outline is a 4:3 landscape rectangle at 45% starting utilization, macros included, derived from the first
 synthesis as the floorplan datasheet (Saentis-ADB floorplan outline and bank sites) gives it. With 2,276,000 um2 of
-macros and about 445,000 um2 of cells, the core is 2839.58 x 2129.76 um.
+macros and about 445,000 um2 of cells at 12 boxes, the core is 2839.58 x 2129.76 um. The outline was kept when the
+box count went to 11, because the 14,400 um2 of the twelfth box moves the starting utilization only from 45.0% to
+44.8%.
 
 The macros stand in two columns of four, unrotated or mirrored, at the west and east sides, with a logic spine of
 about 1,380 um between them. Port 1 of every macro faces the spine or a P1 gap, where two mirrored macros face each

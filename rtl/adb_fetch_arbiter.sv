@@ -207,6 +207,8 @@ module adb_fetch_arbiter #(
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The registers that only the checks read stand outside synthesis.
+`ifndef SYNTHESIS
   logic       write_now_valid;
   logic [2:0] write_now_bank;
   logic [8:0] write_now_word;
@@ -227,6 +229,12 @@ module adb_fetch_arbiter #(
     if (rst_n) begin
       assert (!(write_now_valid && fetch_en[write_now_bank] && fetch_addr[write_now_bank] == write_now_word))
         else $error("fetch meets a host write on bank %0d word %0d", write_now_bank, write_now_word);
+    end
+  end
+`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       assert (CREDITS >= 1 && CREDITS <= 15)
         else $error("CREDITS is %0d, outside 1 to 15", CREDITS);
       assert (credits <= CREDIT_W'(CREDITS))

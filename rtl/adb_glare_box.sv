@@ -109,21 +109,30 @@ module adb_glare_box (
   // Soft edge
   // ---------------------------------------------------------------------------
 
-  logic [17:0] rise_even;
-  logic [17:0] rise_odd;
+  // Only rise / 4 is used, so the two bits below it are not registered.
+  logic [17:0] rise_full_even;
+  logic [17:0] rise_full_odd;
+  logic [15:0] rise_even;
+  logic [15:0] rise_odd;
 
-  always_ff @(posedge clk) begin
-    rise_even <= slope * distance_even;
-    rise_odd  <= slope * distance_odd;
+  always_comb begin
+    rise_full_even = slope * distance_even;
+    rise_full_odd  = slope * distance_odd;
   end
 
-  // min(256, floor + rise / 4), or 256 for a disabled box
-  function automatic logic [8:0] attenuation(input logic [17:0] rise,
+  always_ff @(posedge clk) begin
+    rise_even <= rise_full_even[17:2];
+    rise_odd  <= rise_full_odd[17:2];
+  end
+
+  // min(256, floor + rise / 4), or 256 for a disabled box; quarter_rise is
+  // rise / 4
+  function automatic logic [8:0] attenuation(input logic [15:0] quarter_rise,
                                              input logic [7:0]  level_floor,
                                              input logic        enable);
     logic [8:0] level;
-    level = {1'b0, level_floor} + {1'b0, rise[9:2]};
-    if (!enable || rise[17:10] != '0 || level[8]) begin
+    level = {1'b0, level_floor} + {1'b0, quarter_rise[7:0]};
+    if (!enable || quarter_rise[15:8] != '0 || level[8]) begin
       return 9'd256;
     end else begin
       return level;

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module adb_glare_mask #(
-  parameter int N_BOXES = 12
+  parameter int N_BOXES = 11
 ) (
   input  logic                  clk,
   input  logic                  scan_en,

@@ -62,31 +62,46 @@ module adb_output_stage #(
   // Attenuation
   // ---------------------------------------------------------------------------
 
-  // value * A is split at bit 4 of A over two cycles
-  logic [23:0] low_even;
-  logic [24:0] high_even;
-  logic [23:0] low_odd;
-  logic [24:0] high_odd;
-  logic [28:0] product_even;
-  logic [28:0] product_odd;
-
-  always_ff @(posedge clk) begin
-    low_even  <= value_even * atten_even[3:0];
-    high_even <= value_even * atten_even[8:4];
-    low_odd   <= value_odd * atten_odd[3:0];
-    high_odd  <= value_odd * atten_odd[8:4];
-  end
+  // value * A is split at bit 4 of A over two cycles. The result takes bits
+  // 27:18 of the product, so the registers keep product bits 27:4 alone: the
+  // low partial product from bit 4 up (its bits 3:0 carry nothing into bit
+  // 4), and the high one below its bit 24 (which only reaches bit 28).
+  logic [23:0] low_full_even;
+  logic [23:0] low_full_odd;
+  logic [24:0] high_full_even;
+  logic [24:0] high_full_odd;
+  logic [19:0] low_even;
+  logic [23:0] high_even;
+  logic [19:0] low_odd;
+  logic [23:0] high_odd;
+  logic [23:0] product_even;
+  logic [23:0] product_odd;
 
   always_comb begin
-    product_even = {4'd0, low_even} + {high_even, 4'd0};
-    product_odd  = {4'd0, low_odd} + {high_odd, 4'd0};
+    low_full_even  = value_even * atten_even[3:0];
+    high_full_even = value_even * atten_even[8:4];
+    low_full_odd   = value_odd * atten_odd[3:0];
+    high_full_odd  = value_odd * atten_odd[8:4];
+  end
+
+  always_ff @(posedge clk) begin
+    low_even  <= low_full_even[23:4];
+    high_even <= high_full_even[23:0];
+    low_odd   <= low_full_odd[23:4];
+    high_odd  <= high_full_odd[23:0];
+  end
+
+  // product bits 27:4
+  always_comb begin
+    product_even = {4'd0, low_even} + high_even;
+    product_odd  = {4'd0, low_odd} + high_odd;
   end
 
   logic        result_valid;
   logic [22:0] result;
 
   assign result_valid = product_valid;
-  assign result       = {product_flags, product_odd[27:18], product_even[27:18]};
+  assign result       = {product_flags, product_odd[23:14], product_even[23:14]};
 
   // ---------------------------------------------------------------------------
   // Output FIFO
@@ -172,6 +187,8 @@ module adb_output_stage #(
 
   // A grant is followed by its result exactly GRANT_TO_RESULT cycles later,
   // and a result that finds the FIFO empty is on the port one cycle after.
+  // The register that only the checks read stands outside synthesis.
+`ifndef SYNTHESIS
   logic [GRANT_TO_RESULT-1:0] grant_history;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,5 +212,6 @@ module adb_output_stage #(
         else $error("output FIFO overflow");
     end
   end
+`endif
 
 endmodule

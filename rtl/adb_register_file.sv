@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module adb_register_file #(
-  parameter int N_BOXES = 12
+  parameter int N_BOXES = 11
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module saentis_adb #(
-  parameter int N_BOXES = 12
+  parameter int N_BOXES = 11
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

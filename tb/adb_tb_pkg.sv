@@ -39,7 +39,7 @@ package adb_tb_pkg;
   localparam int REG_BOX_BASE    = 'h040;
 
   localparam word_t ID_VALUE     = 32'h41444231;
-  localparam int    BUILD_BOXES  = 12;
+  localparam int    BUILD_BOXES  = 11;
 
   localparam int STATUS_COMMIT_PENDING = 0;
   localparam int STATUS_FRAME_ACTIVE   = 1;
