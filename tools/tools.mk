@@ -79,12 +79,11 @@ endef
 # it runs in the real folder with its inputs one folder below. The placed
 # netlist leaves out the taps, and a copy drops the scan outputs, which the
 # reference leaves out too; scan is held off by scan_en = 0. Registers are
-# compared from a reset of both domains and are not paired one to one,
-# since synthesis drops register bits that nothing reads; an x of the RTL is
-# matched exactly.
+# paired one to one, with all pins equal, from any start state; an x of the
+# RTL is matched exactly.
 EQCHECK_DIR = $(realpath $(BLOCK_DIR))/eqcheck
 
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(call run_layout_script,flow/write_netlist.tcl,INPUT_DB=$(BLOCK_DIR)/place.odb PHYSICAL_CELLS="$(TAP_CELL_NAME) $(FILL_CELLS)" OUTPUT_NETLIST=$(EQCHECK_DIR)/in/place_scan.v)
@@ -108,9 +107,7 @@ define run_eqcheck
 	  "clock: ['core_clk', 'fabric_clk']" \
 	  "control_rule: off" \
 	  "constants: {scan_en: 0}" \
-	  "mode: reset" \
-	  "reset: {core_rst_n: 0, fabric_rst_n: 0}" \
-	  "reset_cycles: 4" \
+	  "registers: paired" \
 	  "hints: ['in/stages']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 3600" \
