@@ -238,10 +238,10 @@ $(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.key
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
-# The placed netlist against the RTL, with scan held off and the scan outputs
-# taken off both sides.
+# The placed netlist against the RTL, register by register, with scan held
+# off and the scan outputs taken off both sides.
 equivalence: $(BLOCK_DIR)/place.def
-	$(run_eqcheck)
+	$(run_equivalence)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
