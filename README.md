@@ -48,7 +48,6 @@ Open, as listed in `signoff/pending`:
 
 - early placement (CI): 5.03% of the rows run over 15 um from a tap, against 2%. They are the row ends in the
   hard-blocked edge channels and mouths, which hold no cells; every placed cell lies within 15 um of a tap.
-- the locked limits plan 74,000 cells, twice the requirements' 37,000; the block is sized to the requirements.
 
 Also noted: the core insertion delay (3.37 ns) meets its 3.5 ns limit but not the plan's 3.2 ns budget, and the P0
 gaps are 80.26 um, wider than the plan's 60 um minimum, because narrower gaps overflowed at their mouths
