@@ -50,12 +50,19 @@ signoff-slack: $(BLOCK_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, each run even when an earlier one fails.
+# measure, each run even when an earlier one fails. The release runs the
+# same with the release bars, and records its figures in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BLOCK_DIR)/final.gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
+
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
 OWN_CHECKS := check_clock scan-shift-final four-state-final handoff check_handoff rc-correlation margin-coverage
 
@@ -83,8 +90,18 @@ rc-correlation:
 	  --liberty $(STD_LIB) $(SRAM_LIB) --spef build/signoff/saentis_adb/parasitics/ss_100C_1v60.spef \
 	  --threads 4 --out build/rc-correlation
 
+# The stage slacks of this layout join the table as its last row, unless the
+# table already ends with them, and the last three runs are judged.
+MARGIN_DIR := build/margin-coverage
+
 margin-coverage:
-	$(PYTHON) scripts/margin_coverage.py check
+	mkdir -p $(MARGIN_DIR)
+	$(PYTHON) scripts/margin_coverage.py row this_layout --flow-logs $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base \
+	  --signoff-report build/signoff/$(BLOCK)/report.json > $(MARGIN_DIR)/this_layout.tsv
+	cp runs/stage_wns.tsv $(MARGIN_DIR)/stage_wns.tsv
+	if [ "$$(tail -1 runs/stage_wns.tsv | cut -f2-)" != "$$(cut -f2- $(MARGIN_DIR)/this_layout.tsv)" ]; then \
+	  cat $(MARGIN_DIR)/this_layout.tsv >> $(MARGIN_DIR)/stage_wns.tsv; fi
+	$(PYTHON) scripts/margin_coverage.py check --runs $(MARGIN_DIR)/stage_wns.tsv
 
 #------------------------------------------------------------------------------
 # Layout picture
