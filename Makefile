@@ -23,8 +23,52 @@ SETUP_DIR    := $(CURDIR)/build/setup
 $(SETUP_DIR)/setup.mk: flow/setup/tech_setup.py
 	$(PYTHON) flow/setup/tech_setup.py --pdk-root $(PDK_ROOT) --out $(SETUP_DIR)
 
-.PHONY: setup
+.PHONY: setup setup-check setup-check-case
 setup: $(SETUP_DIR)/setup.mk
+
+# The generator is run from an empty folder into a fresh one, and every file
+# must equal the build's copy. setup.mk names its own folder, so that path
+# is replaced by SETUP_DIR on both sides before the comparison. The build's
+# copy is left as it is, so that it can be found stale.
+SETUP_CHECK_AGAINST ?= $(SETUP_DIR)
+
+setup-check:
+	@fresh=$$(mktemp -d); status=0; \
+	mkdir $$fresh/run $$fresh/compare; \
+	( cd $$fresh/run && $(PYTHON) $(CURDIR)/flow/setup/tech_setup.py --pdk-root $(PDK_ROOT) --out $$fresh/setup ) \
+	  || status=1; \
+	for side in setup:$$fresh/setup build:$(SETUP_CHECK_AGAINST); do \
+	  name=$${side%%:*}; folder=$${side#*:}; mkdir $$fresh/compare/$$name; \
+	  [ -d $$folder ] || { echo "setup-check: no folder $$folder"; status=1; continue; }; \
+	  for file in $$(find $$folder -maxdepth 1 -type f -printf '%f\n'); do \
+	    sed "s|$$folder/|SETUP_DIR/|g" $$folder/$$file > $$fresh/compare/$$name/$$file; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  diff -r $$fresh/compare/setup $$fresh/compare/build && \
+	    echo "setup-check: $$(ls $$fresh/compare/setup | wc -l) files equal to $(patsubst $(CURDIR)/%,%,$(SETUP_CHECK_AGAINST))" \
+	    || status=1; \
+	fi; \
+	rm -rf $$fresh; \
+	[ $$status -eq 0 ] && echo "SETUP CHECK PASS" || { echo "SETUP CHECK FAIL"; exit 1; }
+
+# A copy of the set-up with the fast corner's met1 capacitance changed must
+# be refused on that line.
+SETUP_CASE_DIR := $(CURDIR)/build/setup-check-case
+
+setup-check-case:
+	rm -rf $(SETUP_CASE_DIR)
+	mkdir -p $(SETUP_CASE_DIR)
+	$(PYTHON) flow/setup/tech_setup.py --pdk-root $(PDK_ROOT) --out $(SETUP_CASE_DIR)/setup > /dev/null
+	patch -s -d $(SETUP_CASE_DIR)/setup -p1 < tests/cases/setup_fast_met1.patch
+	@$(MAKE) --no-print-directory setup-check SETUP_CHECK_AGAINST=$(SETUP_CASE_DIR)/setup \
+	  > $(SETUP_CASE_DIR)/result.txt 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^> set_layer_rc -corner fast -layer met1 ' $(SETUP_CASE_DIR)/result.txt \
+	   && grep -q '^SETUP CHECK FAIL' $(SETUP_CASE_DIR)/result.txt; then \
+	  echo "PASS  changed fast-corner met1 capacitance refused"; \
+	else \
+	  echo "FAIL  changed set-up not found, see $(SETUP_CASE_DIR)/result.txt"; exit 1; \
+	fi
 
 include tools/tools.mk
 include tools/sim.mk
@@ -64,9 +108,10 @@ signoff: $(BLOCK_DIR)/final.gds
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
-OWN_CHECKS := check_clock scan-shift-final four-state-final handoff check_handoff rc-correlation margin-coverage
+OWN_CHECKS := check_clock clock-latency scan-shift-final four-state-final handoff check_handoff rc-correlation \
+              margin-coverage setup-check
 
-.PHONY: signoff-own scan-shift-final four-state-final rc-correlation margin-coverage
+.PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
 signoff-own:
 	@passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
@@ -82,13 +127,46 @@ scan-shift-final:
 four-state-final:
 	$(MAKE) --no-print-directory four-state CHECK_DB=$(BLOCK_DIR)/final.odb
 
-# The set-up's slow-corner layer RC against the parasitics of the last full
-# sign-off run, on the same layout.
-rc-correlation:
-	$(PYTHON) scripts/rc_correlation.py --corner slow --design $(BLOCK_DIR)/final.def \
+# The set-up's layer RC against the parasitics of the last full sign-off run,
+# on the same layout: setup paths at the slow corner and hold paths at the
+# fast one, each corner in a session of its own. Both run even when the first
+# fails.
+RC_EXTRACTED := build/signoff/saentis_adb/parasitics
+
+# Arguments: corner, cell Liberty, sign-off corner
+define rc_correlation_run
+	$(PINNED) $(PYTHON) scripts/rc_correlation.py --corner $(1) --design $(BLOCK_DIR)/final.def \
 	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_VIEWS)/$(SRAM_NAME).lef --sdc constraints/func.sdc \
-	  --liberty $(STD_LIB) $(SRAM_LIB) --spef build/signoff/saentis_adb/parasitics/ss_100C_1v60.spef \
-	  --threads 4 --out build/rc-correlation
+	  --liberty $(2) $(SRAM_LIB) --spef $(RC_EXTRACTED)/$(3).spef \
+	  --threads $(THREADS) --out build/rc-correlation/$(1)
+endef
+
+rc-correlation:
+	@failed=0; \
+	$(call rc_correlation_run,slow,$(STD_LIB),ss_100C_1v60) || failed=$$((failed + 1)); \
+	$(call rc_correlation_run,fast,$(FAST_STD_LIB),ff_n40C_1v95) || failed=$$((failed + 1)); \
+	echo "rc-correlation: $$failed of 2 corners failed"; \
+	[ $$failed -eq 0 ]
+
+# Each kept bad input must be refused: a path 8% slow with 12% more
+# capacitance, a path to another endpoint, and a setup path where the fast
+# corner compares hold paths.
+RC_CASES := slow:rc_correlation_mismatch slow:rc_correlation_other_path fast:rc_correlation_setup_path
+
+rc-correlation-cases:
+	@failed=0; \
+	for entry in $(RC_CASES); do \
+	  corner=$${entry%%:*}; case=$${entry#*:}; \
+	  verdict=$$($(PYTHON) scripts/rc_correlation.py --corner $$corner --judge tests/cases/$$case 2>&1); status=$$?; \
+	  echo "$$verdict" | grep -E '^(fail|rc_correlation):'; \
+	  verdict=$$(echo "$$verdict" | tail -1); \
+	  if [ $$status -eq 1 ] && [ "$$verdict" = "RC CORRELATION FAIL" ]; then \
+	    echo "PASS  $$case refused at the $$corner corner"; \
+	  else \
+	    echo "FAIL  $$case not refused at the $$corner corner (exit $$status)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # The stage slacks of this layout join the table as its last row, unless the
 # table already ends with them, and the last three runs are judged.
@@ -119,8 +197,9 @@ picture:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools signoff-function sim-cases place check_floorplan check_floorplan_case check_clock_case \
-            scan-shift four-state check_handoff_case equivalence signoff-early
+CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function sim-cases place \
+            check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
+            equivalence signoff-early
 
 .PHONY: ci
 ci:
@@ -148,5 +227,8 @@ help:
 	@echo "make check_clock [CLOCK_STAGE=cts] | check_clock_case   clock tree check"
 	@echo "make scan-shift | four-state                    own netlist checks"
 	@echo "make scan-shift-cases | four-state-case         their bad inputs"
+	@echo "make setup | setup-check | setup-check-case      technology set-up and its check"
+	@echo "make rc-correlation | rc-correlation-cases       layer RC against extraction, both corners"
+	@echo "make clock-latency                               clock insertion at slow and fast, for the chip"
 	@echo "make signoff-function | signoff-slack | signoff  sign-off runs"
 	@echo "make ci                                          what CI runs"

@@ -224,7 +224,8 @@ from datatype 16 to the drawing datatype 20 by ``flow/gds_pins.py``.
 8 Clock insertion check
 =======================
 
-``scripts/clock_insertion.tcl`` measures, at the slow corner, the insertion
+``scripts/clock_insertion.tcl`` measures, at one corner (slow unless
+``CORNER=fast`` is set with the fast cell Liberty), the insertion
 delay to every flop and every macro clock pin, the skew between the earliest
 and the latest of them, and how far the registers on port paths lie from the
 mean arrival of the flops. It fails above 3.5 ns, 0.6 ns and 0.3 ns, and when
@@ -234,6 +235,12 @@ SPEF, an extraction or the placement estimate::
 
     make check_clock                  # final layout, final.spef
     make check_clock CLOCK_STAGE=cts  # the tree after repair, estimate
+    make clock-latency                # final layout, slow and fast, sign-off's SPEF
+
+``make clock-latency`` runs the slow and the fast corner each in a session of
+its own, with the parasitics of the last full sign-off run, and gives the
+latencies of the integration notes (Saentis-ADB integration notes,
+section 3.1).
 
 The kept bad case, ``tests/cases/clock_insertion_bad``, has a flop behind a
 chain of 30 buffers and one on the pin, and must fail on both insertion and

@@ -14,8 +14,8 @@ The technology set-up adapts the flow's stock sky130hd platform to the
 lighting line's sign-off. It is written at every build by
 ``flow/setup/tech_setup.py`` from the installed kit and the stock platform
 files, and it names nothing of any one block, so another block on the same
-kit can take it unchanged. Against the stock platform it only removes cells or
-tightens values.
+kit can take it unchanged (section 7). Against the stock platform it only
+removes cells or tightens values.
 
 The set-up is written with this command::
 
@@ -274,7 +274,8 @@ met3   33%                  35%
 At the fast corner the values follow the minimum rules, and some lie above
 the stock values (met1 R by 5%, met5 C by 18%). The fast corner is held to
 sign-off's extraction with the same rules by the correlation check, not to the
-stock values, which were fitted for one corner.
+stock values, which were fitted for one corner. On the block its values pass
+on setup paths and miss on short hold paths (section 5.1).
 
 li1 keeps its stock values, because ``layer_rc.tcl`` sources the stock file
 first and signals are not routed on li1.
@@ -323,27 +324,33 @@ sign-off run and the two before it.
 ------------------
 
 ``scripts/rc_correlation.py`` holds the set-up's layer RC to sign-off's
-extraction on a routed layout, at one corner. It extracts the layout again
+extraction on a routed layout, one corner a run. It extracts the layout again
 with ``layer_rc_CORNER.rules``, which gives every met1 to met5 wire the
 set-up's R and C per length, in the same OpenROAD extractor that sign-off
-uses. Both sets of parasitics are then timed in OpenROAD with the mode's
-constraints and propagated clocks. For each of the 200 worst setup endpoints
-under sign-off's parasitics, the data path delay (from the launching clock
-pin or input port to the endpoint) is compared. The check passes when the
-following hold:
+uses. Both sets of parasitics are then timed in OpenROAD with the corner's
+cell Liberty, the mode's constraints and propagated clocks. The paths compared
+are the 200 worst setup paths at the slow corner, whose RC closes setup, and
+the 200 worst hold paths at the fast corner, whose RC drives hold repair
+(``--check`` takes the other kind). For each path under sign-off's
+parasitics, the data path delay (from the launching clock pin or input port
+to the endpoint) is compared. The check passes when the following hold:
 
 - every path delay is within 5% of sign-off's,
 - the total capacitance of all nets is within 10% of sign-off's,
 - at least 99% of the extracted nets are in both files.
 
 A layout with fewer constrained endpoints is compared on all of them, with a
-note. An example for the slow corner::
+note. An example for the fast corner::
 
-    python3 scripts/rc_correlation.py --corner slow \
+    python3 scripts/rc_correlation.py --corner fast \
         --design build/flow/results/6_final.def --lef TECH.lef CELLS.lef SRAM.lef \
-        --sdc constraints/func.sdc --liberty SS_CELLS.lib SRAM.lib \
-        --spef build/signoff/saentis_adb/parasitics/ss_100C_1v60.spef \
+        --sdc constraints/func.sdc --liberty FF_CELLS.lib SRAM.lib \
+        --spef build/signoff/saentis_adb/parasitics/ff_n40C_1v95.spef \
         --flow-db build/flow/results/6_final.odb
+
+``make rc-correlation`` runs both corners on the final layout against the
+parasitics of the last full sign-off run, each corner in a run of its own,
+and fails when either misses.
 
 Results and per-path tables go to ``build/setup/correlation/CORNER``. With
 ``--flow-db``, the flow's own estimate from its global routes, made by the
@@ -353,8 +360,10 @@ lengths as well as the layer RC.
 
 The check was run on two routed layouts of the flow's ``gcd`` example, one
 made by OpenROAD and a sparser one by the project's place-and-route tool,
-against extraction made the way sign-off makes it. The results are given
-below, with the stock values for comparison at the slow and fast corners.
+against extraction made the way sign-off makes it. These runs compared setup
+paths at every corner, before the fast corner took hold paths. The results
+are given below, with the stock values for comparison at the slow and fast
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +453,38 @@ reads high while path delays stay within 2.4%. The global-route estimate read
 +36% in capacitance and +6.5% in mean path delay on the OpenROAD layout,
 because global routes on met1 were twice as long as the detailed routes.
 
-Two bad inputs are kept. Each must end in ``RC CORRELATION FAIL`` with exit
-code 1::
+On the block, the layout of run r16 gave the results below. They are taken
+from the run record Layer RC against sign-off extraction at both corners,
+sections 1 and 2, which also holds the trials of other fast-corner values.
+
+======  ============  ==========  ==========  ===========  ===========  =======
+Corner  Paths         Mean (%)    Worst (%)   Within 5%    Capacitance  Verdict
+======  ============  ==========  ==========  ===========  ===========  =======
+slow    200 setup     +0.60       +2.22       200          +0.89%       pass
+fast    200 hold      +0.91       +5.98       195          -2.60%       fail
+fast    200 setup     -1.44       -2.63       200          -2.60%       pass
+slow    200 hold      +1.05       +9.96       192          +0.89%       fail
+======  ============  ==========  ==========  ===========  ===========  =======
+
+A hold path of 0.2 to 0.4 ns at the fast corner is mostly one net, and a net
+with fewer or more neighbours than section 3.2 assumes reads up to a quarter
+high or low in capacitance. The set-up's one value per layer therefore misses
+the 5% limit on a few short hold paths at either corner. At the fast corner
+the estimate errs by at most 14 ps, which the 0.15 ns hold margin of repair
+covers. The set-up was
+left unchanged, and the fast corner's verdict stands as a fail until the
+measure for hold paths is settled (section 8).
+
+Three bad inputs are kept, and ``make rc-correlation-cases`` runs them. Each
+must end in ``RC CORRELATION FAIL`` with exit code 1::
 
     python3 scripts/rc_correlation.py --judge tests/cases/rc_correlation_mismatch
     python3 scripts/rc_correlation.py --judge tests/cases/rc_correlation_other_path
+    python3 scripts/rc_correlation.py --corner fast --judge tests/cases/rc_correlation_setup_path
 
 The first has a path 8% slow and 12% more capacitance, the second reports a
-path to another endpoint than sign-off's.
+path to another endpoint than sign-off's, and the third reports a setup path
+where the fast corner compares hold paths.
 
 5.2 Margin coverage
 -------------------
@@ -521,15 +554,104 @@ following:
 - The flow hooks are sourced inside a procedure. Each stage sets
   ``SETUP_SLACK_MARGIN`` from ``::setup_margin_ns`` before its repair.
 
-7 Open points
+7 Adoption by another block
+===========================
+
+7.1 Input and output
+--------------------
+
+The set-up has one input, the installed kit: the sky130A PDK with
+``sky130_fd_sc_hd`` under ``$PDK_ROOT`` and the flow's stock sky130hd platform
+under ``$FLOW_HOME``. The generator reads no RTL, constraint, floorplan or
+layout of any block, and it writes the files of section 1. The next lighting
+block on this kit takes the generator and the checks of section 5 unchanged.
+
+The figures are divided as shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Owner
+   * - Don't-use list, clock cells, tap, tie and fill cells
+     - The kit. Taken unchanged.
+   * - Layer RC of each corner
+     - The kit. Taken unchanged.
+   * - Setup margins (section 4)
+     - The adopting block. They scale with its clock period, the
+       wire-dependent part of its critical paths and its skew budget.
+   * - RC correlation of both corners (section 5.1)
+     - The adopting block. It is run again on its own routed layouts
+       against its own sign-off extraction.
+   * - Margin coverage (section 5.2)
+     - The adopting block, from its own runs.
+
+The margins of section 4 are the only values in the generator that come from
+a block's timing rather than from the kit. They are derived from the
+wire-dependent delay W of the critical paths and the skew budget S as
+follows, each rounded up to 0.05 ns:
+
+- global route: 0.05 W plus 0.05 ns for detailed-routing detours,
+- clock tree: the global-route margin plus 0.05 W,
+- placement: the clock-tree margin plus S / 2.
+
+With W = 2.9 ns and S = 0.45 ns this gives the 0.20, 0.35 and 0.60 ns of
+section 4. A block whose figures give the same margins takes
+``SETUP_MARGINS`` unchanged. Otherwise it sets its own, and records the
+derivation with its margin table.
+
+7.2 Procedure
+-------------
+
+The adopting block proceeds as follows:
+
+1. Take ``flow/setup/tech_setup.py``, ``scripts/rc_correlation.py``,
+   ``scripts/rc_correlation.tcl`` and ``scripts/margin_coverage.py``
+   unchanged, with their bad inputs.
+2. Write the set-up into the build folder (section 1) and run
+   ``make setup-check`` (section 7.3).
+3. Include ``setup.mk`` in the flow configuration, name the corners ``slow``,
+   ``typical`` and ``fast``, and source ``margins.tcl`` in the repair hooks
+   (section 6).
+4. Derive the margins for the block's period, paths and skew budget
+   (section 7.1).
+5. After each full sign-off run, run the RC correlation at both corners and
+   the margin coverage, and record them.
+
+The margin table and the correlation records of both corners are hand-off
+items of the block.
+
+7.3 Set-up check
+----------------
+
+``make setup-check`` shows that the set-up depends on the kit alone. It runs
+the generator from an empty temporary folder into a fresh one and compares
+every file with ``build/setup``. ``setup.mk`` names its own folder in
+``LAYER_PARASITICS_FILE``, so that path is replaced by a placeholder on both
+sides before the comparison. The check fails on any other difference, on a
+file that only one side has and when the generator stops. On this build it
+gave::
+
+    setup-check: 10 files equal to build/setup
+    SETUP CHECK PASS
+
+``make setup-check-case`` applies ``tests/cases/setup_fast_met1.patch`` to a
+fresh copy, which raises the fast corner's met1 capacitance, and the check
+must fail on that line.
+
+8 Open points
 =============
 
-The following have not been checked yet:
+The following are open:
 
-- The RC correlation and the margin coverage have not run on a routed
-  Saentis-ADB layout. Until then the margins are starting values.
-- The capacitance model reads 22% high on a sparse layout (section 5.1). If
-  the correlation on the block reads high by more than 10%, the two
-  constants of section 3.2 are lowered in the generator.
+- The fast corner misses the 5% limit on 5 of its 200 hold paths (section
+  5.1). The hold paths need a measure that one value per layer can meet, for
+  example an absolute bound taken from the hold margin, and until one is
+  chosen ``make rc-correlation`` fails.
+- The fast values lie 3% to 9% below extraction on met1, met2 and met4 of
+  the block, where the slow ones lie within 3%. Diagonal coupling, which
+  section 3.2 leaves out, may be part of the cause. It has not been tried.
+- The typical corner has not been correlated on the block.
 - The SRAM macros have typical Liberty only, so every path through them in
   the correlation is an estimate.

@@ -287,7 +287,7 @@ CLOCK_DEF        = $(BLOCK_DIR)/final.def
 CLOCK_PARASITICS = spef:$(BLOCK_DIR)/final.spef
 endif
 
-.PHONY: check_clock check_clock_case
+.PHONY: check_clock check_clock_case clock-latency
 check_clock: $(CLOCK_LAYOUT)
 	LAYOUT_DEF=$(CLOCK_DEF) LEF_FILES="$(CLOCK_LEFS)" LIB_FILES="$(CLOCK_LIBS)" \
 	SDC_FILE=$(REPO_DIR)/constraints/func.sdc PARASITICS=$(CLOCK_PARASITICS) \
@@ -304,3 +304,28 @@ check_clock_case: $(SETUP_DIR)/setup.mk
 	  if [ $$status -eq 1 ] && grep -q '^FAULT clock core_clk: insertion delay' $(BLOCK_DIR)/check_clock_case.txt && \
 	     grep -q '^FAULT clock core_clk: skew' $(BLOCK_DIR)/check_clock_case.txt; then \
 	    echo "bad clock case refused, as it must be"; else echo "bad clock case passed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Clock latency for the chip
+# ----------------------------------------------------------------------------
+# Insertion of each clock on the final layout at the slow and the fast
+# corner, each in a session of its own, with the parasitics that sign-off
+# extracted at that corner. The chip balances its side of the port paths to
+# these latencies.
+LATENCY_PARASITICS ?= $(REPO_DIR)/build/signoff/$(BLOCK)/parasitics
+
+# Arguments: corner, cell Liberty, sign-off corner
+define clock_latency_run
+	CORNER=$(1) LAYOUT_DEF=$(BLOCK_DIR)/final.def LEF_FILES="$(CLOCK_LEFS)" LIB_FILES="$(2) $(SRAM_LIB)" \
+	SDC_FILE=$(REPO_DIR)/constraints/func.sdc PARASITICS=spef:$(LATENCY_PARASITICS)/$(3).spef \
+	$(PINNED) $(CHECK_CLOCK) > $(REPORT_DIR)/clock_latency_$(1).txt 2>&1; \
+	  status=$$?; grep -E '^(corner|clock|insertion|skew|port regs|FAULT|CLOCK)' $(REPORT_DIR)/clock_latency_$(1).txt; \
+	  [ $$status -eq 0 ]
+endef
+
+clock-latency: $(BLOCK_DIR)/final.gds
+	@mkdir -p $(REPORT_DIR); failed=0; \
+	( $(call clock_latency_run,slow,$(STD_LIB),ss_100C_1v60) ) || failed=$$((failed + 1)); \
+	( $(call clock_latency_run,fast,$(FAST_STD_LIB),ff_n40C_1v95) ) || failed=$$((failed + 1)); \
+	echo "clock-latency: $$failed of 2 corners failed"; \
+	[ $$failed -eq 0 ]

@@ -53,4 +53,5 @@ Record                         Runs
 ``clock_tree_builder.rst``     r08: first complete pass, tree builder
 ``clock_tree_designed.rst``    r09 to r16: designed core clock tree
 ``signoff_full.rst``           r16: the full sign-off run of the last layout
+``rc_correlation_fast.rst``    r16: layer RC against extraction, both corners
 =============================  ===========================================

@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
-# clock_insertion.tcl  Clock insertion delay and skew at the slow corner
+# clock_insertion.tcl  Clock insertion delay and skew at one corner
 # ----------------------------------------------------------------------------
 # Run as: openroad -exit scripts/clock_insertion.tcl, with LAYOUT_DEF,
-# LEF_FILES, LIB_FILES, SDC_FILE and PARASITICS in the environment. Prints
+# LEF_FILES, LIB_FILES, SDC_FILE and PARASITICS in the environment, and
+# CORNER (slow or fast, default slow) naming the corner of LIB_FILES. Prints
 # the figures of each clock and every fault, and exits with 1 on a fault or
 # on anything that keeps the check from running.
 
@@ -14,6 +15,7 @@ set skew_limit        0.60
 set port_spread_limit 0.30
 set clock_names       {core_clk fabric_clk}
 set port_patterns     {in_* rsp_* pix_* frame_sync}
+set corner_names      {slow ss_100C_1v60 fast ff_n40C_1v95}
 
 set faults {}
 proc fault {text} { lappend ::faults $text }
@@ -38,10 +40,10 @@ proc readable {path} {
 # ----------------------------------------------------------------------------
 # The tree is measured without the SDC's derates, which scale early and late
 # arrivals apart and would count on-chip variation as skew.
-proc load_design {} {
+proc load_design {corner} {
   foreach lef [setting LEF_FILES] { read_lef [readable $lef] }
-  define_corners slow
-  foreach liberty [setting LIB_FILES] { read_liberty -corner slow [readable $liberty] }
+  define_corners $corner
+  foreach liberty [setting LIB_FILES] { read_liberty -corner $corner [readable $liberty] }
   read_def [readable [setting LAYOUT_DEF]]
 
   # Port budgets are not needed here, so the SDC takes the clocks as ideal.
@@ -180,9 +182,15 @@ proc judge_clock {name members registers} {
 }
 
 proc measure {} {
-  global clock_names port_patterns
-  set note [load_design]
-  puts "corner ss_100C_1v60, parasitics: $note, derates left out"
+  global clock_names port_patterns corner_names
+  set corner slow
+  if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} { set corner $::env(CORNER) }
+  if {![dict exists $corner_names $corner]} { stop "CORNER must be one of [dict keys $corner_names], not $corner" }
+  set note [load_design $corner]
+  if {![llength [get_libs -quiet *[dict get $corner_names $corner]*]]} {
+    stop "LIB_FILES hold no library of [dict get $corner_names $corner]"
+  }
+  puts "corner [dict get $corner_names $corner], parasitics: $note, derates left out"
   set sinks [tree_sinks $clock_names]
   set registers [port_registers $port_patterns]
   foreach name $clock_names {

@@ -17,6 +17,11 @@ CAPACITANCE_LIMIT_PCT = 10.0
 PATH_COUNT = 200
 MATCHED_NETS_PCT = 99.0
 
+# Paths judged at each corner: setup where the slow RC closes timing, hold
+# where the fast RC drives hold repair.
+CHECK_OF_CORNER = {"slow": "setup", "typical": "setup", "fast": "hold"}
+PATH_TYPE = {"setup": "max", "hold": "min"}
+
 HERE = Path(__file__).resolve().parent
 
 
@@ -55,6 +60,7 @@ def run_session(args, session, out, tool, design):
         "RC_SPEF": str(args.spef.resolve()),
         "RC_CUTS": read_cuts(args.setup / f"rc_{args.corner}.tcl"),
         "RC_COUNT": str(args.paths),
+        "RC_DELAY": PATH_TYPE[args.check],
     })
     command = [tool, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(HERE / "rc_correlation.tcl")]
     log = out / f"{session}.log"
@@ -72,11 +78,13 @@ def run_session(args, session, out, tool, design):
         raise CannotJudge(f"the {session} session failed (exit {result.returncode}); see {log}")
 
 
-def worst_paths(out, count):
+def worst_paths(out, count, check_kind):
     """The worst paths under sign-off's parasitics, one per start and end, across path groups."""
     found = {}
     for index, check in enumerate(read_checks(out / "extracted_paths.json")):
         path = describe(check, f"extracted path {index}")
+        if path["type"] != PATH_TYPE[check_kind]:
+            raise CannotJudge(f"extracted path {index} is a {path['type']} path, not a {check_kind} path")
         key = (path["from"], path["to"])
         if key not in found or path["slack"] < found[key]["slack"]:
             found[key] = path
@@ -115,6 +123,7 @@ def describe(check, where):
         first = launch[-1] if launch else points[0]
         last = points[-1]
         return {
+            "type": check["path_type"],
             "from": ("pin" if first["instance"] else "port", first["pin"]),
             "to": ("pin" if last["instance"] else "port", last["pin"]),
             "delay": (check["data_arrival_time"] - start_time) * 1e9,
@@ -159,13 +168,16 @@ def read_spef_totals(path):
 # Judgement
 # ---------------------------------------------------------------------------
 
-def compare_paths(out, session, extracted):
+def compare_paths(out, session, extracted, check_kind):
     rows = []
     for index, path in enumerate(extracted):
         checks = read_checks(out / session / f"{index}.json")
         if len(checks) != 1:
             raise CannotJudge(f"{session} path {index} ({path['from'][1]} to {path['to'][1]}) was reported {len(checks)} times")
         estimate = describe(checks[0], f"{session} path {index}")
+        if estimate["type"] != PATH_TYPE[check_kind]:
+            raise CannotJudge(f"{session} path {index} ({path['from'][1]} to {path['to'][1]}) is a "
+                              f"{estimate['type']} path, not a {check_kind} path")
         if estimate["from"] != path["from"] or estimate["to"] != path["to"]:
             raise CannotJudge(f"{session} path {index} runs from {estimate['from'][1]} to {estimate['to'][1]}, "
                               f"not from {path['from'][1]} to {path['to'][1]}")
@@ -185,19 +197,19 @@ def compare_capacitance(estimated_caps, extracted_caps):
     return (len(estimated_caps), len(extracted_caps), matched_pct, total_estimated, total_extracted, error)
 
 
-def judge(out, count, session):
-    rows = compare_paths(out, session, worst_paths(out, count))
+def judge(out, count, session, check_kind):
+    rows = compare_paths(out, session, worst_paths(out, count, check_kind), check_kind)
     caps = compare_capacitance(read_spef_totals(out / f"{session}.spef"), read_spef_totals(out / "extracted.spef"))
     return rows, caps
 
 
-def report(rows, caps, count, title, judged):
+def report(rows, caps, count, title, judged, check_kind):
     errors = [error for *_, error in rows]
     worst = max(rows, key=lambda row: abs(row[2]))
     within = sum(1 for error in errors if abs(error) <= DELAY_LIMIT_PCT)
     estimated_nets, extracted_nets, matched_pct, total_estimated, total_extracted, cap_error = caps
     figures = [
-        ("paths compared", f"{len(rows)}"),
+        ("paths compared", f"{len(rows)} {check_kind} paths"),
         ("delay error mean", f"{sum(errors) / len(errors):+.2f} %"),
         ("delay error worst", f"{worst[2]:+.2f} %  ({worst[0]['from'][1]} to {worst[0]['to'][1]}, "
                               f"{worst[1]['delay']:.3f} ns against {worst[0]['delay']:.3f} ns)"),
@@ -239,7 +251,10 @@ def main():
     parser.add_argument("--flow-db", type=Path, help="the flow's own database with its global routes (optional)")
     parser.add_argument("--judge-global-route", action="store_true",
                         help="hold the global-route estimate of --flow-db to the limits too")
-    parser.add_argument("--corner", default="slow", help="corner of the set-up (default: slow)")
+    parser.add_argument("--corner", default="slow", choices=sorted(CHECK_OF_CORNER),
+                        help="corner of the set-up (default: slow)")
+    parser.add_argument("--check", choices=sorted(PATH_TYPE),
+                        help="paths to compare (default: setup at slow and typical, hold at fast)")
     parser.add_argument("--setup", type=Path, default=Path("build/setup"))
     parser.add_argument("--out", type=Path, help="work folder (default: build/setup/correlation/CORNER)")
     parser.add_argument("--paths", type=int, default=PATH_COUNT)
@@ -247,6 +262,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each session")
     parser.add_argument("--judge", type=Path, metavar="FOLDER", help="judge the files of an earlier run in FOLDER")
     args = parser.parse_args()
+    args.check = args.check or CHECK_OF_CORNER[args.corner]
 
     sessions = [("layer_rc", "layer RC on the routed wires", True)]
     global_route = ("global_route", "global-route estimate" + ("" if args.judge_global_route else " (not judged)"),
@@ -278,13 +294,14 @@ def main():
 
             # Sign-off's extraction is read by the open timer, as sign-off does.
             run_session(args, "extracted", out, "openroad", args.design)
-            write_pairs(worst_paths(out, args.paths), out)
+            write_pairs(worst_paths(out, args.paths, args.check), out)
             run_session(args, "layer_rc", out, "openroad", args.design)
             if args.flow_db:
                 # The flow's own tool, as the make include names it, reads its database.
                 run_session(args, "global_route", out, os.environ.get("OPENROAD_EXE", "openroad"), args.flow_db)
                 sessions.append(global_route)
-        results = [(session, title, judged, *judge(out, args.paths, session)) for session, title, judged in sessions]
+        results = [(session, title, judged, *judge(out, args.paths, session, args.check))
+                   for session, title, judged in sessions]
     except CannotJudge as error:
         print(f"rc_correlation: cannot judge: {error}", file=sys.stderr)
         print("RC CORRELATION FAIL")
@@ -295,7 +312,7 @@ def main():
     for session, title, judged, rows, caps in results:
         if not args.judge:
             write_table(rows, out / f"{session}_paths.tsv")
-        lines, reasons = report(rows, caps, args.paths, title, judged)
+        lines, reasons = report(rows, caps, args.paths, f"{args.corner} corner, {title}", judged, args.check)
         text += lines + [""]
         failed += reasons
     text += [f"fail: {reason}" for reason in failed]

@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
-# rc_correlation.tcl  Worst setup paths under each set of parasitics
+# rc_correlation.tcl  Worst paths under each set of parasitics
 # ---------------------------------------------------------------------------
 
 set session $::env(RC_SESSION)
 set corner $::env(RC_CORNER)
 set out $::env(RC_OUT)
+set delay $::env(RC_DELAY)
 
 # Design
 define_corners $corner
@@ -61,7 +62,7 @@ switch $session {
 
 # Worst paths
 if {$session eq "extracted"} {
-  report_checks -path_delay max -group_path_count $::env(RC_COUNT) -format json > [file join $out extracted_paths.json]
+  report_checks -path_delay $delay -group_path_count $::env(RC_COUNT) -format json > [file join $out extracted_paths.json]
   exit
 }
 
@@ -81,7 +82,7 @@ while {[gets $stream line] >= 0} {
   } else {
     set to [get_pins $to_name]
   }
-  report_checks -path_delay max -from $from -to $to -format json > [file join $out $session $index.json]
+  report_checks -path_delay $delay -from $from -to $to -format json > [file join $out $session $index.json]
   incr index
 }
 close $stream

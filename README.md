@@ -32,7 +32,8 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 | Grant to pixel output | <= 10 cycles | 9 cycles, asserted in the RTL | bench, all runs |
 | Outline | 4:3 at 45% starting utilization | 1.3333 at 45.00% | CI, floorplan check |
 | Placed setup slack, ideal clocks, ss | >= -0.625 ns | +0.924 ns (core_clk), +4.912 ns (fabric_clk) | CI |
-| Layer RC against extraction | 5% on 200 paths, 10% on capacitance | 2.22% worst, 0.89% | r16, `make rc-correlation` |
+| Layer RC against extraction, slow (setup paths) | 5% on 200 paths, 10% on capacitance | 2.22% worst, 0.89% | r16, `make rc-correlation` |
+| Layer RC against extraction, fast (hold paths) | 5% on 200 paths, 10% on capacitance | missed: 5.98% worst, 195 of 200 within; -2.60% | r16, `make rc-correlation` |
 | Stage margins against sign-off | cover the loss | covered on r14 to r16 | `make margin-coverage` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 96.7%, 100% | r16 |
 
@@ -40,9 +41,10 @@ Timing through the SRAMs rests on their typical-only view with a 10% derate, so 
 
 The sign-off command gave SIGNOFF PASS on run r16 (29 checks passed; frozen, rebuilt, levels, faults and record not
 applicable), and the project's own checks pass on the same layout rebuilt from a clean clone: clock insertion and
-skew, scan shift through all eight chains, four-state on RTL and netlist, hand-off views, RC correlation and margin
-coverage. These ran as separate commands; one `make signoff` from a clean checkout, which runs them all in one go, has
-not been run yet.
+skew, scan shift through all eight chains, four-state on RTL and netlist, hand-off views, the slow corner's RC
+correlation and margin coverage. These ran as separate commands; one `make signoff` from a clean checkout, which runs
+them all in one go, has not been run yet. The RC correlation now covers the fast corner as well, and misses there
+(below).
 
 Open, as listed in `signoff/pending`:
 
@@ -51,7 +53,13 @@ Open, as listed in `signoff/pending`:
 
 Also noted: the core insertion delay (3.37 ns) meets its 3.5 ns limit but not the plan's 3.2 ns budget, and the P0
 gaps are 80.26 um, wider than the plan's 60 um minimum, because narrower gaps overflowed at their mouths
-(runs/global_route_overflow.rst).
+(runs/global_route_overflow.rst). With sign-off's extraction the latest core sink is at 3.459 ns (`make
+clock-latency`).
+
+Open outside the sign-off command: at the fast corner, 5 of the 200 worst hold paths differ from extraction by more
+than 5% in the RC correlation (worst +5.98%, 14 ps), so `make rc-correlation` fails. One RC value per layer cannot
+hold short hold paths within 5% at either corner, and the measure for hold paths is still to be chosen (record: Layer
+RC against sign-off extraction at both corners).
 
 The RTL is frozen at commit 9bbd7e7 (runs/rtl_freeze.rst): a change to `rtl/` now needs a reason from a report, a
 review finding or a failing test, named in its commit.
@@ -75,12 +83,13 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command on the lock, the design description, the testbench, coverage and mutants; the
-testbench's bad inputs; the flow through placement with scan stitched; the floorplan check and its bad input; the scan
+It runs the technology set-up check and its bad input; the RC correlation's bad inputs; the sign-off command on the
+lock, the design description, the testbench, coverage and mutants; the testbench's bad inputs; the flow through
+placement with scan stitched; the floorplan check and its bad input; the scan
 shift and four-state checks; the equivalence check of the placed netlist against the RTL; and early sign-off on the
 placed DEF. `make signoff`, outside CI, builds the layout to GDS from a clean checkout, runs the full sign-off command
-and then the project's own checks on the final layout (clock insertion and skew, scan shift, four-state, hand-off
-views, RC correlation, margin coverage). `make help` lists the other targets.
+and then the project's own checks on the final layout (clock insertion and skew, clock latency at the slow and fast
+corners, scan shift, four-state, hand-off views, RC correlation at both corners, margin coverage). `make help` lists the other targets.
 
 ## Requirements
 
