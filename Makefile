@@ -108,8 +108,8 @@ signoff: $(BLOCK_DIR)/final.gds
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
 
-OWN_CHECKS := check_clock clock-latency scan-shift-final four-state-final handoff check_handoff rc-correlation \
-              margin-coverage setup-check
+OWN_CHECKS := check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation margin-coverage \
+              setup-check
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
 signoff-own:
@@ -199,7 +199,7 @@ picture:
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function sim-cases place \
             check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
-            equivalence signoff-early
+            check_handoff_sdc_case check_handoff_models_case equivalence signoff-early
 
 .PHONY: ci
 ci:
@@ -230,5 +230,8 @@ help:
 	@echo "make setup | setup-check | setup-check-case      technology set-up and its check"
 	@echo "make rc-correlation | rc-correlation-cases       layer RC against extraction, both corners"
 	@echo "make clock-latency                               clock insertion at slow and fast, for the chip"
+	@echo "make handoff | check_handoff                     hand-off views and their check"
+	@echo "make check_handoff_sdc | check_handoff_models     hand-off SDC and models in plain OpenSTA"
+	@echo "make check_handoff_case | check_handoff_sdc_case | check_handoff_models_case   their bad inputs"
 	@echo "make signoff-function | signoff-slack | signoff  sign-off runs"
 	@echo "make ci                                          what CI runs"

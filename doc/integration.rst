@@ -105,22 +105,92 @@ The chains hold 11,514 flops. At the shift clock of 20 MHz, one load of the long
 5 Hand-off views
 ================
 
-``make handoff`` builds the views below under ``build/handoff/`` from the final layout, and ``make check_handoff``
-holds them to one port list. Timing figures through the macros rest on the kit's typical-only SRAM view with a 10%
-derate and are estimates. The Liberty views are written in function mode, so the scan ports have no arcs, and they
-include the block's 5% derates, which a chip that applies its own derate must not count twice. The LEF obstructs met1
-to met4, not li1.
+``make handoff`` builds the views below under ``build/handoff/`` from the final layout and then runs three checks on
+them. ``check_handoff`` holds the views to one port list and the LEF to the GDS on every layer,
+``check_handoff_sdc`` reads each mode's SDC in plain OpenSTA at every corner, and ``check_handoff_models`` compares the
+timing models with the block's own timing. The views are listed in the table below.
 
-==========  ===================================================
+==========  ====================================================================================================
 View        Content
-==========  ===================================================
+==========  ====================================================================================================
 GDS         The block with its macros as the kit's cells
-LEF         Abstract with pins and obstructions on met1 to met4, supply pins on met5
-Liberty     Timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Netlist     Final Verilog netlist with scan
+LEF         Abstract with signal pins on met2 and met3, supply pins on met5, obstructions as in section 5.3
+Liberty     One timing model for each mode and corner, ``saentis_adb_<mode>_<corner>.lib`` (section 5.1)
+Netlist     Final Verilog netlist with scan, without tap and fill cells
 SPEF        Extracted parasitics at each corner
-SDC         ``func`` and ``shift`` constraints
-==========  ===================================================
+SDC         ``func.sdc`` and ``shift.sdc``, stand-alone, with the port budgets resolved (section 5.4)
+==========  ====================================================================================================
+
+5.1 Timing models
+-----------------
+
+Each model is written from the routed netlist and the SPEF of its corner, with the mode's hand-off SDC, in a session
+of its own. The models are listed below. The cell is ``saentis_adb`` in every file, and the library name carries the
+mode and the corner, so the chip links the same cell and picks the library by mode.
+
+========================================  =====  ==============  ================================  =======
+Library                                   Mode   Cells           SRAM view                         Derates
+========================================  =====  ==============  ================================  =======
+``saentis_adb_func_ss_100C_1v60``         func   ss_100C_1v60    typical (TT, 1.8 V, 25 C)         none
+``saentis_adb_func_tt_025C_1v80``         func   tt_025C_1v80    typical                           none
+``saentis_adb_func_ff_n40C_1v95``         func   ff_n40C_1v95    typical                           none
+``saentis_adb_shift_ss_100C_1v60``        shift  ss_100C_1v60    typical                           none
+``saentis_adb_shift_tt_025C_1v80``        shift  tt_025C_1v80    typical                           none
+``saentis_adb_shift_ff_n40C_1v95``        shift  ff_n40C_1v95    typical                           none
+========================================  =====  ==============  ================================  =======
+
+The function-mode models hold ``test_mode``, ``scan_en`` and ``scan_in`` at 0 as the functional SDC does, so these
+pins and ``scan_out`` have no arcs. The shift-mode models keep the shift SDC's clocks and budgets but leave
+``test_mode`` and ``scan_en`` free, so that both get setup and hold arcs against both clocks. ``scan_in[6:0]`` and
+``scan_out[6:0]`` are timed against ``core_clk``, and ``scan_in[7]`` and ``scan_out[7]`` against ``fabric_clk``.
+
+5.2 Derates and estimates
+-------------------------
+
+The models carry none of the block's own derates. The block was signed off with 5% early and late derates on cell
+and net delays and 10% on the SRAM macros' cell delays. The chip applies its own on-chip variation to the models' arcs
+as it does to its own cells.
+
+The SRAM macros have a typical view only, which is read at every corner. No port arc of the function-mode models
+passes through a macro, but the clock tree drives the macros' clock pins, so the clock tree delays of the models
+(``min_clock_tree_path`` and ``max_clock_tree_path``) and the arcs that depend on them are estimates at the slow and
+fast corners. In the shift-mode models, the arcs of ``test_mode`` also reach the macros' chip selects and rest on the
+typical view. Where the chip times such an arc, it must add the 10% derate that the block applied to the macros.
+
+5.3 Abstract
+------------
+
+The LEF obstructs nwell, pwell, li1 and met1 to met4 over the whole block. met5 is not obstructed, because every met5
+shape of the block belongs to the supply straps, which are the supply pins that the chip's met5 grid joins. The cut
+layers between two obstructed metals (mcon, via to via3) are covered by those metals, and via4 lies under the supply
+straps. ``check_handoff`` holds each of these layers in the GDS to the LEF's obstructions and pins, shape by shape,
+and fails on any shape that lies outside them or on an obstruction over a supply pin.
+
+5.4 Constraints
+---------------
+
+The hand-off SDC of each mode is generated from the block's own SDC of that mode on the final layout. It holds the
+same clocks, case analysis, limits and exceptions, sources no file, and marks every clock as propagated. Each port
+budget counts from the clock's arrival at a reference pin, the clock pin of the register nearest the clock's mean
+arrival at every corner. The SDC is meant for timing the block alone with the hand-off netlist and SPEF, or flat under
+its instance at the chip. With the Liberty models the chip's own SDC constrains the ports and the block's SDC is not
+read.
+
+The reference pins and the clock's arrival there (midway between early and late, with the SDC's derates) are given
+below for the r16 layout. The figures will be renewed from the final run.
+
+============  ==================================================  ============  ============  ============
+Clock         Reference pin                                       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+============  ==================================================  ============  ============  ============
+core_clk      ``u_pixel_pipe.u_coord_gen.u_tile_setup.``          3.299 ns      1.815 ns      1.204 ns
+              ``slope_x[3]$_DFFE_PP_/CLK``
+fabric_clk    ``u_ingress_fifo.storage[4][6]$_DFFE_PP_/CLK``      1.412 ns      0.795 ns      0.542 ns
+============  ==================================================  ============  ============  ============
+
+In plain OpenSTA, ``check_setup`` lists ``core_rst_n`` and ``fabric_rst_n`` without an input delay, and the first
+stages of the reset synchronizers without a clocked check (two in func, four in shift). Each of them is bounded by
+the 12.5 ns ``set_max_delay`` on the asynchronous resets, and ``check_handoff_sdc`` passes such an item only where a
+timed path starts or ends there.
 
 6 Power supply
 ==============

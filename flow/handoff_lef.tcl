@@ -12,8 +12,9 @@ write_abstract_lef -bloat_occupied_layers $output_lef.full
 # The abstract blocks every layer in use over the whole die, the wells, li1
 # and met5 included. The block's met5 holds only the supply straps, which are
 # its supply pins, so an obstruction there would cover the pins that the
-# chip's grid joins. Routing on this kit starts at met1, so only the layers
-# of OBSTRUCTION_LAYERS (met1 to met4) keep their obstruction.
+# chip's grid joins. Every layer of OBSTRUCTION_LAYERS keeps its obstruction
+# and met5 loses it. The hand-off check holds each met5 shape of the GDS to a
+# supply pin and every other layer in use to an obstruction.
 set kept_layers $::env(OBSTRUCTION_LAYERS)
 set input [open $output_lef.full r]
 set output [open $output_lef.new w]

@@ -54,4 +54,5 @@ Record                         Runs
 ``clock_tree_designed.rst``    r09 to r16: designed core clock tree
 ``signoff_full.rst``           r16: the full sign-off run of the last layout
 ``rc_correlation_fast.rst``    r16: layer RC against extraction, both corners
+``handoff_views_r16.rst``      r16: hand-off SDC, models and abstract
 =============================  ===========================================

@@ -4,7 +4,6 @@
 # ---------------------------------------------------------------------------
 
 import argparse
-import filecmp
 import re
 import sys
 from collections import Counter
@@ -12,7 +11,6 @@ from pathlib import Path
 
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SUPPLY_LAYERS = {"met5"}
-OBSTRUCTION_LAYERS = SIGNAL_LAYERS
 CORNER_NAME = re.compile(r"(ss|tt|ff)_(n?)(\d+)C_(\d)v(\d+)")
 SPEED_ORDER = {"ss": 0, "tt": 1, "ff": 2}
 SHOWN = 6
@@ -21,6 +19,15 @@ SHOWN = 6
 LABEL_DATATYPE = 5
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
+
+# sky130 GDS layers of each layer of the technology LEF, and the metals that
+# each cut joins. A cut counts as covered where both its metals are.
+LEF_LAYERS = {"nwell": [(64, 20), (64, 16)], "pwell": [(64, 44), (122, 16)], "li1": [(67, 20), (67, 16)],
+              "mcon": [(67, 44)], "met1": [(68, 20), (68, 16)], "via": [(68, 44)], "met2": [(69, 20), (69, 16)],
+              "via2": [(69, 44)], "met3": [(70, 20), (70, 16)], "via3": [(70, 44)], "met4": [(71, 20), (71, 16)],
+              "via4": [(71, 44)], "met5": [(72, 20), (72, 16)]}
+CUT_METALS = {"mcon": ("li1", "met1"), "via": ("met1", "met2"), "via2": ("met2", "met3"),
+              "via3": ("met3", "met4"), "via4": ("met4", "met5")}
 
 
 class CannotRead(Exception):
@@ -133,8 +140,8 @@ LEF_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", 
 
 
 def read_lef(path, top):
-    lef = {"macro": None, "class": None, "size": None, "pins": {}, "obstructions": set()}
-    pin, section = None, None
+    lef = {"macro": None, "class": None, "size": None, "pins": {}, "obstructions": set(), "obstruction_rects": {}}
+    pin, section, layer = None, None, None
     with path.open(errors="replace") as text:
         for number, line in enumerate(text, 1):
             words = line.replace(";", " ; ").split()
@@ -152,7 +159,7 @@ def read_lef(path, top):
             elif keyword == "SIZE":
                 lef["size"] = (float(words[1]), float(words[3]))
             elif keyword == "PIN":
-                pin = {"direction": None, "use": "SIGNAL", "layers": set()}
+                pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": {}}
                 lef["pins"][words[1]] = pin
                 section = "pin"
             elif keyword == "DIRECTION" and section == "pin":
@@ -161,10 +168,20 @@ def read_lef(path, top):
                 pin["use"] = words[1]
             elif keyword == "LAYER" and section == "pin":
                 pin["layers"].add(words[1])
+                layer = words[1]
             elif keyword == "OBS":
                 section = "obs"
             elif keyword == "LAYER" and section == "obs":
                 lef["obstructions"].add(words[1])
+                layer = words[1]
+            elif keyword == "RECT" and section in ("pin", "obs"):
+                if layer is None or len(words) < 5:
+                    raise CannotRead(f"line {number}: a rectangle without a layer or corners")
+                rect = tuple(float(value) for value in words[1:5])
+                owner = pin["rects"] if section == "pin" else lef["obstruction_rects"]
+                owner.setdefault(layer, []).append(rect)
+            elif keyword == "POLYGON" and section in ("pin", "obs"):
+                raise CannotRead(f"line {number}: polygons are not read, only rectangles")
             elif keyword == "END" and len(words) > 1 and section == "pin" and words[1] in lef["pins"]:
                 section = None
             elif keyword == "END" and section == "obs" and len(words) == 1:
@@ -270,15 +287,23 @@ def read_liberty(path, top):
     if [cell.arguments[0] for cell in cells] != [top]:
         raise CannotRead(f"cells {[cell.arguments[0] for cell in cells]}, expected {top} alone")
     types = {group.arguments[0]: group for group in library.groups if group.kind == "type"}
-    ports = {}
+    ports, timed = {}, set()
+
+    def has_arcs(group):
+        return any(child.kind == "timing" for child in group.groups)
+
     for group in cells[0].groups:
         if group.kind == "pin":
             ports[group.arguments[0]] = group.attributes.get("direction")
+            if has_arcs(group):
+                timed.add(group.arguments[0])
         elif group.kind == "bus":
             members = [pin for pin in group.groups if pin.kind == "pin"]
             if members:
                 for pin in members:
                     ports[pin.arguments[0]] = pin.attributes.get("direction", group.attributes.get("direction"))
+                    if has_arcs(pin) or has_arcs(group):
+                        timed.add(pin.arguments[0])
             else:
                 bus_type = types.get(group.attributes.get("bus_type"))
                 if bus_type is None:
@@ -286,6 +311,8 @@ def read_liberty(path, top):
                 high, low = int(bus_type.attributes["bit_from"]), int(bus_type.attributes["bit_to"])
                 for bit in bits(group.arguments[0], high, low):
                     ports[bit] = group.attributes.get("direction")
+                    if has_arcs(group):
+                        timed.add(bit)
     delays = []
     for group in walk(cells[0]):
         if group.kind in ("cell_rise", "cell_fall"):
@@ -296,7 +323,7 @@ def read_liberty(path, top):
         voltage = float(library.attributes["nom_voltage"])
     except (KeyError, ValueError) as error:
         raise CannotRead(f"no readable nominal conditions ({error})")
-    return {"ports": ports, "temperature": temperature, "voltage": voltage,
+    return {"ports": ports, "timed": timed, "temperature": temperature, "voltage": voltage,
             "comment": library.attributes.get("comment", ""), "name": library.arguments[0],
             "largest_delay": max(delays) if delays else None}
 
@@ -386,7 +413,49 @@ def read_gds(path, top):
                     bare.setdefault(name, []).append(f"{number}/{wanted}")
     box = cell.dbbox()
     return {"labels": labels, "bare": bare, "size": (round(box.width(), 3), round(box.height(), 3)),
-            "origin": (round(box.left, 3), round(box.bottom, 3))}
+            "origin": (round(box.left, 3), round(box.bottom, 3)), "layout": layout, "cell": cell, "layers": layers}
+
+
+def uncovered_layers(gds, lef):
+    """Each LEF layer with shapes in the GDS, and the box of its shapes that
+    lie outside the LEF's obstructions and pins on it (None where covered)."""
+    import klayout.db as db
+    layout, cell = gds["layout"], gds["cell"]
+
+    def rects_region(rects):
+        region = db.Region()
+        for rect in rects:
+            region.insert(db.DBox(*rect).to_itype(layout.dbu))
+        return region.merged()
+
+    cover = {}
+    for name in LEF_LAYERS:
+        rects = list(lef["obstruction_rects"].get(name, []))
+        for pin in lef["pins"].values():
+            rects += pin["rects"].get(name, [])
+        cover[name] = rects_region(rects)
+    for cut, (lower, upper) in CUT_METALS.items():
+        cover[cut] = cover[cut] | (cover[lower] & cover[upper])
+
+    found = {}
+    for name, pairs in LEF_LAYERS.items():
+        indexes = [gds["layers"][pair] for pair in pairs if pair in gds["layers"]]
+        indexes = [index for index in indexes if not cell.bbox_per_layer(index).empty()]
+        if not indexes:
+            continue
+        # The box alone decides where one obstruction holds the whole layer.
+        extent = db.Region()
+        for index in indexes:
+            extent.insert(cell.bbox_per_layer(index))
+        if (extent - cover[name]).is_empty():
+            found[name] = None
+            continue
+        shapes = db.Region()
+        for index in indexes:
+            shapes.insert(db.Region(cell.begin_shapes_rec(index)))
+        outside = shapes - cover[name]
+        found[name] = None if outside.is_empty() else outside.bbox().to_dtype(layout.dbu)
+    return found
 
 
 # ---------------------------------------------------------------------------
@@ -400,6 +469,49 @@ def sdc_patterns(path):
     for match in SDC_PORTS.finditer(path.read_text(errors="replace")):
         patterns += match[1].strip("{}").split()
     return patterns
+
+
+SDC_REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{[^}]*\}\]")
+SDC_SOURCED = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$")
+
+
+def sdc_commands(text):
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
+
+
+def sdc_differences(path, source):
+    """The hand-off SDC must say that it is generated, source nothing, and
+    hold the mode's own commands, with the budget variables resolved to a
+    clock and a reference pin and the clocks propagated."""
+    text = path.read_text(errors="replace")
+    found = []
+    if "generated" not in " ".join(text.splitlines()[:6]).lower():
+        found.append(f"{path.name} does not say in its first lines that it is generated")
+    handoff = sdc_commands(text)
+    for command in handoff:
+        if command.split()[0] == "source":
+            found.append(f"{path.name} sources {command.split()[1] if len(command.split()) > 1 else 'a file'}")
+    handoff = [SDC_REFERENCE.sub(r"-clock \1 -reference_pin PIN", command) for command in handoff
+               if command.split()[0] not in ("source", "set_propagated_clock")]
+    budgets, own = {}, []
+    for command in sdc_commands(source.read_text(errors="replace")):
+        match = SDC_SOURCED.match(command)
+        if match:
+            budgets[match[1]] = match[2]
+        elif command.split()[0] != "source":
+            for variable, clock in budgets.items():
+                command = command.replace(f"{{*}}${variable}", f"-clock {clock} -reference_pin PIN")
+            own.append(command)
+    for number, (written, wanted) in enumerate(zip(handoff, own), 1):
+        if " ".join(written.split()) != " ".join(wanted.split()):
+            found.append(f"{path.name} differs from {source.parent.name}/{source.name} at command {number}: "
+                         f"'{written}' against '{wanted}'")
+            break
+    else:
+        if len(handoff) != len(own):
+            found.append(f"{path.name} has {len(handoff)} commands, {source.parent.name}/{source.name} "
+                         f"{len(own)} once resolved")
+    return found
 
 
 def pattern_matches(pattern, names):
@@ -430,6 +542,10 @@ class Judge:
             self.fault(view, f"port {name} is {ports[name]}, the RTL has {expected[name]}")
         if len(turned) > SHOWN:
             self.fault(view, f"{len(turned) - SHOWN} more ports with another direction")
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def present(judge, view, path):
@@ -491,10 +607,14 @@ def check(arguments):
         for name, pin in sorted(supply.items()):
             if pin["layers"] != SUPPLY_LAYERS:
                 judge.fault("lef", f"supply pin {name} on {listed(pin['layers']) or 'no layer'}, expected met5 only")
-        if lef["obstructions"] - OBSTRUCTION_LAYERS:
-            judge.fault("lef", f"obstructions on {listed(lef['obstructions'] - OBSTRUCTION_LAYERS)}")
-        if OBSTRUCTION_LAYERS - lef["obstructions"]:
-            judge.fault("lef", f"no obstruction on {listed(OBSTRUCTION_LAYERS - lef['obstructions'])}")
+        # An obstruction over a supply pin would stop the chip's grid from
+        # joining it.
+        for name, pin in sorted(supply.items()):
+            for layer, rects in pin["rects"].items():
+                for obstruction in lef["obstruction_rects"].get(layer, []):
+                    if any(overlap(obstruction, rect) for rect in rects):
+                        judge.fault("lef", f"obstruction on {layer} covers the supply pin {name}")
+                        break
 
     # Layout
     gds = reader("gds", views / f"{top}.gds", read_gds)
@@ -513,6 +633,22 @@ def check(arguments):
             if lef["size"] and (gds["size"] != lef["size"] or gds["origin"] != (0.0, 0.0)):
                 judge.fault("gds", f"extent {gds['size']} at {gds['origin']}, the LEF has {lef['size']} at (0, 0)")
 
+            # Every layer that the block draws on must be obstructed, or be a
+            # pin, wherever it carries shapes.
+            try:
+                layers = uncovered_layers(gds, lef)
+            except (RuntimeError, KeyError, ValueError) as error:
+                judge.fault("lef", f"cannot compare the obstructions with the GDS: {error}")
+                layers = {}
+            if not layers:
+                judge.fault("lef", "no layer of the technology LEF carries shapes in the GDS")
+            for name, box in layers.items():
+                if box is not None:
+                    judge.fault("lef", f"{name} carries shapes of the GDS outside the obstructions and pins, "
+                                f"within ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um")
+            judge.rows.append(("lef layers", f"{top}.lef", len(layers),
+                               f"covered over the GDS: {', '.join(name for name in layers if layers[name] is None)}"))
+
     # Netlist
     netlist = reader("netlist", views / f"{top}.v", read_netlist)
     if netlist:
@@ -527,23 +663,36 @@ def check(arguments):
             judge.fault("netlist", "no cell instances")
 
     # Timing views and parasitics
-    largest, capacitance = {}, {}
+    largest, capacitance = {mode: {} for mode in arguments.modes}, {}
     for corner, (speed, temperature, voltage) in corners.items():
-        view = f"liberty {corner}"
-        liberty = reader(view, views / f"{top}_{corner}.lib", read_liberty)
-        if liberty:
+        for mode in arguments.modes:
+            view = f"liberty {mode} {corner}"
+            name = f"{top}_{mode}_{corner}.lib"
+            liberty = reader(view, views / name, read_liberty)
+            if not liberty:
+                continue
             judge.compare_ports(view, liberty["ports"], expected)
-            judge.rows.append((view, f"{top}_{corner}.lib", len(liberty["ports"]),
-                               f"largest delay {liberty['largest_delay'] or 0:.3f} ns"))
+            judge.rows.append((view, name, len(liberty["ports"]),
+                               f"largest delay {liberty['largest_delay'] or 0:.3f} ns, {len(liberty['timed'])} ports timed"))
+            if liberty["name"] != f"{top}_{mode}_{corner}":
+                judge.fault(view, f"library {liberty['name']}, expected {top}_{mode}_{corner}")
             if (liberty["temperature"], liberty["voltage"]) != (temperature, voltage):
                 judge.fault(view, f"nominal {liberty['temperature']:g} C and {liberty['voltage']:g} V, "
                             f"the corner is {temperature:g} C and {voltage:g} V")
             if "estimate" not in liberty["comment"]:
                 judge.fault(view, "no note that the SRAM figures are estimates")
+            if mode == "shift":
+                for port in arguments.shift_ports:
+                    bits_of_port = [name for name in expected if name == port or name.startswith(f"{port}[")]
+                    if not bits_of_port:
+                        judge.fault(view, f"no port {port} in the RTL to time in shift mode")
+                    untimed = [name for name in bits_of_port if name not in liberty["timed"]]
+                    if untimed:
+                        judge.fault(view, f"no arcs on {listed(untimed)}")
             if liberty["largest_delay"] is None:
                 judge.fault(view, "no delay arcs")
             else:
-                largest[corner] = liberty["largest_delay"]
+                largest[mode][corner] = liberty["largest_delay"]
         view = f"spef {corner}"
         spef = reader(view, views / f"{top}_{corner}.spef", read_spef)
         if spef:
@@ -557,8 +706,8 @@ def check(arguments):
 
     # Slower corners must read slower and heavier. Equal delays are what a
     # session with several corners loaded writes.
-    for figures, what, view in ((largest, "largest cell delay", "liberty"),
-                                (capacitance, "total capacitance", "spef")):
+    compared = [(largest[mode], "largest cell delay", f"liberty {mode}") for mode in arguments.modes]
+    for figures, what, view in compared + [(capacitance, "total capacitance", "spef")]:
         ranked = sorted(figures, key=lambda corner: SPEED_ORDER[corners[corner][0]])
         for slower, faster in zip(ranked, ranked[1:]):
             if not figures[slower] > figures[faster]:
@@ -573,8 +722,11 @@ def check(arguments):
         if not present(judge, view, path):
             continue
         source = arguments.constraints / f"{mode}.sdc"
-        if not source.is_file() or not filecmp.cmp(path, source, shallow=False):
-            judge.fault(view, f"{path.name} is not a copy of {source.parent.name}/{source.name}")
+        if not source.is_file():
+            judge.fault(view, f"no {source.parent.name}/{source.name} to compare with")
+        else:
+            for message in sdc_differences(path, source):
+                judge.fault(view, message)
         patterns = sdc_patterns(path)
         unknown = [pattern for pattern in patterns if not pattern_matches(pattern, names)]
         if unknown:
@@ -592,12 +744,13 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--physical-cells", nargs="+", required=True, help="tap and fill cells")
+    parser.add_argument("--shift-ports", nargs="+", default=[], help="ports that every shift model must time")
     arguments = parser.parse_args()
 
     judge, port_count = check(arguments)
-    print(f"{'view':<22} {'file':<32} {'ports':>6}  figures")
+    print(f"{'view':<27} {'file':<36} {'ports':>6}  figures")
     for view, name, count, figures in judge.rows:
-        print(f"{view:<22} {name:<32} {count:>6}  {figures}")
+        print(f"{view:<27} {name:<36} {count:>6}  {figures}")
     for fault in judge.faults:
         print(fault)
     if judge.faults:

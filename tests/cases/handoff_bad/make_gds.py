@@ -3,7 +3,8 @@
 # make_gds.py  Layout of the small top with planted faults
 # ---------------------------------------------------------------------------
 # The extent is 120 x 80 um against the abstract's 100 x 80, data_in[3] has
-# no label, and the pin of valid has no shape on the drawing datatype.
+# no label, the pin of valid has no shape on the drawing datatype, and li1,
+# which the abstract does not obstruct, carries a shape.
 
 import sys
 
@@ -17,6 +18,7 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("saentis_adb")
 top.shapes(layout.layer(235, 4)).insert(db.DBox(0, 0, 120, 80))
+top.shapes(layout.layer(67, 20)).insert(db.DBox(5, 5, 95, 30))
 label_layer = layout.layer(69, 5)
 pin_layer = layout.layer(69, 16)
 drawing_layer = layout.layer(69, 20)

@@ -1,14 +1,13 @@
 /* ---------------------------------------------------------------------------
-   saentis_adb_ff_n40C_1v95.lib  Timing view with planted faults
+   saentis_adb_func_tt_025C_1v80.lib  Timing view with planted faults
    --------------------------------------------------------------------------- */
-library (saentis_adb_ff_n40C_1v95) {
-  comment : "Paths through the SRAM macros are timed with the macro's typical view at every corner, so their figures are estimates.";
+library (saentis_adb_func_tt_025C_1v80) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
   nom_process : 1.0;
-  nom_temperature : 100.0;
-  nom_voltage : 1.95;
+  nom_temperature : 25.0;
+  nom_voltage : 1.80;
   lu_table_template(delay_table) {
     variable_1 : total_output_net_capacitance;
     index_1("0.01,0.1");
@@ -67,10 +66,10 @@ library (saentis_adb_ff_n40C_1v95) {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(delay_table) {
-          values("2.000,2.500");
+          values("1.280,1.600");
         }
         cell_fall(delay_table) {
-          values("1.750,2.250");
+          values("1.120,1.440");
         }
       }
     }
@@ -81,10 +80,10 @@ library (saentis_adb_ff_n40C_1v95) {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(delay_table) {
-          values("2.000,2.500");
+          values("1.280,1.600");
         }
         cell_fall(delay_table) {
-          values("1.750,2.250");
+          values("1.120,1.440");
         }
       }
     }
@@ -96,10 +95,10 @@ library (saentis_adb_ff_n40C_1v95) {
         related_pin : "clk";
         timing_type : rising_edge;
         cell_rise(delay_table) {
-          values("2.000,2.500");
+          values("1.280,1.600");
         }
         cell_fall(delay_table) {
-          values("1.750,2.250");
+          values("1.120,1.440");
         }
       }
     }

@@ -1,14 +1,14 @@
 /* ---------------------------------------------------------------------------
-   saentis_adb_ss_100C_1v60.lib  Timing view with planted faults
+   saentis_adb_func_ff_n40C_1v95.lib  Timing view with planted faults
    --------------------------------------------------------------------------- */
-library (saentis_adb_ss_100C_1v60) {
+library (saentis_adb_func_ff_n40C_1v95) {
   comment : "Paths through the SRAM macros are timed with the macro's typical view at every corner, so their figures are estimates.";
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
   nom_process : 1.0;
   nom_temperature : 100.0;
-  nom_voltage : 1.60;
+  nom_voltage : 1.95;
   lu_table_template(delay_table) {
     variable_1 : total_output_net_capacitance;
     index_1("0.01,0.1");
@@ -16,8 +16,8 @@ library (saentis_adb_ss_100C_1v60) {
   type (data_in) {
     base_type : array;
     data_type : bit;
-    bit_width : 3;
-    bit_from : 2;
+    bit_width : 4;
+    bit_from : 3;
     bit_to : 0;
   }
   type (data_out) {
@@ -40,6 +40,10 @@ library (saentis_adb_ss_100C_1v60) {
     bus("data_in") {
       bus_type : data_in;
       direction : input;
+    pin("data_in[3]") {
+      direction : input;
+      capacitance : 0.0020;
+    }
     pin("data_in[2]") {
       direction : input;
       capacitance : 0.0020;

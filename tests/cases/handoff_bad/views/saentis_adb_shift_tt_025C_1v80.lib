@@ -1,7 +1,8 @@
 /* ---------------------------------------------------------------------------
-   saentis_adb_tt_025C_1v80.lib  Timing view with planted faults
+   saentis_adb_shift_tt_025C_1v80.lib  Shift view without arcs on the test pin
    --------------------------------------------------------------------------- */
-library (saentis_adb_tt_025C_1v80) {
+library (saentis_adb_shift_tt_025C_1v80) {
+  comment : "Paths through the SRAM macros are timed with the macro's typical view at every corner, so their figures are estimates.";
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);

@@ -85,11 +85,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the technology set-up check and its bad input; the RC correlation's bad inputs; the sign-off command on the
 lock, the design description, the testbench, coverage and mutants; the testbench's bad inputs; the flow through
-placement with scan stitched; the floorplan check and its bad input; the scan
+placement with scan stitched; the floorplan check and its bad input; the bad inputs of the hand-off checks; the scan
 shift and four-state checks; the equivalence check of the placed netlist against the RTL; and early sign-off on the
 placed DEF. `make signoff`, outside CI, builds the layout to GDS from a clean checkout, runs the full sign-off command
 and then the project's own checks on the final layout (clock insertion and skew, clock latency at the slow and fast
-corners, scan shift, four-state, hand-off views, RC correlation at both corners, margin coverage). `make help` lists the other targets.
+corners, scan shift, four-state, hand-off views with their SDC and timing models read back in OpenSTA, RC correlation
+at both corners, margin coverage, the set-up check). `make help` lists the other targets.
 
 ## Requirements
 
