@@ -96,9 +96,32 @@ banks there, 66 um from the spine-side corner.
 The 40 um edge channels carry hard blockages over their whole height and
 hold no cells. Repair placed buffer chains of the host bus there, which ran
 from bank to bank along the channel and overflowed its vertical tracks. The
-channels are left to the wires of the banks' outer pins. The floorplan check
-fails on a missing blockage and on any cell in an open mouth or an edge
-channel.
+channels are left to the wires of the banks' outer pins.
+
+No row runs under a hard blockage. The rows are cut at the blockages before
+the taps are placed, and a site that a blockage covers only in part is cut
+too, because the placer cannot use it either. The sites left to the placer
+are the same as with whole rows, and every row piece holds taps 14 um apart.
+The rows and taps of the floorplan at 11 boxes are given below, with whole
+rows and with the cut.
+
+==========================================  ===========  ===========
+Figure                                      Whole rows   Cut rows
+==========================================  ===========  ===========
+Rows                                        2,029        955
+Sites                                       2,970,689    2,810,749
+Sites under hard blockages                  159,940      0
+Taps                                        47,598       47,465
+==========================================  ===========  ===========
+
+With whole rows, the taps under the hard blockages were removed after the
+tap step, and 5.03 % of the rows then ran over 15 um from a tap, against
+the 2 % that early sign-off allows.
+
+The floorplan check fails on a missing blockage, on any cell in an open
+mouth or an edge channel, and on a row under a hard blockage. A DEF holds no
+core area, so the check takes the core as the rows together with the hard
+blockages.
 
 4 Read data capture
 ===================

@@ -46,6 +46,12 @@ and bank sites, section 3), the edge channels carry hard blockages. Tie cells
 (``conb_1``) keep one free site on either side at every legalization, since
 some neighbours break rule npc.2 beside them.
 
+The rows under the hard blockages are cut away by ``flow/tapcell.tcl``
+before the taps are placed, as the floorplan note gives it. The tap step
+then cuts the rows around the banks with a halo of 2 um. A row piece under
+14 um that it leaves without a tap is removed, and a longer one without a
+tap stops the flow. The floorplan at 11 boxes has no such piece.
+
 3 Clock trees
 =============
 
@@ -105,6 +111,8 @@ two buffers under a ``buf_16``, within twice the span at each level up to
 1,200 um. Built on the first placement alone, a leaf came to drive flops of
 a port band a gap away, with slews of 1.8 ns at the slow corner, and with
 four buffers under each upper one the top net crossed the die with 0.9 ns.
+Both builds, and the buffers on the scan inputs, use the procedures of
+``flow/buffer_tree.tcl``.
 
 3.4 Fabric clock
 ----------------
@@ -200,7 +208,8 @@ pin.
 The grid has met1 followpins, met4 straps of 1.6 um every 27.14 um in the
 spine and channels, and met5 straps of 1.6 um every 27.2 um for each supply
 across the whole core, which are the block's supply pins. Each met5 strap
-that crosses a bank's met4 ring carries vias there.
+that crosses a bank's met4 ring carries vias there. The followpins run along
+the rows only, so the edge channels and the hard-blocked mouths carry none.
 
 The chip's grid feeds the met5 straps where they cross the west and east
 core edges, and sign-off is given those 156 points for each supply. A strap

@@ -239,13 +239,14 @@ macros and about 445,000 um2 of cells at 12 boxes, the core is 2839.58 x 2129.76
 box count went to 11, because the 14,400 um2 of the twelfth box moves the starting utilization only from 45.0% to
 44.8%.
 
-The macros stand in two columns of four, unrotated or mirrored, at the west and east sides, with a logic spine of
-about 1,380 um between them. Port 1 of every macro faces the spine or a P1 gap, where two mirrored macros face each
-other and their 64 read-data bits are captured. Port 0 faces a 40 um channel at the die edge or a P0 gap. Every gap
-keeps at least 60 um between macros, and its rows are at least 14 um high so that they get taps. The first 80 um of
-each gap mouth is kept free of logic, because ``addr1[8:7]`` leave each macro there. Inside the spine the ingress
-interface and decoder sit at the north, the arbiter and lanes in the middle between the four P1-gap mouths, the output
-stage toward the east edge, and the glare rasterizer at the south.
+The macros stand in two columns of four, unrotated or mirrored, at the west and east sides, with a logic spine of about
+1,380 um between them. Port 1 of every macro faces the spine or a P1 gap, where two mirrored macros face each other and
+their 64 read-data bits are captured. Port 0 faces a 40 um channel at the die edge or a P0 gap. Every gap keeps at
+least 60 um between macros, and its rows are at least 14 um high so that they get taps. The first 80 um of each gap
+mouth is kept free of logic, because ``addr1[8:7]`` leave each macro there. The edge channels and the mouths of the P0
+gaps and end channels have no rows, so that every row holds taps. Inside the spine the ingress interface and decoder
+sit at the north, the arbiter and lanes in the middle between the four P1-gap mouths, the output stage toward the east
+edge, and the glare rasterizer at the south.
 
 Ingress, response and the fabric clock and reset are on the north edge, the pixel port and ``frame_sync`` on the east
 edge, and the core clock and reset and the test ports on the south edge.

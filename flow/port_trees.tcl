@@ -9,38 +9,14 @@
 # loads: at most 24 loads within 300 um at the leaves, and above them two
 # buffers under one buf_16, within twice the span at each level up to
 # 1,200 um. With four under each, the top buffer drove a net across the die
-# with a slew of 0.9 ns. A level whose loads lie too far apart to join is
-# joined without the bound.
+# with a slew of 0.9 ns.
 
-set block [ord::get_db_block]
-set db    [ord::get_db]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+source $::env(REPO_DIR)/flow/buffer_tree.tcl
 
-proc tree_center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Groups of at most limit loads and at most span across, split across the
-# longer side
-proc tree_groups {loads limit span} {
-  if {[llength $loads] <= 1} { return [list $loads] }
-  set xs [lmap load $loads { lindex $load 0 }]
-  set ys [lmap load $loads { lindex $load 1 }]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= $limit && max($width, $height) <= $span} { return [list $loads] }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set loads [lsort -real -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  concat [tree_groups [lrange $loads 0 [expr {$half - 1}]] $limit $span] \
-         [tree_groups [lrange $loads $half end] $limit $span]
-}
-
-proc rebuild_port_tree {port leaf_cell upper_cell leaf_limit upper_limit span_um} {
-  global block db dbu
-  set root [[$block findBTerm $port] getNet]
-  set stem [string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
+proc rebuild_port_tree {port leaf_cell upper_cell leaf_limit upper_limit span_um widest_um} {
+  set block [ord::get_db_block]
+  set root  [[$block findBTerm $port] getNet]
+  set stem  [tree_stem $port]
 
   # The loads below the old tree, and the tree's own cells and nets
   set loads {}
@@ -56,7 +32,7 @@ proc rebuild_port_tree {port leaf_cell upper_cell leaf_limit upper_limit span_um
         lappend old_cells $inst
         lappend nets [[$inst findITerm X] getNet]
       } else {
-        lappend loads [list {*}[tree_center $inst] $iterm]
+        lappend loads [list {*}[cell_center $inst] $iterm]
       }
     }
   }
@@ -72,43 +48,9 @@ proc rebuild_port_tree {port leaf_cell upper_cell leaf_limit upper_limit span_um
     $iterm connect $root
   }
 
-  # Level by level, as the scan stitching builds them
-  set level 0
-  set tree {}
-  while {[llength $loads] > 1 || $level == 0} {
-    set span [expr {round($span_um * $dbu * min(2 ** $level, 4))}]
-    set master [$db findMaster [expr {$level == 0 ? $leaf_cell : $upper_cell}]]
-    set next {}
-    set index 0
-    set limit [expr {$level == 0 ? $leaf_limit : $upper_limit}]
-    set groups [tree_groups $loads $limit $span]
-    if {$level > 0 && [llength $groups] == [llength $loads]} {
-      set groups [tree_groups $loads $limit [expr {100 * $span}]]
-    }
-    foreach group $groups {
-      set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
-      set buffer [odb::dbInst_create $block $master "${stem}_tree_${level}_$index"]
-      set net [odb::dbNet_create $block "${stem}_tree_net_${level}_$index"]
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm X] connect $net
-      [$buffer findITerm A] connect $root
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend tree $buffer $net
-      lappend next [list $x $y [$buffer findITerm A]]
-      incr index
-    }
-    set loads $next
-    incr level
-  }
-  foreach object $tree { $object setDoNotTouch 1 }
-  utl::info FLW 981 "Rebuilt the buffer tree of $port on the final placement, $level levels."
+  set levels [build_buffer_tree $port $loads $leaf_cell $upper_cell $leaf_limit $upper_limit $span_um $widest_um]
+  utl::info FLW 981 "Rebuilt the buffer tree of $port on the final placement, $levels levels."
 }
 
-rebuild_port_tree scan_en   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16 24 2 300
-rebuild_port_tree test_mode sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_16 24 2 300
+rebuild_port_tree scan_en   sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16 24 2 300 1200
+rebuild_port_tree test_mode sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_16 24 2 300 1200

@@ -6,6 +6,8 @@
 # runs up one half of its strip and down the other, so that both of its ends
 # lie at the south edge with the scan ports.
 
+source $::env(REPO_DIR)/flow/buffer_tree.tcl
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -45,12 +47,6 @@ proc is_buffer {inst} {
   regexp {__(buf|bufbuf|clkbuf|inv|clkinv|clkinvlp|bufinv)_\d+$} [[$inst getMaster] getName]
 }
 
-# Twice the centre of a cell, in database units
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]
-}
-
 # ----------------------------------------------------------------------------
 # Flops by domain
 # ----------------------------------------------------------------------------
@@ -71,7 +67,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   dict set domain $name [dict get $domain_of_port $port]
-  lassign [center $inst] x y
+  lassign [cell_center $inst] x y
   dict lappend flops [dict get $domain_of_port $port] [list $x $y $name $falling]
 }
 
@@ -267,72 +263,21 @@ close $chain_file
 # scan inputs get the same. The repair steps leave the nets of these ports
 # alone under case analysis, and the trees are kept from buffer removal.
 
-# Groups of at most limit loads and at most span across (in the doubled
-# units of center), split across the longer side.
-proc split_by_location {loads limit span} {
-  if {[llength $loads] <= 1} { return [list $loads] }
-  set xs [lmap load $loads { lindex $load 0 }]
-  set ys [lmap load $loads { lindex $load 1 }]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= $limit && max($width, $height) <= $span} { return [list $loads] }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set loads [lsort -real -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  concat [split_by_location [lrange $loads 0 [expr {$half - 1}]] $limit $span] \
-         [split_by_location [lrange $loads $half end] $limit $span]
-}
-
 # Loads lying far apart get buffers of their own, since the trees are kept
 # from repair: a single buffer on test_mode, which reaches the scan output
 # gates at the ends of all chains, drove a net of 2 ns slew. A group spans
 # at most 300 um at the leaves, twice that at each level above, where the
 # buffers are the largest.
-set group_span [expr {2 * 300 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-
 set port_buffers {scan_en buf_8 test_mode buf_4}
 for {set chain 0} {$chain < $::env(SCAN_CHAIN_COUNT)} {incr chain} {
   lappend port_buffers "scan_in\[$chain\]" buf_4
 }
-set upper_master [$db findMaster sky130_fd_sc_hd__buf_16]
 foreach {port buffer_name} $port_buffers {
-  set leaf_master [$db findMaster sky130_fd_sc_hd__$buffer_name]
-  set root [[$block findBTerm $port] getNet]
-  set stem [string trim [regsub -all {[^A-Za-z0-9]+} $port _] _]
   set loads {}
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [center [$iterm getInst]] x y
-    lappend loads [list $x $y $iterm]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list {*}[cell_center [$iterm getInst]] $iterm] }
   }
-  set level 0
-  set tree {}
-  while {[llength $loads] > 1 || $level == 0} {
-    set groups [split_by_location $loads 24 [expr {$group_span * 2 ** $level}]]
-    set buffer_master [expr {$level == 0 ? $leaf_master : $upper_master}]
-    set loads {}
-    set index 0
-    foreach group $groups {
-      set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / (2.0 * [llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / (2.0 * [llength $group]))}]
-      set buffer [odb::dbInst_create $block $buffer_master "${stem}_tree_${level}_$index"]
-      set net [odb::dbNet_create $block "${stem}_tree_net_${level}_$index"]
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $net
-      }
-      [$buffer findITerm X] connect $net
-      [$buffer findITerm A] connect $root
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend tree $buffer $net
-      lappend loads [list [expr {2 * $x}] [expr {2 * $y}] [$buffer findITerm A]]
-      incr index
-    }
-    incr level
-  }
-  foreach object $tree { $object setDoNotTouch 1 }
-  utl::info FLW 923 "Buffer tree of $level levels on $port."
+  set levels [build_buffer_tree $port $loads sky130_fd_sc_hd__$buffer_name sky130_fd_sc_hd__buf_16 24 24 300]
+  utl::info FLW 923 "Buffer tree of $levels levels on $port."
 }
 utl::info FLW 924 "Stitched [llength $chains] chains of [lmap names $chains { llength $names }] flops."

@@ -46,9 +46,21 @@ read_def $::env(PLACED_DEF)
 
 set block [ord::get_db_block]
 set dbu   [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set core  [$block getCoreArea]
 set die   [$block getDieArea]
-lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / $dbu} }] \
+
+# A DEF holds no core area, and the flow cuts the rows under hard blockages,
+# so the core is taken as the rows together with those blockages.
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x1 core_y1 core_x2 core_y2
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set core_x1 [expr {min($core_x1, [$box xMin])}]
+  set core_y1 [expr {min($core_y1, [$box yMin])}]
+  set core_x2 [expr {max($core_x2, [$box xMax])}]
+  set core_y2 [expr {max($core_y2, [$box yMax])}]
+}
+lassign [lmap value [list $core_x1 $core_y1 $core_x2 $core_y2] { expr {$value / $dbu} }] \
   core_left core_bottom core_right core_top
 set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
@@ -174,6 +186,23 @@ foreach inst [$block getInsts] {
   }
 }
 if {$crowded} { fault "$crowded cells stand in the open mouths and edge channels" }
+
+# Rows under hard blockages, which the flow cuts away
+set covered_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMax] > [$area xMin] && [$box xMin] < [$area xMax]
+        && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+      lappend covered_rows [$row getName]
+      break
+    }
+  }
+}
+if {[llength $covered_rows]} {
+  fault "[lindex $covered_rows 0] and [expr {[llength $covered_rows] - 1}] more rows run under hard blockages"
+}
 
 # ----------------------------------------------------------------------------
 # Pin sides

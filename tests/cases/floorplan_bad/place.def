@@ -7,6 +7,7 @@ BUSBITCHARS "[]" ;
 DESIGN saentis_adb ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3000000 2000000 ) ;
+ROW ROW_0 unithd 0 0 N DO 6521 BY 1 STEP 460 0 ;
 COMPONENTS 8 ;
     - g_bank[0].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 60000 ) N ;
     - g_bank[1].u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 40020 536540 ) N ;
@@ -27,6 +28,9 @@ PINS 4 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT + LAYER met3 ( -800 -800 ) ( 800 800 ) + FIXED ( 1500000 1000000 ) N ;
 END PINS
+BLOCKAGES 1 ;
+    - PLACEMENT RECT ( 0 0 ) ( 40020 2000000 ) ;
+END BLOCKAGES
 SPECIALNETS 1 ;
     - VDD ( PIN VDD ) + USE POWER
       + ROUTED met3 1600 + SHAPE STRIPE ( 0 1000000 ) ( 3000000 1000000 ) ;
