@@ -174,7 +174,9 @@ MARGIN_DIR := build/margin-coverage
 
 margin-coverage:
 	mkdir -p $(MARGIN_DIR)
-	$(PYTHON) scripts/margin_coverage.py row this_layout --flow-logs $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base \
+	$(PYTHON) scripts/margin_coverage.py row this_layout --place-report $(REPORT_DIR)/place_func.txt \
+	  --cts-log $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base/4_1_cts.log \
+	  --grt-metrics $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base/5_1_grt.json \
 	  --signoff-report build/signoff/$(BLOCK)/report.json > $(MARGIN_DIR)/this_layout.tsv
 	cp runs/stage_wns.tsv $(MARGIN_DIR)/stage_wns.tsv
 	if [ "$$(tail -1 runs/stage_wns.tsv | cut -f2-)" != "$$(cut -f2- $(MARGIN_DIR)/this_layout.tsv)" ]; then \

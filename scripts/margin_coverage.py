@@ -4,7 +4,6 @@
 # ---------------------------------------------------------------------------
 
 import argparse
-import glob
 import json
 import re
 import sys
@@ -14,12 +13,12 @@ STAGES = ["place", "cts", "grt"]
 COLUMNS = ["run"] + [f"{stage}_wns_ns" for stage in STAGES] + ["signoff_wns_ns"]
 RUNS_NEEDED = 3
 
-# Worst setup slack of each stage as the flow records it
-FLOW_METRICS = {
-    "place": "detailedplace__timing__setup__ws",
-    "cts":   "cts__timing__setup__ws",
-    "grt":   "globalroute__timing__setup__ws",
-}
+# Worst setup slack of each stage: placement from the placed-block report
+# (ideal clocks), the tree stage from its log after repair, global routing
+# from the flow's metric
+PLACE_WNS = re.compile(r"^\S+\s+setup WNS\s+(-?[\d.]+) ns$", re.M)
+CTS_WNS = re.compile(r"^worst slack max (-?[\d.]+)$", re.M)
+GRT_METRIC = "globalroute__timing__setup__ws"
 
 
 class CannotJudge(Exception):
@@ -93,24 +92,31 @@ def check(args):
     return 1 if failed else 0
 
 
-def row(args):
-    """One line of the runs table from the flow's stage metrics and sign-off's report."""
-    found = {}
-    for path in sorted(glob.glob(str(args.flow_logs / "*.json"))):
-        try:
-            found.update(json.loads(Path(path).read_text()))
-        except ValueError:
-            raise CannotJudge(f"{path} is no JSON") from None
-    values = []
-    for stage in STAGES:
-        if FLOW_METRICS[stage] not in found:
-            raise CannotJudge(f"no {FLOW_METRICS[stage]} in {args.flow_logs}")
-        values.append(float(found[FLOW_METRICS[stage]]))
+def read_text(path):
     try:
-        report = json.loads(args.signoff_report.read_text())
-        values.append(float(report["figures"]["setup_slack_ns"]))
-    except (OSError, ValueError, KeyError, TypeError):
+        return path.read_text()
+    except OSError:
+        raise CannotJudge(f"missing file {path}") from None
+
+
+def row(args):
+    """One line of the runs table from the stage reports and sign-off's report."""
+    place = [float(value) for value in PLACE_WNS.findall(read_text(args.place_report))]
+    if not place:
+        raise CannotJudge(f"no setup WNS line in {args.place_report}")
+    cts = CTS_WNS.findall(read_text(args.cts_log))
+    if not cts:
+        raise CannotJudge(f"no line 'worst slack max' in {args.cts_log}")
+    try:
+        grt = float(json.loads(read_text(args.grt_metrics))[GRT_METRIC])
+    except (ValueError, KeyError, TypeError):
+        raise CannotJudge(f"no {GRT_METRIC} in {args.grt_metrics}") from None
+    try:
+        report = json.loads(read_text(args.signoff_report))
+        signoff = float(report["figures"]["setup_slack_ns"])
+    except (ValueError, KeyError, TypeError):
         raise CannotJudge(f"no figure setup_slack_ns in {args.signoff_report}") from None
+    values = [min(place), float(cts[-1]), grt, signoff]
     print("\t".join([args.name] + [f"{value:.3f}" for value in values]))
     return 0
 
@@ -123,7 +129,9 @@ def main():
     judge.add_argument("--margins", type=Path, default=Path("build/setup/margins.tcl"))
     line = commands.add_parser("row", help="print a table row for a finished run")
     line.add_argument("name")
-    line.add_argument("--flow-logs", type=Path, required=True, help="folder of the flow's stage metrics (*.json)")
+    line.add_argument("--place-report", type=Path, required=True, help="placed-block timing report, function mode")
+    line.add_argument("--cts-log", type=Path, required=True, help="log of the tree stage, with repair")
+    line.add_argument("--grt-metrics", type=Path, required=True, help="metrics of the global routing stage (JSON)")
     line.add_argument("--signoff-report", type=Path, required=True, help="sign-off's report.json")
     args = parser.parse_args()
     try:
