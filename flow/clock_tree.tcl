@@ -244,11 +244,13 @@ set cluster_loads {}
 # copied, one copy for each leaf group, each copy beside its group and fed
 # from the cluster stage of its tap; the copies share the gate's enable. A
 # gate that drives a macro pin stays at the cluster stage with a leaf buffer
-# after it, like the macros' own clock pins.
+# after it, like the macros' own clock pins. A copy's test enable joins the
+# scan_en port, whose tree is rebuilt over the gates' new places afterwards.
 proc clone_gate {inst name} {
   global block db gate_cell
   set clone [odb::dbInst_create $block [$db findMaster $gate_cell] $name]
   [$clone findITerm GATE] connect [[$inst findITerm GATE] getNet]
+  [$clone findITerm SCE] connect [[$block findBTerm scan_en] getNet]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$clone findITerm GCLK] connect $net
@@ -257,7 +259,6 @@ proc clone_gate {inst name} {
 
 set gate_index 0
 set clones 0
-set test_enables {}
 foreach gate $gates {
   lassign $gate x y weight iterm
   set inst [$iterm getInst]
@@ -289,7 +290,6 @@ foreach gate $gates {
       set leaf_gate $inst
     } else {
       set leaf_gate [clone_gate $inst ${stem}_copy_$group_index]
-      lappend test_enables [list $x $y 1 [$leaf_gate findITerm SCE]]
       attach [lmap sink $group { lindex $sink 3 }] [[$leaf_gate findITerm GCLK] getNet]
       incr clones
     }
@@ -300,41 +300,6 @@ foreach gate $gates {
   }
 }
 utl::info FLW 974 "$gate_index clock gates at the leaf level, with $clones copies."
-
-# The copies' test enables get a buffer tree of their own from the scan_en
-# port, since the scan enable nets are constant in function mode, where
-# repair leaves them alone, and the gates' own nets would have carried the
-# copies across the die. Buffers take at most 16 copies within 200 um at the
-# leaves, and at most four buffers within twice the span at each level
-# above, up to 1,200 um.
-set enable_cell  sky130_fd_sc_hd__buf_4
-set enable_loads $test_enables
-set enable_level 0
-set enable_tree {}
-while {[llength $enable_loads] > 1 || ($enable_level == 0 && [llength $enable_loads])} {
-  set span [expr {round(200.0 * $dbu * min(2 ** $enable_level, 6))}]
-  set cell [expr {$enable_level == 0 ? $enable_cell : "sky130_fd_sc_hd__buf_16"}]
-  set next {}
-  set index 0
-  set groups [split_by_location $enable_loads [expr {$enable_level == 0 ? 16 : 4}] $span]
-  if {$enable_level > 0 && [llength $groups] == [llength $enable_loads]} {
-    set groups [split_by_location $enable_loads 4 [expr {100 * $span}]]
-  }
-  foreach group $groups {
-    lassign [centroid $group] x y
-    set buffer [new_buffer $cell ctree_test_enable_${enable_level}_$index $x $y SIGNAL]
-    attach [lmap load $group { lindex $load 3 }] [output_net $buffer]
-    lappend enable_tree $buffer [output_net $buffer]
-    lappend next [list $x $y 1 [$buffer findITerm A]]
-    incr index
-  }
-  set enable_loads $next
-  incr enable_level
-}
-if {[llength $test_enables]} {
-  [lindex $enable_loads 0 3] connect [[$block findBTerm scan_en] getNet]
-}
-foreach object $enable_tree { $object setDoNotTouch 1 }
 
 # Macro clock pins: a cluster and a leaf buffer beside the pin
 set macro_index 0

@@ -21,5 +21,5 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------------
-# port_trees.tcl  Scan enable and test mode trees after placement
+# port_trees.tcl  Scan enable and test mode trees after the clock tree
 # ----------------------------------------------------------------------------
 # The scan stitching builds these trees on the first global placement. The
-# final placement then moves their loads, the port bands among them, and a
-# tree leaf came to drive flops up to a gap away, with slews of 1.8 ns that
-# no repair mends, since the nets are constant in function mode and kept
-# from repair. Each tree is rebuilt here from the legalized places of its
-# loads: at most 24 loads within 300 um at the leaves, and above them two
-# buffers under one buf_16, within twice the span at each level up to
-# 1,200 um. With four under each, the top buffer drove a net across the die
-# with a slew of 0.9 ns.
+# final placement then moves their loads, the port bands among them, and the
+# designed clock tree moves and copies the clock gates, whose test enables
+# are scan_en loads. A leaf left over such loads drove them from up to a gap
+# away, with slews of 1.2 to 1.8 ns that no repair mends, since the nets are
+# constant in function mode and kept from repair. Each tree is rebuilt here
+# from the final places of its loads: at most 24 loads within 300 um at the
+# leaves, and above them two buffers under one buf_16, within twice the span
+# at each level up to 1,200 um. With four under each, the top buffer drove a
+# net across the die with a slew of 0.9 ns.
 
 source $::env(REPO_DIR)/flow/buffer_tree.tcl
 
