@@ -28,7 +28,7 @@ CHECK_SRAM     := $(CURDIR)/tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 CHECK_RTL      ?= $(RTL_FILES)
 CHECK_RTL_CELLS = $(sort $(wildcard $(CURDIR)/tb/cells/*.sv))
 
-.PHONY: scan-shift scan-shift-cases four-state four-state-case
+.PHONY: scan-shift scan-shift-cases four-state four-state-rtl four-state-case
 
 # ----------------------------------------------------------------------------
 # Simulator commands
@@ -130,6 +130,10 @@ four-state: $(CHECK_NETLIST)
 	( $(call four_state_run,netlist,$(call check_netlist_sources,$(CHECK_NETLIST)),$(FOUR_STATE_DIR)) ) || failed=$$((failed + 1)); \
 	echo "four-state: $$failed of 2 runs failed"; \
 	[ $$failed -eq 0 ]
+
+# The RTL run alone, which needs no layout
+four-state-rtl:
+	@$(call four_state_run,rtl,$(CHECK_RTL_CELLS) $(CHECK_SRAM) $(CHECK_RTL),$(FOUR_STATE_DIR))
 
 # A copy of the output stage whose pix_valid flop has no reset must fail on
 # pix_valid. patch writes through no symbolic link, so it is given the real
