@@ -96,9 +96,10 @@ signoff-slack: $(BLOCK_DIR)/final.gds
 # The sign-off command, then the project's own checks of what it does not
 # measure, each run even when an earlier one fails. The release runs the
 # same with the release bars, and records its figures in runs/signoff.csv.
+# The scan shift faults of the sign-off run take the placed netlist.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BLOCK_DIR)/final.gds
+signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

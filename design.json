@@ -74,7 +74,7 @@
       "+test=errors",
       "+test=fabric_reset",
       "+test=frames",
-      "+test=test_mode"
+      "+test=test_mode,stopped_clock_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -80,3 +80,22 @@ S4     A core reset cuts a response without ``rsp_last``, and the next     serio
 S5     A word count and ``in_last`` that disagree give the decoder and     serious   ``in_last`` always ends a packet. Missing words are not         ``test=errors``
        the fabric side different packet boundaries.                                  written, extra words are skipped, and both set the error flag.
 =====  ==================================================================  ========  ==============================================================  ===============================
+
+1.3 Sign-off findings
+---------------------
+
+The cases below came from the sign-off command's mutant check (M1) and from the directed run written for it (M2).
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+M1     A fabric reset in test mode with ``fabric_clk`` stopped clears the  minor     A directed run sends 9 words, then resets the fabric side in    ``test=stopped_clock_reset``,
+       fabric side through its asynchronous resets alone. A Gray write               this way. It checks that nothing is replayed, answered or       which sign-off runs after
+       pointer without one stays standing, and the core replays the old              flagged, and that the registers and distribution keep their     ``test=test_mode`` in one
+       words. No run reached this, so the lost-reset mutant of that                  values.                                                         simulation
+       pointer survived.
+M2     After that reset the fabric side never sees the core's ready        minor     Specified, the RTL is unchanged. The interface datasheet,      ``test=stopped_clock_reset``
+       status fall, so ``in_ready`` stays low until the next fabric reset            section 6, holds a reset for 4 cycles of the slower clock with  prints ``in_ready`` before that
+       with the clock running.                                                       both clocks running, and states this outcome for test mode.     reset
+                                                                                     The run follows with a reset with the clock running.
+=====  ==================================================================  ========  ==============================================================  ===============================

@@ -210,8 +210,11 @@ waits. Each footprint sample therefore comes from either the old or the new word
 ========
 
 Each clock domain has its own active-low reset. ``core_rst_n`` and ``fabric_rst_n`` may be asserted at any time, with
-or without the other, and must be held low for at least 4 cycles of the slower clock. Inside, each is synchronized
-to its clock, on assertion and on release, with two flops. SRAM contents survive both resets, and a distribution write
+or without the other, and must be held low for at least 4 cycles of the slower clock, with both clocks running.
+Inside, each is synchronized to its clock, on assertion and on release, with two flops, so a reset given while its
+clock is stopped does not take effect. In test mode the reset ports reach the flops directly. A fabric reset given
+there with ``fabric_clk`` stopped flushes both FIFOs, but ``in_ready`` then stays low until a fabric reset is given
+with the clock running. SRAM contents survive both resets, and a distribution write
 that is under way when a reset asserts is done whole or not at all. No port accepts a transfer while the logic behind
 it is in reset: ``in_ready``, ``rsp_valid`` and ``pix_valid`` are low while the reset that concerns them is asserted.
 Because each reset is synchronized on assertion, the ports follow it with the latencies given below. A word taken in

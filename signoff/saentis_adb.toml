@@ -172,3 +172,146 @@ sources.VSS = [
   ["met5", 5.0, 2031.84], ["met5", 2843.78, 2031.84], ["met5", 5.0, 2059.04], ["met5", 2843.78, 2059.04],
   ["met5", 5.0, 2086.24], ["met5", 2843.78, 2086.24], ["met5", 5.0, 2113.44], ["met5", 2843.78, 2113.44],
 ]
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# Planted design bugs, each caught by some run of the bench
+[[fault]]
+patch = "tests/faults/pixel_credits_above_fifo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pixel_extra_lane_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pixel_frame_end_unqualified.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pixel_held_hit_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pixel_host_hit_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pixel_row_filled_early.patch"
+fails = "bench"
+
+# Bench checks of their own stimulus, each broken by a bench change
+[[fault]]
+name    = "held_writes_unaimed"
+build   = "patch -p1 -s -i tests/cases/held_writes_unaimed.patch"
+command = "make -s sim TEST=host_write SIM_THREADS=2"
+says    = "no write met a held or a deferred fetch"
+
+[[fault]]
+name    = "commit_second_alone"
+build   = "patch -p1 -s -i tests/cases/commit_second_alone.patch"
+command = "make -s sim TEST=commit SIM_THREADS=2"
+says    = "a read behind a second COMMIT was answered"
+
+[[fault]]
+name    = "commit_sweep_short"
+build   = "patch -p1 -s -i tests/cases/commit_sweep_short.patch"
+command = "make -s sim TEST=commit SIM_THREADS=2"
+says    = "so no trial met the commit"
+
+[[fault]]
+name    = "commit_new_set_shifted"
+build   = "patch -p1 -s -i tests/cases/commit_new_set_shifted.patch"
+command = "make -s sim TEST=commit SIM_THREADS=2"
+says    = "so the frame fits neither set"
+
+# SRAM model with a read bit stuck low
+[[fault]]
+name    = "sram_stuck_bit"
+build   = "cp tests/cases/sram_stuck_bit.sv tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
+command = "make -s sim TEST=workload SIM_THREADS=2"
+says    = "ERROR frame 1 (full steering) pixel"
+
+# Four-state reset run on the RTL
+[[fault]]
+name    = "four_state_unreset_valid"
+build   = "patch -p1 -s -i tests/cases/four_state_unreset_valid.patch"
+command = "make -s four-state-rtl CHECK_PINNED= CHECK_THREADS=2"
+says    = "fail: pix_valid is x or z"
+
+# Margin coverage, judged on the committed table alone, since this run's own
+# row needs its report. The set-up is made before a margin file is replaced,
+# so that the check does not write it afresh.
+[[fault]]
+name    = "margin_coverage_uncovered"
+build   = "cp tests/cases/margin_coverage_uncovered.tsv runs/stage_wns.tsv"
+command = "make -s setup && python3 scripts/margin_coverage.py check"
+says    = "the cts margin of 0.35 ns misses a loss of 0.760 ns"
+
+[[fault]]
+name    = "margin_coverage_two_runs"
+build   = "cp tests/cases/margin_coverage_two_runs.tsv runs/stage_wns.tsv"
+command = "make -s setup && python3 scripts/margin_coverage.py check"
+says    = "the record needs the sign-off run and the two before it"
+
+[[fault]]
+name    = "margin_coverage_unreadable"
+build   = "cp tests/cases/margin_coverage_unreadable.tsv runs/stage_wns.tsv"
+command = "make -s setup && python3 scripts/margin_coverage.py check"
+says    = "a WNS that is not a number"
+
+[[fault]]
+name    = "margins_unreadable"
+build   = "make -s setup && cp tests/cases/margins_unreadable.tcl build/setup/margins.tcl"
+command = "make -s setup && python3 scripts/margin_coverage.py check"
+says    = "unreadable line 'set setup_margin(grt)"
+
+# Scan shift through the placed netlist. The netlist and chain list are named
+# by relative paths, for which make has no rule, so that nothing of the
+# layout is built again in the copy.
+[[fault]]
+name    = "scan_shift_swapped"
+needs   = ["build/checks/place.v", "build/saentis_adb/scan_chains.tsv"]
+build   = "python3 tests/cases/scan_shift_faults.py swap --chains build/saentis_adb/scan_chains.tsv --netlist build/checks/place.v --out build/checks/swapped.v && mv build/checks/swapped.v build/checks/place.v"
+command = "make -s scan-shift CHECK_NETLIST=build/checks/place.v CHECK_CHAINS=build/saentis_adb/scan_chains.tsv CHECK_PINNED= CHECK_THREADS=2"
+says    = "fail: chain 2: closest fit: the pattern of chain 5"
+
+[[fault]]
+name    = "scan_shift_inverted"
+needs   = ["build/checks/place.v", "build/saentis_adb/scan_chains.tsv"]
+build   = "python3 tests/cases/scan_shift_faults.py invert --chains build/saentis_adb/scan_chains.tsv --netlist build/checks/place.v --out build/checks/inverted.v && mv build/checks/inverted.v build/checks/place.v"
+command = "make -s scan-shift CHECK_NETLIST=build/checks/place.v CHECK_CHAINS=build/saentis_adb/scan_chains.tsv CHECK_PINNED= CHECK_THREADS=2"
+says    = "fail: chain 3: closest fit: the inverted pattern of chain 3"
+
+[[fault]]
+name    = "scan_shift_dropped"
+needs   = ["build/checks/place.v", "build/saentis_adb/scan_chains.tsv"]
+build   = "python3 tests/cases/scan_shift_faults.py drop --chains build/saentis_adb/scan_chains.tsv --out build/saentis_adb/dropped.tsv && mv build/saentis_adb/dropped.tsv build/saentis_adb/scan_chains.tsv"
+command = "make -s scan-shift CHECK_NETLIST=build/checks/place.v CHECK_CHAINS=build/saentis_adb/scan_chains.tsv CHECK_PINNED= CHECK_THREADS=2"
+says    = "fail: chain 4: closest fit: the pattern of chain 4"
+
+# Floorplan check on the placed DEF, with every input of the bad case put in
+# place of the block's own
+[[fault]]
+name    = "floorplan_bad"
+needs   = ["build/saentis_adb/place.def", "build/saentis_adb/scan_chains.tsv", "build/saentis_adb/synth/synth_area.txt"]
+build   = "cp tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/scan_chains.tsv build/saentis_adb/ && cp tests/cases/floorplan_bad/synth_area.txt build/saentis_adb/synth/ && cp tests/cases/floorplan_bad/config.mk flow/config.mk"
+command = "env PLACED_DEF=build/saentis_adb/place.def SCAN_CHAINS=build/saentis_adb/scan_chains.tsv SYNTH_AREA=build/saentis_adb/synth/synth_area.txt FLOW_CONFIG=flow/config.mk openroad -exit scripts/check_floorplan.tcl"
+says    = "FAULT outline aspect 1.5000, not 4:3 within 0.5 %"
+
+# Left out:
+# - The SRAM model's collision case is a bench of its own that must provoke
+#   the model's report. It has no clean form to pass, and the arbiter faults
+#   above already reach that check through the bench.
+# - The two planted changes of the bench's fault target, a comment alone and
+#   a copy that does not build, test that target, whose work the faults
+#   check does here.
+# - The clock insertion case is a small tree timed on placement parasitics,
+#   which does not stand in for the final layout's DEF and parasitics. It
+#   runs in CI as check_clock_case.
+# - The hand-off and RC correlation cases need hand-off views and extracted
+#   parasitics of a final layout, which a partial run does not leave. They
+#   run as check_handoff_case and through the judge of rc_correlation.py.
+# - The margin coverage row case reads a finished layout run's stage
+#   metrics and sign-off report, which a copy does not hold.

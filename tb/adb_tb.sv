@@ -66,26 +66,44 @@ module adb_tb;
   // =========================================================================
 
   string            test_name;
+  string            run_names [$];
   real              core_period;
   real              fabric_period;
   real              fabric_phase;
   longint unsigned  seed;
+  bit               seed_given;
   random_source     rng;
   int               errors;
   localparam int    ERROR_LIMIT = 12;
 
+  function automatic longint unsigned name_seed(input string name);
+    longint unsigned value;
+    value = 1;
+    foreach (name[n])
+      value = value * 31 + name[n];
+    return value;
+  endfunction
+
+  // Tests named together, as in +test=test_mode,stopped_clock_reset, run one
+  // after the other in one simulation, each from a reset of both domains
   initial begin
+    int first;
     $timeformat(-9, 1, " ns", 0);
     errors = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    first = 0;
+    for (int n = 0; n <= test_name.len(); n++) begin
+      if (n == test_name.len() || test_name.getc(n) == ",") begin
+        run_names.push_back(test_name.substr(first, n - 1));
+        first = n + 1;
+      end
+    end
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 12.5;
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-      foreach (test_name[n])
-        seed = seed * 31 + test_name[n];
-    end
+    seed_given = $value$plusargs("seed=%d", seed);
+    if (!seed_given)
+      seed = name_seed(run_names[0]);
     fabric_period = 20.0;
     rng = new(seed);
     fabric_phase = 3.1 + 0.37 * rng.range(0, 20);
@@ -119,7 +137,10 @@ module adb_tb;
   // =========================================================================
 
   // The fabric clock starts at an odd offset, so none of its edges meets a
-  // core clock edge
+  // core clock edge. A stopped fabric clock is held low and restarts on its
+  // own grid.
+  bit fabric_clock_stopped;
+
   initial begin
     core_clk = 1'b0;
     #0.001;
@@ -130,7 +151,7 @@ module adb_tb;
     fabric_clk = 1'b0;
     #0.001;
     #(fabric_phase);
-    forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+    forever #(fabric_period / 2.0) fabric_clk = fabric_clock_stopped ? 1'b0 : ~fabric_clk;
   end
 
   longint core_cycle;
@@ -1073,28 +1094,56 @@ module adb_tb;
   word_t no_words [$];
   int    no_ranges [$];
 
+  function automatic real run_watchdog(input string name);
+    case (name)
+      "workload":            return 1500.0;
+      "nominal":             return 1500.0;
+      "stress":              return 1500.0;
+      "host_write":          return 3000.0;
+      "core_reset":          return 2000.0;
+      "reset_phases":        return 1500.0;
+      "commit":              return 8500.0;
+      "read_back":           return 1500.0;
+      "errors":              return 500.0;
+      "fabric_reset":        return 1500.0;
+      "frames":              return 2000.0;
+      "test_mode":           return 500.0;
+      "stopped_clock_reset": return 100.0;
+      default:               return 0.0;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":            run_workload();
+      "nominal":             run_nominal();
+      "stress":              run_stress();
+      "host_write":          run_host_write();
+      "core_reset":          run_core_reset();
+      "reset_phases":        run_reset_phases();
+      "commit":              run_commit();
+      "read_back":           run_read_back();
+      "errors":              run_errors();
+      "fabric_reset":        run_fabric_reset();
+      "frames":              run_frames();
+      "test_mode":           run_test_mode();
+      "stopped_clock_reset": run_stopped_clock_reset();
+      default:               ;
+    endcase
+  endtask
+
   initial begin
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     #0.002;
-    case (test_name)
-      "workload":     watchdog_us = 1500.0;
-      "nominal":      watchdog_us = 1500.0;
-      "stress":       watchdog_us = 1500.0;
-      "host_write":   watchdog_us = 3000.0;
-      "core_reset":   watchdog_us = 2000.0;
-      "reset_phases": watchdog_us = 1500.0;
-      "commit":       watchdog_us = 8500.0;
-      "read_back":    watchdog_us = 1500.0;
-      "errors":       watchdog_us = 500.0;
-      "fabric_reset": watchdog_us = 1500.0;
-      "frames":       watchdog_us = 2000.0;
-      "test_mode":    watchdog_us = 500.0;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+    watchdog_us = 0.0;
+    foreach (run_names[r]) begin
+      if (run_watchdog(run_names[r]) == 0.0) begin
+        $display("BENCH FAIL unknown test %s", run_names[r]);
         $fatal(1, "unknown test");
       end
-    endcase
+      watchdog_us += run_watchdog(run_names[r]);
+    end
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -1104,22 +1153,23 @@ module adb_tb;
     join_none
     $display("[%0t] run %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", $realtime,
              test_name, seed, core_period, fabric_period);
-    reset_all();
-    case (test_name)
-      "workload":     run_workload();
-      "nominal":      run_nominal();
-      "stress":       run_stress();
-      "host_write":   run_host_write();
-      "core_reset":   run_core_reset();
-      "reset_phases": run_reset_phases();
-      "commit":       run_commit();
-      "read_back":    run_read_back();
-      "errors":       run_errors();
-      "fabric_reset": run_fabric_reset();
-      "frames":       run_frames();
-      "test_mode":    run_test_mode();
-      default:        ;
-    endcase
+    foreach (run_names[r]) begin
+
+      // Bench state back to that of a new run
+      if (r > 0) begin
+        wait_reads();
+        abandon_frame();
+        reset_expected_registers();
+        error_known         = 1'b1;
+        response_mode       = READY_HIGH;
+        pixel_mode          = PIXEL_HIGH;
+        ingress_gap_percent = 0;
+        rng = new(seed_given ? seed : name_seed(run_names[r]));
+        $display("[%0t] run %s", $realtime, run_names[r]);
+      end
+      reset_all();
+      run_test(run_names[r]);
+    end
     $display("[%0t] %0d pairs checked, %0d pixels not dark, %0d response words", $realtime,
              pairs_checked, pixels_lit, response_words);
     finish_run();
@@ -2353,6 +2403,89 @@ module adb_tb;
     request = read_registers(REG_ID, 7);
     request = read_distribution(496, 16);
     wait_reads();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Fabric reset in test mode with the fabric clock stopped
+  // -------------------------------------------------------------------------
+
+  // The reset reaches the fabric flops through the test bypass while no
+  // fabric edge can clear them synchronously, so only their asynchronous
+  // reset empties the ingress FIFO. The words moved before it are no
+  // multiple of 32, so a write pointer left standing differs from a reset one.
+  task automatic run_stopped_clock_reset();
+    int target;
+    word_t first_value [$];
+    word_t second_value [$];
+    word_t third_value [$];
+    word_t samples [$];
+    read_request request;
+    longint transfers_before;
+    longint moved;
+
+    // Traffic before the reset
+    target = REG_H0 + 4;
+    first_value.push_back(32'h1111_A5A5);
+    second_value.push_back(32'h2222_5A5A);
+    for (int n = 0; n < 3; n++)
+      samples.push_back(rng.word());
+    transfers_before = ingress_transfers;
+    write_registers(target, first_value);
+    write_registers(target, second_value);
+    write_distribution(700, samples);
+    request = read_registers(target, 1);
+    wait_reads();
+    moved = ingress_transfers - transfers_before;
+    $display("[%0t] %0d ingress words moved before the reset", $realtime, moved);
+    if (moved % 32 == 0)
+      fail($sformatf("%0d ingress words moved, a multiple of 32", moved));
+    wait_fabric(20);
+
+    // Test mode holds both SRAM chip selects inactive, so the pixel stream
+    // and the host port stay idle until it ends.
+    @(posedge core_clk);
+    test_mode = 1'b1;
+    wait_core(4);
+    fabric_clock_stopped = 1'b1;
+    wait_core(4);
+
+    // Reset pulse with the fabric clock low, and the core flushed and out of
+    // its clear before the clock restarts
+    #(0.37 * core_period);
+    fabric_rst_n = 1'b0;
+    wait_core(6);
+    #(0.21 * core_period);
+    fabric_rst_n = 1'b1;
+    wait_core(24);
+    fabric_clock_stopped = 1'b0;
+    wait_fabric(8);
+    @(posedge core_clk);
+    test_mode = 1'b0;
+    wait_fabric(40);
+
+    // The fabric side never saw the core's ready status fall, so in_ready
+    // waits for a fabric reset with the clock running.
+    $display("[%0t] in_ready is %b after the stopped-clock reset", $realtime, in_ready);
+    #(0.41 * fabric_period);
+    fabric_rst_n = 1'b0;
+    wait_fabric(6);
+    #(0.29 * fabric_period);
+    fabric_rst_n = 1'b1;
+    wait_in_ready(200);
+
+    // Nothing replayed, answered or flagged
+    expect_status('0, FLAG_BITS);
+    request = read_registers(target, 1);
+    request = read_distribution(700, 3);
+    wait_reads();
+
+    // New traffic after the reset
+    third_value.push_back(32'h3333_C3C3);
+    write_registers(target, third_value);
+    request = read_registers(target, 1);
+    request = read_registers(REG_ID, 7);
+    wait_reads();
+    expect_status('0, FLAG_BITS);
   endtask
 
 endmodule

@@ -383,7 +383,7 @@ module four_state_tb;
   // bank. The banks hold x wherever nothing was written.
   localparam logic [31:0] ID_VALUE   = 32'h41444231;
   localparam logic [31:0] CORE_RESET = 32'h00000010;
-  localparam int          BOX_COUNT  = 12;
+  localparam int          BOX_COUNT  = 11;
 
   logic [31:0] coefficients [$] = '{32'd114713, -32'sd24114, -32'sd8388608};
   logic [31:0] distribution [$] = '{32'h01020304, 32'h80ff7f00, 32'hdeadbeef, 32'h5a5aa5a5};

@@ -5,8 +5,10 @@
 TB_DIR     := build/tb
 TB_TOP     := adb_tb
 TB_PERIOD  := 12.5
+# Sign-off takes twelve runs at most, so design.json runs the last two of
+# these in one simulation (+test=test_mode,stopped_clock_reset).
 TB_TESTS   := workload nominal stress host_write core_reset reset_phases commit \
-              read_back errors fabric_reset frames test_mode
+              read_back errors fabric_reset frames test_mode stopped_clock_reset
 TB_RTL     ?= $(sort $(wildcard rtl/*.sv))
 TB_SOURCES := model/adb_model_pkg.sv tb/adb_tb_pkg.sv tb/adb_tb.sv
 TB_SRAM    := tb/sram/sky130_sram_2kbyte_1rw1r_32x512_8.sv
