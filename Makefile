@@ -101,7 +101,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
