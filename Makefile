@@ -94,9 +94,10 @@ signoff-slack: $(BLOCK_DIR)/final.gds
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
 
 # The sign-off command, then the project's own checks of what it does not
-# measure, each run even when an earlier one fails. The release runs the
-# same with the release bars, and records its figures in runs/signoff.csv.
-# The scan shift faults of the sign-off run take the placed netlist.
+# measure, each run even when an earlier one fails. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv. The release runs the same
+# with the release bars, which compare the figures with that record. The
+# scan shift faults of the sign-off run take the placed netlist.
 SIGNOFF_FLAGS ?=
 
 signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
@@ -107,7 +108,7 @@ signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 OWN_CHECKS := check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation margin-coverage \
               setup-check
