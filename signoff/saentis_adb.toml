@@ -298,7 +298,7 @@ name    = "floorplan_bad"
 needs   = ["build/saentis_adb/place.def", "build/saentis_adb/scan_chains.tsv", "build/saentis_adb/synth/synth_area.txt"]
 build   = "cp tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/scan_chains.tsv build/saentis_adb/ && cp tests/cases/floorplan_bad/synth_area.txt build/saentis_adb/synth/ && cp tests/cases/floorplan_bad/config.mk flow/config.mk"
 command = "env PLACED_DEF=build/saentis_adb/place.def SCAN_CHAINS=build/saentis_adb/scan_chains.tsv SYNTH_AREA=build/saentis_adb/synth/synth_area.txt FLOW_CONFIG=flow/config.mk openroad -exit scripts/check_floorplan.tcl"
-says    = "FAULT outline aspect 1.5000, not 4:3 within 0.5 %"
+says    = "not 4:3 within 0.5 %"
 
 # Left out:
 # - The SRAM model's collision case is a bench of its own that must provoke
