@@ -37,8 +37,8 @@ R4     A commit during frame N followed by writes of set B lets the frame  serio
 R5     A 64-word readback at 80 MHz into a 50 MHz drain loses the two or   serious   A read is started only against reserved response space.         ``test=read_back``
        three reads in flight when the response FIFO reports full.
 R6     Below a port 0 tap there is one clock stage and below a gated       serious   Equal stage count below every tap, clock gates at the leaf      Clock insertion check on runs
-       logic tap three, so skew reaches 0.9 to 1.5 ns.                               level, taps of at most about 300 sinks, padded macro taps,      r08 to r16; r16 gives 2.95 to
-                                                                                     trimming after the tree, a 3.2 ns insertion budget.             3.37 ns and 0.42 ns of skew
+       logic tap three, so skew reaches 0.9 to 1.5 ns.                               level, taps of at most about 300 sinks, padded macro taps,      r08 to r19; r19 gives 2.93 to
+                                                                                     trimming after the tree, a 3.2 ns insertion budget.             3.36 ns and 0.43 ns of skew
 R7     A read that runs past the end of the map is skipped, and the next   minor     Every requested word is answered, zero where out of range,      ``test=errors``
        status word is taken as its first word.                                       and the error flag is set.
 R8     The SRAM address and mask pins' 0.04 ns slew limit is met by no     minor     Run-time copy of the view without the limit, a maximum          First placement run and the
@@ -94,7 +94,7 @@ M1     A fabric reset in test mode with ``fabric_clk`` stopped clears the  minor
        pointer without one stays standing, and the core replays the old              flagged, and that the registers and distribution keep their     ``test=test_mode`` in one
        words. No run reached this, so the lost-reset mutant of that                  values.                                                         simulation
        pointer survived.
-M2     After that reset the fabric side never sees the core's ready        minor     Specified, the RTL is unchanged. The interface datasheet,      ``test=stopped_clock_reset``
+M2     After that reset the fabric side never sees the core's ready        minor     Specified, the RTL is unchanged. The interface datasheet,       ``test=stopped_clock_reset``
        status fall, so ``in_ready`` stays low until the next fabric reset            section 6, holds a reset for 4 cycles of the slower clock with  prints ``in_ready`` before that
        with the clock running.                                                       both clocks running, and states this outcome for test mode.     reset
                                                                                      The run follows with a reset with the clock running.

@@ -46,23 +46,23 @@ relation between them.
 
 The chip balances the clocks of the DMD formatter and the vision interface to the mean insertion delay of the block's
 clock at the corner it times. The block's constraints count the port budgets from the same mean. The insertion delays
-of run r16 are given below, measured on its final layout with the parasitics that sign-off extracted at each corner and
+of run r19 are given below, measured on its final layout with the parasitics that sign-off extracted at each corner and
 without derates (``make clock-latency``). The mean is taken over every flop of the clock, and the last column gives the
 port register farthest from it.
 
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 Clock           Corner          Sinks   Min (ns)   Mean (ns)  Max (ns)   Skew (ns)  Port regs (ns)
 ==============  ==============  ======  =========  =========  =========  =========  ==============
-``core_clk``    ss_100C_1v60    10862   3.074      3.287      3.459      0.385      0.153
-``core_clk``    ff_n40C_1v95    10862   1.145      1.209      1.289      0.144      0.071
-``fabric_clk``  ss_100C_1v60    668     1.396      1.404      1.414      0.018      0.010
-``fabric_clk``  ff_n40C_1v95    668     0.537      0.546      0.551      0.013      0.008
+``core_clk``    ss_100C_1v60    10550   3.070      3.277      3.457      0.386      0.115
+``core_clk``    ff_n40C_1v95    10550   1.125      1.204      1.283      0.158      0.046
+``fabric_clk``  ss_100C_1v60    668     1.327      1.395      1.408      0.081      0.068
+``fabric_clk``  ff_n40C_1v95    668     0.510      0.545      0.553      0.043      0.035
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 
 The ``core_clk`` sinks include the 16 clock pins of the macros. The means equal sign-off's clock arrival figures of
-run r16, which also gives 1.823 ns (``core_clk``) and 0.798 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest
-``core_clk`` sink lies 41 ps inside the 3.5 ns limit with sign-off's extraction, against 130 ps with the flow's own
-(3.370 ns, ``make check_clock``).
+run r19, which also gives 1.817 ns (``core_clk``) and 0.798 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest
+``core_clk`` sink lies 43 ps inside the 3.5 ns limit with sign-off's extraction, against 142 ps with the flow's own
+(3.358 ns, ``make check_clock``).
 
 3.2 Resets
 ----------
@@ -89,18 +89,18 @@ pins through, and the resets act at once.
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain crosses a clock domain, so the
 chip may shift them on separate clocks, and no chain needs a lockup latch. In test mode both chip selects of every
 macro are held inactive, and the reset synchronizers pass the reset pins through. The macros are not tested by scan.
-The chains of run r16, as the flow stitched them, are given below.
+The chains of run r19, as the flow stitched them, are given below.
 
 =======  ===================================  ==============  ===============
 Chains   Ports                                Domain          Flops per chain
 =======  ===================================  ==============  ===============
-0 to 2   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1550
-3 to 6   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1549
+0 to 5   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1505
+6        ``scan_in[6]`` to ``scan_out[6]``    ``core_clk``    1504
 7        ``scan_in[7]`` to ``scan_out[7]``    ``fabric_clk``  668
 =======  ===================================  ==============  ===============
 
-The chains hold 11,514 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1550 cycles
-(77.5 us).
+The chains hold 11,202 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1505 cycles
+(75.25 us).
 
 5 Hand-off views
 ================
@@ -177,14 +177,13 @@ its instance at the chip. With the Liberty models the chip's own SDC constrains 
 read.
 
 The reference pins and the clock's arrival there (midway between early and late, with the SDC's derates) are given
-below for the r16 layout. The figures will be renewed from the final run.
+below for the layout of run r19.
 
 ============  ==================================================  ============  ============  ============
 Clock         Reference pin                                       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ============  ==================================================  ============  ============  ============
-core_clk      ``u_pixel_pipe.u_coord_gen.u_tile_setup.``          3.299 ns      1.815 ns      1.204 ns
-              ``slope_x[3]$_DFFE_PP_/CLK``
-fabric_clk    ``u_ingress_fifo.storage[4][6]$_DFFE_PP_/CLK``      1.412 ns      0.795 ns      0.542 ns
+core_clk      ``u_decoder.address[12]$_DFFE_PP_/CLK``             3.305 ns      1.818 ns      1.201 ns
+fabric_clk    ``u_ingress_fifo.storage[1][26]$_DFFE_PP_/CLK``     1.404 ns      0.795 ns      0.542 ns
 ============  ==================================================  ============  ============  ============
 
 In plain OpenSTA, ``check_setup`` lists ``core_rst_n`` and ``fabric_rst_n`` without an input delay, and the first
@@ -209,18 +208,18 @@ at the middle to I R / 2 at the far end.
 ---------------
 
 The block's share of the static budget is 2% of the 1.8 V supply on each rail (36 mV), counted inside the block from
-the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r16, as
+the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r19, as
 sign-off measured it with ideal supplies at the 156 points of each rail, is given below.
 
 ======  ========  ==========  ===============  =====================================
 Rail    Drop      Drop (mV)   Share of budget  Worst place (x, y in um)
 ======  ========  ==========  ===============  =====================================
-VDD     0.345%    6.21        17%              ``ctree_hub_1`` (1346.42, 998.24)
-VSS     0.348%    6.26        17%              ``ctree_node_72`` (1359.76, 1006.40)
+VDD     0.356%    6.41        18%              ``ctree_hub_7`` (1374.02, 1030.88)
+VSS     0.352%    6.33        18%              a tap cell at (1362.75, 1038.75)
 ======  ========  ==========  ===============  =====================================
 
-Sign-off put the block at 157 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.1 mW is in the eight macros
-(10.3 mW each, above the 8 mW a macro assumed in section 2) and 44.4 mW in the clock network. The worst drop lies near the middle of
+Sign-off put the block at 159.1 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.1 mW is in the eight
+macros (10.3 mW each, above the 8 mW a macro assumed in section 2) and 46.6 mW in the clock network. The worst drop lies near the middle of
 the core, as far from both strap ends as any point.
 
 7 Estimates

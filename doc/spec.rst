@@ -126,22 +126,22 @@ H2     -8,388,608  H5     33,554,432  H8     1,048,576
 
 The units are listed below in data-flow order. Each is one module named ``adb_*``, one module per file.
 
-=========================  ===========  ========================================================================
-Unit                       Clock        Function
-=========================  ===========  ========================================================================
-Ingress and response FIFOs fabric, core Asynchronous FIFOs of 16 words with Gray pointers, fabric-side packet tracking
-Packet decoder             core         Parses packets, issues reads against reserved response space
-Register file              core         Pending and active sets, status, commit
-Host memory port           core         Writes and reads distribution words on SRAM port 0
-Frame control              core         Frame sync, held and dropped syncs, frame end
-Coordinate generator       core         Corner evaluation with a sequential divider, tile interpolation
-Fetch request and arbiter  core         Eight quad requests, merge, bank conflicts, host-write hazard, stall
-SRAM banks                 core         Eight macros behind ``adb_sram_bank``, with capture flops at the pins
-Read return                core         Routes bank data to the lanes and selects the four samples
-Bilinear lanes             core         Two lanes, section 2.4
-Glare mask                 core         N_BOXES box units and a minimum over them, section 2.5
-Output stage               core         Attenuation, output FIFO with credits, flags, valid/ready
-=========================  ===========  ========================================================================
+==========================  ============  ==============================================================================
+Unit                        Clock         Function
+==========================  ============  ==============================================================================
+Ingress and response FIFOs  fabric, core  Asynchronous FIFOs of 16 words with Gray pointers, fabric-side packet tracking
+Packet decoder              core          Parses packets, issues reads against reserved response space
+Register file               core          Pending and active sets, status, commit
+Host memory port            core          Writes and reads distribution words on SRAM port 0
+Frame control               core          Frame sync, held and dropped syncs, frame end
+Coordinate generator        core          Corner evaluation with a sequential divider, tile interpolation
+Fetch request and arbiter   core          Eight quad requests, merge, bank conflicts, host-write hazard, stall
+SRAM banks                  core          Eight macros behind ``adb_sram_bank``, with capture flops at the pins
+Read return                 core          Routes bank data to the lanes and selects the four samples
+Bilinear lanes              core          Two lanes, section 2.4
+Glare mask                  core          N_BOXES box units and a minimum over them, section 2.5
+Output stage                core          Attenuation, output FIFO with credits, flags, valid/ready
+==========================  ============  ==============================================================================
 
 3.2 Coordinate generator
 ------------------------

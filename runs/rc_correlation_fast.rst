@@ -136,3 +136,21 @@ fail on the next layout unless the hold paths are judged by another measure,
 for example against an absolute bound taken from the hold margin. That choice
 is open. Not run: the typical corner, and the flow's own global-route
 estimate at the fast corner.
+
+5 Layout r19
+============
+
+The record run of layout r19 (Clean sign-off and release of layout r19) ran ``make rc-correlation`` on its own
+final layout and extraction, with the set-up unchanged. The results are given below.
+
+======  ============  =====  ==========  ===========  ===========  =======
+Corner  Paths         Mean   Worst       Within 5%    Capacitance  Verdict
+======  ============  =====  ==========  ===========  ===========  =======
+slow    200 setup     +0.53  +2.29       200          -1.36        pass
+fast    200 hold      +0.76  +15.51      195          -4.33        fail
+======  ============  =====  ==========  ===========  ===========  =======
+
+Four of the five paths that miss run from the input port ``in_data[6]`` to ingress FIFO storage flops, with the
+estimate 30 to 32 ps above extraction (0.242 ns against 0.210 ns on the worst). The fifth runs between two banks'
+fetch data flops (+5.65%). The port's net was not looked into further, so the cause of its error is not known; it
+may lie in how each side counts the pin's own shape. The fast corner's layer RC stays an open item of the set-up.

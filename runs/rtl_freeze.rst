@@ -21,16 +21,16 @@ Changes after the freeze
 One change was made after the freeze, at commit 4852d92, for two synthesis reports. Its reasons and effects are
 given below.
 
-===========================================  ==================================================  ====================
+===========================================  ==================================================  ======================
 Report                                       Change                                              Effect
-===========================================  ==================================================  ====================
+===========================================  ==================================================  ======================
 Box-cost synthesis (``make box-cost``):      ``N_BOXES`` from 12 to 11                           36,792 cells, within
 38,040 cells at 12 boxes, 36,792 at 11                                                           0.6% of 37,000
-Register record of synthesis: register bits  The output stage's partial products and each       No register removed
-that nothing reads were removed              glare box's rise keep the used bits alone, and     by synthesis, so the
-                                             the check registers stand outside synthesis        equivalence check
+Register record of synthesis: register bits  The output stage's partial products and each        No register removed
+that nothing reads were removed              glare box's rise keep the used bits alone, and      by synthesis, so the
+                                             the check registers stand outside synthesis         equivalence check
                                                                                                  pairs registers
-===========================================  ==================================================  ====================
+===========================================  ==================================================  ======================
 
 The bench's twelve runs passed on the changed RTL before the commit, and the full sign-off of run r17 passed every
 check that judges the RTL and its netlists on it (bench, coverage, mutants, gate-level simulation, equivalence, the
