@@ -471,9 +471,13 @@ with fewer or more neighbours than section 3.2 assumes reads up to a quarter
 high or low in capacitance. The set-up's one value per layer therefore misses
 the 5% limit on a few short hold paths at either corner. At the fast corner
 the estimate errs by at most 14 ps, which the 0.15 ns hold margin of repair
-covers. The set-up was
-left unchanged, and the fast corner's verdict stands as a fail until the
-measure for hold paths is settled (section 8).
+covers. The set-up was left unchanged, and the fast corner's verdict stands
+as a fail until the measure for hold paths is settled (section 8).
+
+The layout of run r19 gave the same verdicts: at the slow corner 2.29% worst,
+200 of 200 within 5% and -1.36% in capacitance; at the fast corner 195 of
+200 within 5%, +15.51% worst (32 ps, on the net of the input port
+``in_data[6]``) and -4.33% in capacitance (the run record, section 5).
 
 Three bad inputs are kept, and ``make rc-correlation-cases`` runs them. Each
 must end in ``RC CORRELATION FAIL`` with exit code 1::
