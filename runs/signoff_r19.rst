@@ -18,7 +18,7 @@ built the layout from synthesis to GDS and then ran the sign-off command and the
 Run         Commit    Command                                    Sign-off verdict
 ==========  ========  =========================================  ===========================================
 record      3220d0b   ``make signoff SIGNOFF_FLAGS=--record``    SIGNOFF FAIL: 29 passed, faults failed
-release     719e0c3   ``make release``                           RELEASE_VERDICT
+release     719e0c3   ``make release``                           SIGNOFF PASS: 31 passed
 ==========  ========  =========================================  ===========================================
 
 The record run wrote ``runs/signoff.csv``, which the release bars compare with. Its last line was::
@@ -28,7 +28,13 @@ The record run wrote ``runs/signoff.csv``, which the release bars compare with. 
 The one failed item was a fault of the project's own, ``floorplan_bad``. The floorplan check caught the planted
 outline, but printed an aspect of 1.4998 where the fault expected 1.5000, because the check now reads the core from
 the rows and the hard blockages. The fault now expects the rule's text alone (commit 719e0c3). Commit 719e0c3
-otherwise adds only the record, so both runs built the same layout.
+otherwise adds only the record, so both runs built the same layout: their final DEFs are equal byte for byte. The
+release run's last line was::
+
+    SIGNOFF PASS saentis_adb: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its faults check caught 20 of 20, and its record check found 22 figures within 2% of the record. DRC finished last,
+66 minutes into the sign-off, as eight threads shared the machine with a CI run for the first 30 minutes.
 
 2 Figures
 =========
@@ -81,11 +87,15 @@ Check                    Result                                                 
 ``setup-check``          10 files equal to the build's set-up                                  pass
 =======================  ====================================================================  =========
 
+The release run's own checks gave the same results on the same layout, and ended with 7 passed and 1 failed::
+
+    own checks: 7 passed, 1 failed
+
 4 Open points
 =============
 
 - Layer RC at the fast corner misses on 5 of 200 hold paths (runs/rc_correlation_fast.rst, section 5), so the
-  record run's own checks ended with 7 passed and 1 failed.
+  own checks of both runs ended with 7 passed and 1 failed, and release 1.0 is not signed off in full.
 - The core clock's latest sink, 3.358 ns by the clock insertion check and 3.457 ns with sign-off's extraction, meets
   the 3.5 ns limit and misses the 3.2 ns budget.
 - Hold slack at the fast corner is 76 ps, in shift mode, with a hold margin of 0.15 ns in the flow.
