@@ -114,13 +114,20 @@ OWN_CHECKS := check_clock clock-latency scan-shift-final four-state-final handof
               setup-check
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
+# A failing own check must stand in signoff/pending under its own name, a key
+# without a colon; the run says whether it does, and fails either way.
 signoff-own:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
+	for step in $$missed; do \
+	  if grep -q "^$$step[[:space:]]" signoff/pending; then echo "own check $$step: listed in signoff/pending"; \
+	  else echo "own check $$step: NOT LISTED in signoff/pending"; fi; \
+	done; \
 	[ $$failed -eq 0 ]
 
 scan-shift-final:
@@ -130,42 +137,52 @@ four-state-final:
 	$(MAKE) --no-print-directory four-state CHECK_DB=$(BLOCK_DIR)/final.odb
 
 # The set-up's layer RC against the parasitics of the last full sign-off run,
-# on the same layout: setup paths at the slow corner and hold paths at the
-# fast one, each corner in a session of its own. Both run even when the first
-# fails.
+# on the same layout, by the specification's measure: the 200 worst setup
+# paths and total net capacitance at the slow and at the fast corner. The
+# fast corner's 200 worst hold paths are compared and recorded too, without a
+# verdict. Each comparison runs in sessions of its own, and all three run even
+# when one fails.
 RC_EXTRACTED := build/signoff/saentis_adb/parasitics
+RC_OUT       := build/rc-correlation
 
-# Arguments: corner, cell Liberty, sign-off corner
+# Arguments: corner, cell Liberty, sign-off corner, output folder, options
 define rc_correlation_run
 	$(PINNED) $(PYTHON) scripts/rc_correlation.py --corner $(1) --design $(BLOCK_DIR)/final.def \
 	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_VIEWS)/$(SRAM_NAME).lef --sdc constraints/func.sdc \
 	  --liberty $(2) $(SRAM_LIB) --spef $(RC_EXTRACTED)/$(3).spef \
-	  --threads $(THREADS) --out build/rc-correlation/$(1)
+	  --threads $(THREADS) --out $(RC_OUT)/$(4) $(5)
 endef
 
 rc-correlation:
 	@failed=0; \
-	$(call rc_correlation_run,slow,$(STD_LIB),ss_100C_1v60) || failed=$$((failed + 1)); \
-	$(call rc_correlation_run,fast,$(FAST_STD_LIB),ff_n40C_1v95) || failed=$$((failed + 1)); \
-	echo "rc-correlation: $$failed of 2 corners failed"; \
+	$(call rc_correlation_run,slow,$(STD_LIB),ss_100C_1v60,slow) || failed=$$((failed + 1)); \
+	$(call rc_correlation_run,fast,$(FAST_STD_LIB),ff_n40C_1v95,fast) || failed=$$((failed + 1)); \
+	$(call rc_correlation_run,fast,$(FAST_STD_LIB),ff_n40C_1v95,fast-hold,--check hold --record-only) \
+	  || failed=$$((failed + 1)); \
+	echo "rc-correlation: $$failed of 3 comparisons failed (slow setup, fast setup, fast hold recorded)"; \
 	[ $$failed -eq 0 ]
 
-# Each kept bad input must be refused: a path 8% slow with 12% more
-# capacitance, a path to another endpoint, and a setup path where the fast
-# corner compares hold paths.
-RC_CASES := slow:rc_correlation_mismatch slow:rc_correlation_other_path fast:rc_correlation_setup_path
+# Each kept bad input must be refused. At the slow corner: a path 8% slow
+# with 12% more capacitance, and a path to another endpoint. At the fast
+# corner: a setup path 8% slow, capacitance 12% high, and a hold path where
+# setup paths are compared. In the fast corner's hold record: a setup path
+# where hold paths are compared. Entries are corner:case or
+# corner:case:hold for the record.
+RC_CASES := slow:rc_correlation_mismatch slow:rc_correlation_other_path fast:rc_correlation_fast_path \
+            fast:rc_correlation_fast_capacitance fast:rc_correlation_hold_path fast:rc_correlation_setup_path:hold
 
 rc-correlation-cases:
 	@failed=0; \
 	for entry in $(RC_CASES); do \
-	  corner=$${entry%%:*}; case=$${entry#*:}; \
-	  verdict=$$($(PYTHON) scripts/rc_correlation.py --corner $$corner --judge tests/cases/$$case 2>&1); status=$$?; \
+	  corner=$${entry%%:*}; case=$${entry#*:}; options=; \
+	  case $$case in *:hold) case=$${case%:hold}; options="--check hold --record-only";; esac; \
+	  verdict=$$($(PYTHON) scripts/rc_correlation.py --corner $$corner $$options --judge tests/cases/$$case 2>&1); status=$$?; \
 	  echo "$$verdict" | grep -E '^(fail|rc_correlation):'; \
 	  verdict=$$(echo "$$verdict" | tail -1); \
 	  if [ $$status -eq 1 ] && [ "$$verdict" = "RC CORRELATION FAIL" ]; then \
-	    echo "PASS  $$case refused at the $$corner corner"; \
+	    echo "PASS  $$case refused at the $$corner corner $$options"; \
 	  else \
-	    echo "FAIL  $$case not refused at the $$corner corner (exit $$status)"; failed=$$((failed + 1)); \
+	    echo "FAIL  $$case not refused at the $$corner corner $$options (exit $$status)"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	[ $$failed -eq 0 ]

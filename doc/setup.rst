@@ -328,16 +328,22 @@ extraction on a routed layout, one corner a run. It extracts the layout again
 with ``layer_rc_CORNER.rules``, which gives every met1 to met5 wire the
 set-up's R and C per length, in the same OpenROAD extractor that sign-off
 uses. Both sets of parasitics are then timed in OpenROAD with the corner's
-cell Liberty, the mode's constraints and propagated clocks. The paths compared
-are the 200 worst setup paths at the slow corner, whose RC closes setup, and
-the 200 worst hold paths at the fast corner, whose RC drives hold repair
-(``--check`` takes the other kind). For each path under sign-off's
-parasitics, the data path delay (from the launching clock pin or input port
-to the endpoint) is compared. The check passes when the following hold:
+cell Liberty, the mode's constraints and propagated clocks. By the
+specification's measure (Saentis-ADB requirements, the paragraph on the two
+measured results), the paths compared are the 200 worst setup paths, at the
+slow and at the fast corner alike. For each path under sign-off's parasitics,
+the data path delay (from the launching clock pin or input port to the
+endpoint) is compared. The check passes when the following hold:
 
 - every path delay is within 5% of sign-off's,
 - the total capacitance of all nets is within 10% of sign-off's,
 - at least 99% of the extracted nets are in both files.
+
+``--check hold`` compares the 200 worst hold paths instead, and
+``--record-only`` prints such a comparison, with the error of each path in
+percent and in ps, without holding it to the limits. It ends in
+``RC CORRELATION RECORDED`` with exit code 0, and still fails when the paths
+cannot be compared.
 
 A layout with fewer constrained endpoints is compared on all of them, with a
 note. An example for the fast corner::
@@ -348,9 +354,15 @@ note. An example for the fast corner::
         --spef build/signoff/saentis_adb/parasitics/ff_n40C_1v95.spef \
         --flow-db build/flow/results/6_final.odb
 
-``make rc-correlation`` runs both corners on the final layout against the
-parasitics of the last full sign-off run, each corner in a run of its own,
-and fails when either misses.
+``make rc-correlation`` runs three comparisons on the final layout against
+the parasitics of the last full sign-off run, each in sessions of its own:
+the setup paths at the slow corner and at the fast corner, which decide the
+check, and the fast corner's 200 worst hold paths, which are recorded in
+``build/rc-correlation/fast-hold`` and printed but decide nothing. It fails
+when either setup comparison misses, and when any of the three cannot be
+made. The hold paths are kept in view because the fast corner's RC drives
+hold repair; their 5% bound is the project's own, beyond the specification's
+measure, and it is missed (section 8).
 
 Results and per-path tables go to ``build/setup/correlation/CORNER``. With
 ``--flow-db``, the flow's own estimate from its global routes, made by the
@@ -479,16 +491,24 @@ The layout of run r19 gave the same verdicts: at the slow corner 2.29% worst,
 200 within 5%, +15.51% worst (32 ps, on the net of the input port
 ``in_data[6]``) and -4.33% in capacitance (the run record, section 5).
 
-Three bad inputs are kept, and ``make rc-correlation-cases`` runs them. Each
+Six bad inputs are kept, and ``make rc-correlation-cases`` runs them. Each
 must end in ``RC CORRELATION FAIL`` with exit code 1::
 
     python3 scripts/rc_correlation.py --judge tests/cases/rc_correlation_mismatch
     python3 scripts/rc_correlation.py --judge tests/cases/rc_correlation_other_path
-    python3 scripts/rc_correlation.py --corner fast --judge tests/cases/rc_correlation_setup_path
+    python3 scripts/rc_correlation.py --corner fast --judge tests/cases/rc_correlation_fast_path
+    python3 scripts/rc_correlation.py --corner fast --judge tests/cases/rc_correlation_fast_capacitance
+    python3 scripts/rc_correlation.py --corner fast --judge tests/cases/rc_correlation_hold_path
+    python3 scripts/rc_correlation.py --corner fast --check hold --record-only \
+        --judge tests/cases/rc_correlation_setup_path
 
-The first has a path 8% slow and 12% more capacitance, the second reports a
-path to another endpoint than sign-off's, and the third reports a setup path
-where the fast corner compares hold paths.
+At the slow corner, the first has a path 8% slow and 12% more capacitance,
+and the second reports a path to another endpoint than sign-off's. At the
+fast corner, the third has a setup path 8% slow, the fourth 12% more
+capacitance, and the fifth reports a hold path where setup paths are
+compared. The last reports a setup path where the hold record compares hold
+paths; it served as the fast corner's case while that corner was judged on
+hold paths.
 
 5.2 Margin coverage
 -------------------

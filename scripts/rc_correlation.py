@@ -17,9 +17,10 @@ CAPACITANCE_LIMIT_PCT = 10.0
 PATH_COUNT = 200
 MATCHED_NETS_PCT = 99.0
 
-# Paths judged at each corner: setup where the slow RC closes timing, hold
-# where the fast RC drives hold repair.
-CHECK_OF_CORNER = {"slow": "setup", "typical": "setup", "fast": "hold"}
+# The specification measures the layer RC on the delay of the worst setup
+# paths at every corner. Hold paths can be compared with --check hold, and
+# --record-only prints such a comparison without judging it.
+CHECK_OF_CORNER = {"slow": "setup", "typical": "setup", "fast": "setup"}
 PATH_TYPE = {"setup": "max", "hold": "min"}
 
 HERE = Path(__file__).resolve().parent
@@ -207,12 +208,16 @@ def report(rows, caps, count, title, judged, check_kind):
     errors = [error for *_, error in rows]
     worst = max(rows, key=lambda row: abs(row[2]))
     within = sum(1 for error in errors if abs(error) <= DELAY_LIMIT_PCT)
+    # Error in ps of each path, estimate less extraction
+    offsets = [1e3 * (estimate["delay"] - extracted["delay"]) for extracted, estimate, _ in rows]
     estimated_nets, extracted_nets, matched_pct, total_estimated, total_extracted, cap_error = caps
     figures = [
         ("paths compared", f"{len(rows)} {check_kind} paths"),
         ("delay error mean", f"{sum(errors) / len(errors):+.2f} %"),
         ("delay error worst", f"{worst[2]:+.2f} %  ({worst[0]['from'][1]} to {worst[0]['to'][1]}, "
                               f"{worst[1]['delay']:.3f} ns against {worst[0]['delay']:.3f} ns)"),
+        ("delay error range", f"{min(offsets):+.1f} to {max(offsets):+.1f} ps  "
+                              f"(worst path {1e3 * (worst[1]['delay'] - worst[0]['delay']):+.1f} ps)"),
         (f"paths within {DELAY_LIMIT_PCT:.0f} %", f"{within} of {len(rows)}"),
         ("nets", f"{estimated_nets} against {extracted_nets} extracted ({matched_pct:.1f} % of these in both)"),
         ("total capacitance", f"{total_estimated:.4f} pF against {total_extracted:.4f} pF"),
@@ -254,7 +259,10 @@ def main():
     parser.add_argument("--corner", default="slow", choices=sorted(CHECK_OF_CORNER),
                         help="corner of the set-up (default: slow)")
     parser.add_argument("--check", choices=sorted(PATH_TYPE),
-                        help="paths to compare (default: setup at slow and typical, hold at fast)")
+                        help="paths to compare (default: setup, the specification's measure, at every corner)")
+    parser.add_argument("--record-only", action="store_true",
+                        help="compare and print, but hold nothing to the limits; a comparison that cannot be "
+                             "made still fails")
     parser.add_argument("--setup", type=Path, default=Path("build/setup"))
     parser.add_argument("--out", type=Path, help="work folder (default: build/setup/correlation/CORNER)")
     parser.add_argument("--paths", type=int, default=PATH_COUNT)
@@ -264,7 +272,8 @@ def main():
     args = parser.parse_args()
     args.check = args.check or CHECK_OF_CORNER[args.corner]
 
-    sessions = [("layer_rc", "layer RC on the routed wires", True)]
+    sessions = [("layer_rc", "layer RC on the routed wires" + (" (recorded, not judged)" if args.record_only else ""),
+                 not args.record_only)]
     global_route = ("global_route", "global-route estimate" + ("" if args.judge_global_route else " (not judged)"),
                     args.judge_global_route)
     try:
@@ -316,7 +325,7 @@ def main():
         text += lines + [""]
         failed += reasons
     text += [f"fail: {reason}" for reason in failed]
-    text.append("RC CORRELATION " + ("FAIL" if failed else "PASS"))
+    text.append("RC CORRELATION " + ("FAIL" if failed else "RECORDED" if args.record_only else "PASS"))
     if not args.judge:
         (out / "summary.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
