@@ -1,7 +1,10 @@
 # Saentis-ADB
 
-Release 1.0 (tag `v1.0`, commit 719e0c3). The sign-off command passes it with the release bars, but one own check
-of the technology set-up misses, so the release is not signed off in full (see Status).
+Release 1.1 is made from this commit by `make release` from a clean checkout; the run's verdict, its figures and the
+release table are in runs/ and in this README in the commits that follow it. Since release 1.0 (commit 719e0c3), the
+own check `rc-correlation` judges the layer RC by the specification's measure, the 200 worst setup paths and total
+net capacitance at the slow and at the fast corner, and records the fast corner's hold paths without a verdict; the
+layout's inputs are unchanged. The figures below are those of release 1.0.
 
 Saentis-ADB is the adaptive-driving-beam pattern generator of a DMD headlamp controller. It maps a 128x128 base light
 distribution, held in eight 512x32 SRAMs, through the frame's homography onto a 1152x576 frame, interpolates two
