@@ -102,6 +102,11 @@ Chains   Ports                                Domain          Flops per chain
 The chains hold 11,202 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1505 cycles
 (75.25 us).
 
+The scan inputs' hold paths are timed in shift mode only, and the flow's hold repair, which times function mode,
+does not see them (Technology set-up for sky130hd, section 4.1). At sign-off they hold the block's smallest hold
+slack, +0.076 ns from ``scan_in[5]`` at ``ff_n40C_1v95`` in the release 1.1 run, against the shift SDC's minimum
+input delay of 0 ns from the reference register. The chip should not bring a scan input earlier than that budget.
+
 5 Hand-off views
 ================
 
