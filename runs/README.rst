@@ -53,7 +53,8 @@ Record                         Runs
 ``clock_tree_builder.rst``     r08: first complete pass, tree builder
 ``clock_tree_designed.rst``    r09 to r16: designed core clock tree
 ``signoff_full.rst``           r16: the full sign-off run of layout r16
-``rc_correlation_fast.rst``    r16, r19: layer RC against extraction, both corners
+``rc_correlation_fast.rst``    r16, r19, release 1.1: layer RC against extraction, both corners
 ``handoff_views_r16.rst``      r16: hand-off SDC, models and abstract
 ``signoff_r19.rst``            r17 to r19: clean sign-off and release of layout r19
+``releases.rst``               Releases, their commits, runs and verdicts
 =============================  ===========================================

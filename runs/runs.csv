@@ -18,3 +18,4 @@ r16_slew_margin,2026-12-20,82162bf+wt,full sign-off,1.145,0.000,0.081,1,0,830116
 r17_eleven_boxes,2026-12-20,4852d92,full sign-off,0.864,0.000,0.125,2,0,766027,51.3
 r18_rows_cut_enable_tree,2026-12-20,627f481,sign-off slack and electrical,0.908,0.000,0.076,1,0,,
 r19_release_layout,2026-12-21,3220d0b,full sign-off and own checks,0.908,0.000,0.076,1,0,781851,53.0
+release_1_1,2026-12-21,cd4bfbd,full sign-off with the release bars and own checks,0.908,0.000,0.076,1,0,781851,53.0

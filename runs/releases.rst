@@ -1,0 +1,31 @@
+..
+   ---------------------------------------------------------------------------
+   releases.rst  Releases of the block and the runs that judged them
+   ---------------------------------------------------------------------------
+
+========
+Releases
+========
+
+Each release is made by ``make release`` from a clean clone of its release commit, with an empty build folder, on
+eight threads. The run builds the layout from synthesis to GDS, runs the sign-off command with the release bars
+(which compare the figures with ``runs/signoff.csv``) and then the project's own checks. A release is signed off
+only when the sign-off command gives SIGNOFF PASS and every own check passes in the same run. The release commit
+carries an annotated tag ``vX.Y``; this table is the record that a clone without tags still shows.
+
+=======  ========  ====================================  ===========================  ==================  ==========
+Release  Commit    Run                                   Sign-off command             Own checks          Signed off
+=======  ========  ====================================  ===========================  ==================  ==========
+1.0      719e0c3   release run of layout r19             SIGNOFF PASS, 31 passed      7 passed, 1 failed  no
+                   (Clean sign-off and release of
+                   layout r19)
+1.1      cd4bfbd   release run of layout r19 again       SIGNOFF PASS, 31 passed      8 passed, 0 failed  yes
+                   (Layer RC against sign-off
+                   extraction at both corners,
+                   section 8)
+=======  ========  ====================================  ===========================  ==================  ==========
+
+Release 1.0's failed own check was ``rc-correlation``: the fast corner was then judged on its 200 worst hold paths
+with a 5% bound on each, which 5 paths missed. From release 1.1 the check judges the specification's measure, the
+200 worst setup paths and total capacitance at both corners, and records the hold paths (Layer RC against sign-off
+extraction at both corners, section 7).
