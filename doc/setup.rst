@@ -371,11 +371,13 @@ to 116 ps to spare. Of the loss, the layer RC's error on the routed wires
 gives up to 14 ps (r16) and 32.5 ps (r19, the port net ``in_data[6]``; run
 record Layer RC against sign-off extraction at both corners, section 6). The
 rest comes from detailed routes against global routes and from the clock
-tree's wires, whose extraction adds about 0.1 ns of insertion delay; these
-two parts were not measured apart. On r19 the worst path at global route was
-0.150 ns and at sign-off 0.116 ns, on a scan-chain connection
-(``atten_odd[7]`` to the ``SCD`` pin of ``rise_even[0]`` in glare box 8 and 9),
-whose capture clock arrives 162 ps after the launch clock.
+tree's wires, estimated on global routes in the flow and extracted at
+sign-off; these two parts were not measured apart. On r19 the worst path at
+global route, after repair, held the margin's 0.150 ns (a row register of
+``u_coord_gen``), and the worst at sign-off, 0.116 ns, is a scan-chain
+connection (``atten_odd[7]`` of glare box 8 to the ``SCD`` pin of
+``rise_even[0]`` of box 9), whose capture clock arrives 162 ps after the
+launch clock.
 
 In shift mode the margin does not apply. The worst hold path of shift mode is
 a scan input port on both layouts (``scan_in[1]`` on r16, ``scan_in[5]`` on
@@ -384,8 +386,9 @@ r19), into the first flop of its chain. ``func.sdc`` holds ``scan_en`` and
 sees them; their slack is what the port's buffer tree gives. On r19 the
 port's minimum input delay of 0 ns counts from a reference register clocked
 at 1.144 ns, the clock's mean arrival, while the chain's first flop is clocked
-at 1.273 ns behind a clock gate, and the path of 0.19 ns from the port keeps
-76 ps after the 50 ps uncertainty. The chain connections between flops are
+at 1.273 ns behind a clock gate. The path of 0.19 ns from the port keeps
+76 ps after that skew of 129 ps, the 50 ps uncertainty and the flop's hold
+time (-64 ps). The chain connections between flops are
 timed in function mode too, since the timer keeps the hold check of ``SCD``
 whatever the scan enable, so they are repaired with the margin; in shift mode
 they give the same slack as in function mode (0.116 ns on r19). The shift
