@@ -27,9 +27,9 @@ The picture was drawn from the release run's final DEF, and it equals, byte for 
 The table below sets the targets against the measured results of the release 1.1 run: `make release` from a clean
 clone of commit cd4bfbd with an empty build folder, on eight threads (the release table in runs/). Its layout is
 that of r19, whose record run (`make signoff SIGNOFF_FLAGS=--record` at 3220d0b) wrote runs/signoff.csv; all 104
-figures of the release run's report equal those of release 1.0's run but the simulation time. Figures marked CI come from
-`make ci` in a clean clone. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those
-paths are estimates.
+figures of the release run's report equal those of release 1.0's run but the simulation time. Figures marked CI come
+from `make ci` in a clean clone of 8dda01c with an empty HOME (17 of 17 steps passed). Timing through the SRAMs
+rests on their typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
