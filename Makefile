@@ -10,6 +10,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 CONFIG       := signoff/saentis_adb.toml
+ECO_CONFIG   := signoff/saentis_adb_eco1.toml
 SIGNOFF_JOBS ?= 8
 export PDK_ROOT FLOW_HOME
 
@@ -76,31 +77,49 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/checks.mk
 include tb/tb.mk
+include eco/eco.mk
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Each partial run gets its own folder, since a run empties its folder first.
-.PHONY: signoff-function signoff-early signoff signoff-slack signoff-quick
+# Release 1.2 is ECO 1 on the release 1.1 layout, and the sign-off targets
+# judge it. Release 1.1 keeps its own targets (signoff-base and the base
+# configuration). Each partial run gets its own folder, since a run empties
+# its folder first.
+.PHONY: signoff-function signoff-function-eco signoff-early signoff signoff-base signoff-slack
 
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+signoff-function-eco: eco-copy
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-function-eco
 
 signoff-early: $(BLOCK_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
 
 # Timing and limits alone, between layouts
-signoff-slack: $(BLOCK_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
+signoff-slack: $(ECO_DIR)/final.gds
+	$(SIGNOFF) run $(ECO_CONFIG) --only slack,electrical --out build/signoff-slack
 
 # The sign-off command, then the project's own checks of what it does not
 # measure, each run even when an earlier one fails. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv. The release runs the same
 # with the release bars, which compare the figures with that record. The
-# scan shift faults of the sign-off run take the placed netlist.
+# scan shift faults of the sign-off run take the placed netlist. The own
+# checks judge the ECO's layout; margin coverage takes the base's stage
+# slacks, which are those of the ECO's layout too.
 SIGNOFF_FLAGS ?=
+ECO_OWN_LAYOUT = LAYOUT_FINAL_DIR=$(ECO_DIR) SIGNOFF_NAME=$(BLOCK)_$(ECO) CHECK_CHAINS=$(ECO_DIR)/scan_chains.tsv \
+                 CHECK_DIR=$(CURDIR)/build/checks-$(ECO)
 
-signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
+signoff: eco-base-check $(ECO_DIR)/final.gds $(CHECK_DIR)/place.v
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_LAYOUT) || status=1; \
+	exit $$status
+
+signoff-base: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -131,10 +150,10 @@ signoff-own:
 	[ $$failed -eq 0 ]
 
 scan-shift-final:
-	$(MAKE) --no-print-directory scan-shift CHECK_DB=$(BLOCK_DIR)/final.odb
+	$(MAKE) --no-print-directory scan-shift CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb
 
 four-state-final:
-	$(MAKE) --no-print-directory four-state CHECK_DB=$(BLOCK_DIR)/final.odb
+	$(MAKE) --no-print-directory four-state CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb
 
 # The set-up's layer RC against the parasitics of the last full sign-off run,
 # on the same layout, by the specification's measure: the 200 worst setup
@@ -142,12 +161,12 @@ four-state-final:
 # fast corner's 200 worst hold paths are compared and recorded too, without a
 # verdict. Each comparison runs in sessions of its own, and all three run even
 # when one fails.
-RC_EXTRACTED := build/signoff/saentis_adb/parasitics
+RC_EXTRACTED := build/signoff/$(SIGNOFF_NAME)/parasitics
 RC_OUT       := build/rc-correlation
 
 # Arguments: corner, cell Liberty, sign-off corner, output folder, options
 define rc_correlation_run
-	$(PINNED) $(PYTHON) scripts/rc_correlation.py --corner $(1) --design $(BLOCK_DIR)/final.def \
+	$(PINNED) $(PYTHON) scripts/rc_correlation.py --corner $(1) --design $(LAYOUT_FINAL_DIR)/final.def \
 	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_VIEWS)/$(SRAM_NAME).lef --sdc constraints/func.sdc \
 	  --liberty $(2) $(SRAM_LIB) --spef $(RC_EXTRACTED)/$(3).spef \
 	  --threads $(THREADS) --out $(RC_OUT)/$(4) $(5)
@@ -196,7 +215,7 @@ margin-coverage:
 	$(PYTHON) scripts/margin_coverage.py row this_layout --place-report $(REPORT_DIR)/place_func.txt \
 	  --cts-log $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base/4_1_cts.log \
 	  --grt-metrics $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base/5_1_grt.json \
-	  --signoff-report build/signoff/$(BLOCK)/report.json > $(MARGIN_DIR)/this_layout.tsv
+	  --signoff-report build/signoff/$(SIGNOFF_NAME)/report.json > $(MARGIN_DIR)/this_layout.tsv
 	cp runs/stage_wns.tsv $(MARGIN_DIR)/stage_wns.tsv
 	if [ "$$(tail -1 runs/stage_wns.tsv | cut -f2-)" != "$$(cut -f2- $(MARGIN_DIR)/this_layout.tsv)" ]; then \
 	  cat $(MARGIN_DIR)/this_layout.tsv >> $(MARGIN_DIR)/stage_wns.tsv; fi
@@ -205,8 +224,8 @@ margin-coverage:
 #------------------------------------------------------------------------------
 # Layout picture
 #------------------------------------------------------------------------------
-PICTURE_DEF ?= $(BLOCK_DIR)/final.def
-PICTURE     ?= build/saentis_adb/final.png
+PICTURE_DEF ?= $(ECO_DIR)/final.def
+PICTURE     ?= $(ECO_DIR)/final.png
 
 .PHONY: picture
 picture:
@@ -218,7 +237,8 @@ picture:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function sim-cases place \
+CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function eco-patch-case \
+            signoff-function-eco sim-cases place \
             check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
             check_handoff_sdc_case check_handoff_models_case equivalence signoff-early
 

@@ -37,6 +37,11 @@ ORFS_DIR      := $(BLOCK_DIR)/orfs
 ORFS_RESULTS  := $(ORFS_DIR)/results/sky130hd/$(BLOCK)/base
 REPORT_DIR    := $(BLOCK_DIR)/reports
 
+# The layout that the checks after routing judge, and the sign-off run whose
+# parasitics they read. An ECO names its own.
+LAYOUT_FINAL_DIR ?= $(BLOCK_DIR)
+SIGNOFF_NAME     ?= $(BLOCK)
+
 SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
                  $(SETUP_DIR)/setup.mk $(STD_LIB) $(SRAM_KIT_LIB) $(TECH_LEF) $(STD_LEF) $(SRAM_LEF)
 
@@ -283,9 +288,9 @@ CLOCK_LAYOUT     = $(BLOCK_DIR)/cts.odb
 CLOCK_DEF        = $(BLOCK_DIR)/cts.def
 CLOCK_PARASITICS = placement:$(SETUP_DIR)/rc_slow.tcl
 else
-CLOCK_LAYOUT     = $(BLOCK_DIR)/final.gds
-CLOCK_DEF        = $(BLOCK_DIR)/final.def
-CLOCK_PARASITICS = spef:$(BLOCK_DIR)/final.spef
+CLOCK_LAYOUT     = $(LAYOUT_FINAL_DIR)/final.gds
+CLOCK_DEF        = $(LAYOUT_FINAL_DIR)/final.def
+CLOCK_PARASITICS = spef:$(LAYOUT_FINAL_DIR)/final.spef
 endif
 
 .PHONY: check_clock check_clock_case clock-latency
@@ -313,18 +318,18 @@ check_clock_case: $(SETUP_DIR)/setup.mk
 # corner, each in a session of its own, with the parasitics that sign-off
 # extracted at that corner. The chip balances its side of the port paths to
 # these latencies.
-LATENCY_PARASITICS ?= $(REPO_DIR)/build/signoff/$(BLOCK)/parasitics
+LATENCY_PARASITICS ?= $(REPO_DIR)/build/signoff/$(SIGNOFF_NAME)/parasitics
 
 # Arguments: corner, cell Liberty, sign-off corner
 define clock_latency_run
-	CORNER=$(1) LAYOUT_DEF=$(BLOCK_DIR)/final.def LEF_FILES="$(CLOCK_LEFS)" LIB_FILES="$(2) $(SRAM_LIB)" \
+	CORNER=$(1) LAYOUT_DEF=$(LAYOUT_FINAL_DIR)/final.def LEF_FILES="$(CLOCK_LEFS)" LIB_FILES="$(2) $(SRAM_LIB)" \
 	SDC_FILE=$(REPO_DIR)/constraints/func.sdc PARASITICS=spef:$(LATENCY_PARASITICS)/$(3).spef \
 	$(PINNED) $(CHECK_CLOCK) > $(REPORT_DIR)/clock_latency_$(1).txt 2>&1; \
 	  status=$$?; grep -E '^(corner|clock|insertion|skew|port regs|FAULT|CLOCK)' $(REPORT_DIR)/clock_latency_$(1).txt; \
 	  [ $$status -eq 0 ]
 endef
 
-clock-latency: $(BLOCK_DIR)/final.gds
+clock-latency: $(LAYOUT_FINAL_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR); failed=0; \
 	( $(call clock_latency_run,slow,$(STD_LIB),ss_100C_1v60) ) || failed=$$((failed + 1)); \
 	( $(call clock_latency_run,fast,$(FAST_STD_LIB),ff_n40C_1v95) ) || failed=$$((failed + 1)); \

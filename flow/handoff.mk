@@ -14,8 +14,8 @@ include $(REPO_DIR)/tools/handoff.mk
 PYTHON          ?= python3
 HANDOFF_DIR     := $(REPO_DIR)/build/handoff
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
-HANDOFF_DB      ?= $(BLOCK_DIR)/final.odb
-HANDOFF_GDS     ?= $(BLOCK_DIR)/final.gds
+HANDOFF_DB      ?= $(LAYOUT_FINAL_DIR)/final.odb
+HANDOFF_GDS     ?= $(LAYOUT_FINAL_DIR)/final.gds
 HANDOFF_MODES   := func shift
 HANDOFF_OBS     := nwell pwell li1 met1 met2 met3 met4
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# eco.mk  ECO 1 on the routed release 1.1 layout
+# ----------------------------------------------------------------------------
+# The frozen RTL, bench and layout scripts stay as they are, so that the flow
+# rebuilds the release 1.1 database. ECO 1 patches copies of the RTL and the
+# bench under build/eco1 and changes that database by a script.
+
+ECO           := eco1
+ECO_DIR       := $(REPO_DIR)/build/$(ECO)
+ECO_RTL_PATCH ?= $(REPO_DIR)/eco/rtl.patch
+ECO_TB_PATCH  ?= $(REPO_DIR)/eco/tb.patch
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
+ECO_CONFIG    := signoff/saentis_adb_$(ECO).toml
+
+# ----------------------------------------------------------------------------
+# Patched copies
+# ----------------------------------------------------------------------------
+# The copies are made afresh whenever the frozen sources or a patch change.
+# A patch that does not apply exactly stops the build.
+ECO_COPY_INPUTS = $(RTL_FILES) $(sort $(wildcard $(REPO_DIR)/tb/*.sv $(REPO_DIR)/tb/*/*.sv)) \
+                  $(REPO_DIR)/model/adb_model_pkg.sv $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+
+define apply_patch
+	patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -i $(2) > $(1)/$(notdir $(2)).log 2>&1 \
+	  || { cat $(1)/$(notdir $(2)).log; echo "eco: $(notdir $(2)) does not apply to the frozen sources"; exit 1; }
+endef
+
+$(ECO_DIR)/copy.key: content_keys
+	$(call write_key,$(ECO_COPY_INPUTS),)
+
+$(ECO_DIR)/copy.done: $(ECO_DIR)/copy.key
+	rm -rf $(ECO_DIR)/copy $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model $@
+	mkdir -p $(ECO_DIR)/copy
+	cp -r $(REPO_DIR)/rtl $(REPO_DIR)/tb $(REPO_DIR)/model $(ECO_DIR)/copy/
+	$(call apply_patch,$(ECO_DIR)/copy,$(ECO_RTL_PATCH))
+	$(call apply_patch,$(ECO_DIR)/copy,$(ECO_TB_PATCH))
+	mv $(ECO_DIR)/copy/rtl $(ECO_DIR)/copy/tb $(ECO_DIR)/copy/model $(ECO_DIR)/
+	rm -rf $(ECO_DIR)/copy
+	touch $@
+
+.PHONY: eco-copy eco-patch-case
+eco-copy: $(ECO_DIR)/copy.done
+
+# A patch against sources that the frozen RTL does not hold must stop the
+# patch step.
+eco-patch-case:
+	@rm -rf $(ECO_DIR)-patch-case; \
+	if $(MAKE) --no-print-directory eco-copy ECO_DIR=$(ECO_DIR)-patch-case \
+	     ECO_RTL_PATCH=$(REPO_DIR)/tests/cases/eco_patch_stale.patch > $(ECO_DIR)-patch-case.log 2>&1; then \
+	  echo "FAIL  a stale patch was applied, see $(ECO_DIR)-patch-case.log"; exit 1; \
+	elif grep -q '^eco: eco_patch_stale.patch does not apply' $(ECO_DIR)-patch-case.log; then \
+	  echo "PASS  stale patch refused: $$(grep -m 1 -i 'hunk.*FAILED' $(ECO_DIR)-patch-case.log)"; \
+	else \
+	  echo "FAIL  stale patch case, see $(ECO_DIR)-patch-case.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Bench on the patched copies
+# ----------------------------------------------------------------------------
+# The patched bench runs on the patched RTL, and on the frozen RTL to show
+# what release 1.1 does.
+ECO_TB_SOURCES = $(ECO_DIR)/model/adb_model_pkg.sv $(ECO_DIR)/tb/adb_tb_pkg.sv $(ECO_DIR)/tb/adb_tb.sv
+
+.PHONY: eco-sim eco-sim-all eco-sim-frozen eco-sim-verilator
+eco-sim: $(ECO_DIR)/copy.done
+	@$(MAKE) --no-print-directory sim TB_DIR=build/$(ECO)/tb-run TB_RTL="$(ECO_RTL_FILES)" \
+	  TB_SOURCES="$(ECO_TB_SOURCES)"
+
+eco-sim-all: $(ECO_DIR)/copy.done
+	@$(MAKE) --no-print-directory sim-all TB_DIR=build/$(ECO)/tb-run TB_RTL="$(ECO_RTL_FILES)" \
+	  TB_SOURCES="$(ECO_TB_SOURCES)"
+
+eco-sim-verilator: $(ECO_DIR)/copy.done
+	@$(MAKE) --no-print-directory sim-verilator TB_DIR=build/$(ECO)/tb-run TB_RTL="$(ECO_RTL_FILES)" \
+	  TB_SOURCES="$(ECO_TB_SOURCES)"
+
+eco-sim-frozen: $(ECO_DIR)/copy.done
+	@$(MAKE) --no-print-directory sim TB_DIR=build/$(ECO)/tb-frozen TB_SOURCES="$(ECO_TB_SOURCES)"
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.key: $(ECO_DIR)/copy.done content_keys
+	$(call write_key,$(ECO_RTL_FILES) $(filter-out $(RTL_FILES),$(SYNTH_INPUTS)),$(SYNTH_VERSION) $(DONT_USE_CELLS))
+
+$(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): SYNTH_NETLIST = $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth.key
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(run_synthesis)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Patch and layout
+# ----------------------------------------------------------------------------
+# The routed release 1.1 database is the start. The patch is computed from it
+# and the patched synthesis, and the layout script applies and routes it.
+ECO_PATCH     := $(ECO_DIR)/patch/patch.tsv
+ECO_FILL_RULES = $(ECO_DIR)/fill_met1_met4.json
+
+$(ECO_DIR)/patch.key: $(ECO_SYNTH_NETLIST) $(BLOCK_DIR)/final.gds content_keys
+	$(call write_key,$(ECO_SYNTH_NETLIST) $(BLOCK_DIR)/final.v $(BLOCK_DIR)/scan_chains.tsv \
+	  $(REPO_DIR)/eco/eco_patch.py $(STD_LIB) $(SRAM_LIB),)
+
+$(ECO_PATCH): $(ECO_DIR)/patch.key
+	mkdir -p $(@D)
+	$(PYTHON) eco/eco_patch.py --routed $(BLOCK_DIR)/final.v --patched $(ECO_SYNTH_NETLIST) \
+	  --liberty $(STD_LIB) $(SRAM_LIB) --chains $(BLOCK_DIR)/scan_chains.tsv --inserted-ports scan_out \
+	  --out $@.new --chains-out $(ECO_DIR)/scan_chains.tsv | tee $(ECO_DIR)/patch/patch.log
+	mv $@.new $@
+
+# The platform's fill rules without met5, whose fill stays as it is
+$(ECO_FILL_RULES): $(FLOW_HOME)/platforms/sky130hd/fill.json
+	$(PYTHON) -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
+	  rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name != "met5"}; \
+	  json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+$(ECO_DIR)/route.key: $(ECO_PATCH) content_keys
+	$(call write_key,$(ECO_PATCH) $(BLOCK_DIR)/final.def $(REPO_DIR)/eco/eco1_layout.tcl $(REPO_DIR)/flow/padding.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/route.key $(ECO_FILL_RULES)
+	$(call run_layout_script,eco/eco1_layout.tcl,BASE_DB=$(BLOCK_DIR)/final.odb PATCH_FILE=$(ECO_PATCH) \
+	  FILL_CELLS="$(FILL_CELLS)" FILL_RULES=$(ECO_FILL_RULES) OUTPUT_DB=$@.new OUTPUT_DEF=$(ECO_DIR)/route.def \
+	  OUTPUT_NETS=$(ECO_DIR)/touched_nets.txt) > $(ECO_DIR)/layout.log 2>&1 || { tail -30 $(ECO_DIR)/layout.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/layout.log
+	mv $@.new $@
+
+.PHONY: eco-patch eco-route
+eco-patch: $(ECO_PATCH)
+eco-route: $(ECO_DIR)/route.odb
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+# The flow's final report, with extraction and drop, and its GDS merge, run
+# on the ECO's routed and filled database as a flow variant of its own.
+ECO_RESULTS := $(ORFS_DIR)/results/sky130hd/$(BLOCK)/$(ECO)
+
+$(ECO_DIR)/final.key: $(ECO_DIR)/route.odb content_keys
+	$(call write_key,$(ECO_DIR)/route.def $(BLOCK_DIR)/route.sdc $(FINAL_INPUTS),$(LAYOUT_VERSION))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.key
+	rm -rf $(ECO_RESULTS) $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/$(ECO) $(ORFS_DIR)/reports/sky130hd/$(BLOCK)/$(ECO) $@
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_DIR)/route.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(BLOCK_DIR)/route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call run_layout_flow,FLOW_VARIANT=$(ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	for kind in odb def v sdc spef; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/final.$$kind; done
+	klayout -zz -rd in_gds=$(ECO_RESULTS)/6_final.gds -rd out_gds=$@.new -rd top=$(BLOCK) \
+	  -r $(REPO_DIR)/flow/gds_pins.py
+	mv $@.new $@
+
+.PHONY: eco-final
+eco-final: $(ECO_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Start database
+# ----------------------------------------------------------------------------
+# The ECO starts from the release 1.1 layout, and the rebuilt base must be
+# that layout exactly: its final DEF equals the one of layout run r19.
+ECO_BASE_SHA256 := $(shell sed -n 's/^\([0-9a-f]\{64\}\) .*/\1/p' $(REPO_DIR)/eco/base_final_def.sha256)
+
+.PHONY: eco-base-check
+eco-base-check: $(BLOCK_DIR)/final.gds
+	@built=$$(sha256sum < $(BLOCK_DIR)/final.def | cut -d' ' -f1); \
+	if [ "$$built" = "$(ECO_BASE_SHA256)" ]; then \
+	  echo "eco: the base's final DEF equals r19's (sha256 $$built)"; \
+	else \
+	  echo "eco: the base's final DEF differs from r19's (sha256 $$built, r19 $(ECO_BASE_SHA256))"; exit 1; \
+	fi
