@@ -110,19 +110,18 @@ signoff-slack: $(ECO_DIR)/final.gds
 # checks judge the ECO's layout; margin coverage takes the base's stage
 # slacks, which are those of the ECO's layout too.
 SIGNOFF_FLAGS ?=
-ECO_OWN_LAYOUT = LAYOUT_FINAL_DIR=$(ECO_DIR) SIGNOFF_NAME=$(BLOCK)_$(ECO) CHECK_CHAINS=$(ECO_DIR)/scan_chains.tsv \
-                 CHECK_DIR=$(CURDIR)/build/checks-$(ECO)
+BASE_LAYOUT    = LAYOUT_FINAL_DIR=$(BLOCK_DIR) SIGNOFF_NAME=$(BLOCK)
 
 signoff: eco-base-check $(ECO_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own $(ECO_OWN_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 signoff-base: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-own $(BASE_LAYOUT) || status=1; \
 	exit $$status
 
 .PHONY: release
@@ -149,11 +148,15 @@ signoff-own:
 	done; \
 	[ $$failed -eq 0 ]
 
+# Each final layout gets a check folder of its own
+FINAL_CHECKS = CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb CHECK_CHAINS=$(LAYOUT_FINAL_DIR)/scan_chains.tsv \
+               CHECK_DIR=$(CURDIR)/build/checks-$(notdir $(LAYOUT_FINAL_DIR))
+
 scan-shift-final:
-	$(MAKE) --no-print-directory scan-shift CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb
+	$(MAKE) --no-print-directory scan-shift $(FINAL_CHECKS)
 
 four-state-final:
-	$(MAKE) --no-print-directory four-state CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb
+	$(MAKE) --no-print-directory four-state $(FINAL_CHECKS)
 
 # The set-up's layer RC against the parasitics of the last full sign-off run,
 # on the same layout, by the specification's measure: the 200 worst setup
@@ -224,8 +227,8 @@ margin-coverage:
 #------------------------------------------------------------------------------
 # Layout picture
 #------------------------------------------------------------------------------
-PICTURE_DEF ?= $(ECO_DIR)/final.def
-PICTURE     ?= $(ECO_DIR)/final.png
+PICTURE_DEF ?= $(LAYOUT_FINAL_DIR)/final.def
+PICTURE     ?= $(LAYOUT_FINAL_DIR)/final.png
 
 .PHONY: picture
 picture:

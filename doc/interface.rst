@@ -212,10 +212,8 @@ waits. Each footprint sample therefore comes from either the old or the new word
 Each clock domain has its own active-low reset. ``core_rst_n`` and ``fabric_rst_n`` may be asserted at any time, with
 or without the other, and must be held low for at least 4 cycles of the slower clock, with both clocks running.
 Inside, each is synchronized to its clock, on assertion and on release, with two flops, so a reset given while its
-clock is stopped does not take effect. In test mode the reset ports reach the flops directly. A fabric reset given
-there with ``fabric_clk`` stopped flushes both FIFOs, but ``in_ready`` then stays low until a fabric reset is given
-with the clock running. SRAM contents survive both resets, and a distribution write
-that is under way when a reset asserts is done whole or not at all. No port accepts a transfer while the logic behind
+clock is stopped does not take effect. In test mode the reset ports reach the flops directly. SRAM contents survive
+both resets, and a distribution write that is under way when a reset asserts is done whole or not at all. No port accepts a transfer while the logic behind
 it is in reset: ``in_ready``, ``rsp_valid`` and ``pix_valid`` are low while the reset that concerns them is asserted.
 Because each reset is synchronized on assertion, the ports follow it with the latencies given below. A word taken in
 that window is treated as a word accepted before the reset.
@@ -227,6 +225,16 @@ Reset falls          Port                                  Low after at most
 ``core_rst_n``       ``pix_valid``                         2 ``core_clk`` rising edges
 ``core_rst_n``       ``in_ready``                          2 ``core_clk`` and then 3 ``fabric_clk`` rising edges
 ===================  ====================================  ==================================================
+
+The rise of ``in_ready`` after a fabric reset given in test mode with ``fabric_clk`` stopped (section 6.4) is counted
+from the last of three events: ``fabric_rst_n`` high, ``test_mode`` low, and both clocks running.
+
+=====================  =============  ===========================================================================
+Last event             Port           High after at most
+=====================  =============  ===========================================================================
+see above              ``in_ready``   4 ``core_clk``, 4 ``fabric_clk``, 4 ``core_clk`` and 4 ``fabric_clk`` rising
+                                      edges, in that order
+=====================  =============  ===========================================================================
 
 6.1 Fabric reset alone
 ----------------------
@@ -256,3 +264,25 @@ in the first core cycle after the reset ends starts a frame.
 
 With both resets asserted, the block acts as after each alone, and no response of the early end of section 6.2 is sent,
 because the fabric reset discards it.
+
+6.4 Fabric reset with stopped clocks
+------------------------------------
+
+In test mode a fabric reset takes effect with ``fabric_clk`` stopped, and ``core_clk`` may be running or stopped. The
+reset leaves the fabric side waiting for the core. The core side sees this as soon as ``core_clk`` runs, whether or not
+its clock ran during the reset, and it follows as in section 6.1. The packet being executed is cut where it stands, and
+both FIFOs are flushed on the core side, within 2 ``core_clk`` rising edges after ``core_clk`` starts, or within 3 after
+the reset asserts when ``core_clk`` runs during it. A word that the core takes from the ingress FIFO before then counts
+as taken before the reset. Nothing else accepted before the reset is executed or
+answered after it, no response word from before the reset leaves on ``rsp_data``, and no read is replayed.
+``in_ready`` rises within the bound of the second table above, with no further reset, and a packet offered in the
+first cycle that it is high is taken and executed.
+
+In function mode a reset given with its clock stopped has no effect, as stated above. A core reset, in either mode,
+must be given with ``fabric_clk`` running. Given with ``fabric_clk`` stopped, it leaves the fabric side unaware of it, so
+that the core can execute ingress words a second time and the fabric side can send answers again.
+
+Release 1.1 did otherwise. After a fabric reset given in test mode with ``fabric_clk`` stopped, ``in_ready`` stayed low
+until a fabric reset was given with that clock running. With ``core_clk`` stopped as well, the core side kept its FIFO
+pointers, so that it could execute stale ingress words and the fabric side could send stale responses. ECO 1 (release
+1.2) removed both.

@@ -214,10 +214,18 @@ asynchronous input is bounded by a maximum delay of 12.5 ns.
 
 ``core_rst_n`` and ``fabric_rst_n`` are each synchronized to their own clock by two flops, on assertion and on release,
 in ``adb_reset_sync``. The synchronous assertion keeps a reset from changing the SRAM controls of a cycle already under
-way. Each FIFO side is flushed by a synchronous clear from the other domain's reset, through a synchronizer one stage
-shorter than that of the Gray pointers, so that a side stops pushing and popping before the other side's cleared
-pointer can reach it. What a reset of each domain alone does at the ports is given in the interface datasheet,
-section 6. In test mode the reset synchronizers pass the reset port through.
+way. Each FIFO side is flushed by a synchronous clear from the other domain, through a synchronizer one stage shorter
+than that of the Gray pointers, so that a side stops pushing and popping before the other side's cleared pointer can
+reach it. The fabric side's clear is the core reset. The core side's clear is the fabric side's ``settled`` flag, which
+the fabric reset clears and which is set again only once the fabric side has seen the core's ready status fall, so the
+core sees a fabric reset even when its clock, or the fabric clock, was stopped while the reset was given. The fabric
+side keeps the response FIFO's read side flushed, and ``in_ready`` low, until it sees the core ready again. What a
+reset of each domain alone does at the ports is given in the interface datasheet, section 6. In test mode the reset
+synchronizers pass the reset port through.
+
+Release 1.1 crossed the fabric reset itself to the core in place of ``settled``. A fabric reset given in test mode
+with ``fabric_clk`` stopped then left ``in_ready`` low until a second fabric reset with that clock running, and with
+``core_clk`` stopped as well the core kept its FIFO pointers. ECO 1 (release 1.2) made the change above.
 
 4.3 Test
 --------

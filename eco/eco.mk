@@ -5,8 +5,6 @@
 # rebuilds the release 1.1 database. ECO 1 patches copies of the RTL and the
 # bench under build/eco1 and changes that database by a script.
 
-ECO           := eco1
-ECO_DIR       := $(REPO_DIR)/build/$(ECO)
 ECO_RTL_PATCH ?= $(REPO_DIR)/eco/rtl.patch
 ECO_TB_PATCH  ?= $(REPO_DIR)/eco/tb.patch
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
@@ -123,10 +121,12 @@ $(ECO_FILL_RULES): $(FLOW_HOME)/platforms/sky130hd/fill.json
 	  json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
 
 $(ECO_DIR)/route.key: $(ECO_PATCH) content_keys
-	$(call write_key,$(ECO_PATCH) $(BLOCK_DIR)/final.def $(REPO_DIR)/eco/eco1_layout.tcl $(REPO_DIR)/flow/padding.tcl,$(LAYOUT_VERSION))
+	$(call write_key,$(ECO_PATCH) $(BLOCK_DIR)/final.def $(BLOCK_DIR)/final.sdc $(REPO_DIR)/eco/eco1_layout.tcl \
+	  $(REPO_DIR)/flow/padding.tcl $(addprefix $(SETUP_DIR)/,layer_rc.tcl rc_slow.tcl rc_fast.tcl),$(LAYOUT_VERSION))
 
 $(ECO_DIR)/route.odb: $(ECO_DIR)/route.key $(ECO_FILL_RULES)
 	$(call run_layout_script,eco/eco1_layout.tcl,BASE_DB=$(BLOCK_DIR)/final.odb PATCH_FILE=$(ECO_PATCH) \
+	  SDC_FILE=$(BLOCK_DIR)/final.sdc \
 	  FILL_CELLS="$(FILL_CELLS)" FILL_RULES=$(ECO_FILL_RULES) OUTPUT_DB=$@.new OUTPUT_DEF=$(ECO_DIR)/route.def \
 	  OUTPUT_NETS=$(ECO_DIR)/touched_nets.txt) > $(ECO_DIR)/layout.log 2>&1 || { tail -30 $(ECO_DIR)/layout.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/layout.log

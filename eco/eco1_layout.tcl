@@ -221,14 +221,61 @@ foreach inst $new_insts {
 }
 
 legalize_new_cells $block
-check_placement -verbose
 
-# Moved cells take their wires with them
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+# ----------------------------------------------------------------------------
+# Repair of the touched nets
+# ----------------------------------------------------------------------------
+# Reused nets of the start layout now drive new gates at some distance, and
+# the new cone has the synthesis's drive strengths. repair_design buffers and
+# sizes them. Every other net and every start cell is dont_touch meanwhile,
+# so that the repair acts on the ECO's nets alone.
+define_corners slow fast
+read_liberty -corner slow $::env(STD_LIB)
+read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner fast $::env(FAST_STD_LIB)
+read_liberty -corner fast $::env(SRAM_LIB)
+read_sdc $::env(SDC_FILE)
+source $::env(SETUP_DIR)/layer_rc.tcl
+estimate_parasitics -placement
+
+set touched_set [dict create]
+foreach name $touched_nets {
+  dict set touched_set $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched_set [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst getUserFlag1] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
   }
 }
+repair_design
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+legalize_new_cells $block
+check_placement -verbose
+
+# New cells, repair buffers among them, take their wires with them
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![$inst getUserFlag1]} {
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+puts "eco: [llength $new_insts] cells new after repair"
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -38,9 +38,12 @@ ORFS_RESULTS  := $(ORFS_DIR)/results/sky130hd/$(BLOCK)/base
 REPORT_DIR    := $(BLOCK_DIR)/reports
 
 # The layout that the checks after routing judge, and the sign-off run whose
-# parasitics they read. An ECO names its own.
-LAYOUT_FINAL_DIR ?= $(BLOCK_DIR)
-SIGNOFF_NAME     ?= $(BLOCK)
+# parasitics they read: release 1.2, which is ECO 1 on this block's layout.
+# Release 1.1's checks name the block's own folder and run.
+ECO              := eco1
+ECO_DIR          := $(REPO_DIR)/build/$(ECO)
+LAYOUT_FINAL_DIR ?= $(ECO_DIR)
+SIGNOFF_NAME     ?= $(BLOCK)_$(ECO)
 
 SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
                  $(SETUP_DIR)/setup.mk $(STD_LIB) $(SRAM_KIT_LIB) $(TECH_LEF) $(STD_LEF) $(SRAM_LEF)

@@ -26,8 +26,54 @@ gds   = "build/eco1/final.gds"
 start  = "build/saentis_adb/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["met5", "via4"]
-except = []
 reason = "ECO 1 changes the fabric reset handshake in place, on the routed release 1.1 database"
+
+# What the kept items report of ECO 1, as its trial round gave it (run record
+# ECO 1 on the release 1.1 layout, section 3). The register
+# u_ingress_control.waiting is replaced in its place and clock leaf by its
+# complement u_ingress_control.settled, which placement and the clock tree
+# report as removed and added. The gates are those of the routed netlist that
+# the changed cones no longer use, which eco/eco_patch.py removes. No start
+# cell is resized or moved.
+except = [
+  "u_ingress_control.waiting$_DFF_PP1_", "u_ingress_control.settled$_DFF_PP0_",
+  "_28922_", "_28924_", "_28925_", "_28932_", "_28933_", "_28934_", "_28937_", "_29004_",
+  "_29015_", "_29026_", "_29037_", "_29048_", "_29059_", "_29070_", "_29081_", "_29092_",
+  "_29103_", "_29114_", "_29125_", "_29136_", "_29147_", "_29158_", "_29169_", "_29180_",
+  "_29191_", "_29202_", "_29213_", "_29224_", "_29235_", "_29246_", "_29257_", "_29268_",
+  "_29279_", "_29290_", "_29301_", "_29312_", "_29323_", "_29334_", "_29345_", "_29356_",
+  "_30531_", "_30532_", "_30533_", "_30534_", "_30536_", "_30538_", "_30539_", "_30542_",
+  "_30545_", "_30546_", "_30547_", "_53176_", "_53321_", "_53322_", "_53323_", "_53324_",
+  "_53325_", "_53326_", "_53327_", "_53461_", "_53724_", "_53757_", "rebuffer12263", "rebuffer12304",
+  "rebuffer13638", "rebuffer13639", "rebuffer13640", "rebuffer13641", "rebuffer13642", "rebuffer13643", "rebuffer14193", "rebuffer14194",
+  "rebuffer14195", "rebuffer14196", "rebuffer14198", "rebuffer14205", "rebuffer14206", "rebuffer14209", "rebuffer14210", "rebuffer14214",
+  "rebuffer14216", "rebuffer14217", "rebuffer14220", "rebuffer14221", "rebuffer14224", "rebuffer14225", "rebuffer14226", "rebuffer14227",
+  "rebuffer14231", "rebuffer14232", "rebuffer14237", "rebuffer14238", "rebuffer21487", "rebuffer22529", "rebuffer22530", "rebuffer22700",
+  "rebuffer25647", "rebuffer25648", "rebuffer25649", "rebuffer25650", "rebuffer25651", "rebuffer25652", "rebuffer25701", "rebuffer25702",
+  "rebuffer25727", "rebuffer25728", "rebuffer29620", "rebuffer29710", "rebuffer29711", "rebuffer31450", "rebuffer31451", "rebuffer31452",
+  "rebuffer31453", "load_slew23950", "load_slew24166", "load_slew24225", "load_slew24226", "load_slew24229", "load_slew24231", "load_slew24232",
+  "load_slew24266", "load_slew24267", "load_slew24321",
+]
+
+# ECO 1's own targets, from its trial round (run record ECO 1 on the release
+# 1.1 layout, section 3), which ran the same script on the same database and
+# thread count as the sign-off run. Cells added: the 63 gates of the changed
+# cones, the replacing register and the 44 buffers of the repair on the
+# touched nets (antenna diodes are not counted). Cells removed: the 123 gates
+# that the changed cones no longer use and the replaced register. Nets
+# rerouted: the 219 nets whose wires the script took up, and 179 neighbours
+# that the router moved to fit them.
+[[goal]]
+figure = "cells_added"
+max    = 108
+
+[[goal]]
+figure = "cells_removed"
+max    = 124
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 398
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -92,8 +138,8 @@ reason = "Gray-coded FIFO pointers, each bit through a three-stage synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_ready", "u_reset_sync_core.stage[1]", "u_reset_sync_fabric.stage[1]", "u_ingress_control.settled"]
-reason = "the reset handshakes and the core ready status, single bits that cross through two-stage synchronizers (u_sync_core_reset, u_sync_fabric_reset, u_sync_core_ready); the fabric side's settled flag, which the fabric reset clears, crosses through u_sync_fabric_reset"
+from   = ["core_ready", "u_reset_sync_core.stage[1]", "u_ingress_control.settled"]
+reason = "the reset handshakes and the core ready status, single bits that cross through two-stage synchronizers: the core reset through u_sync_core_reset, the fabric side's settled flag, which the fabric reset clears, through u_sync_fabric_reset, and the core ready status through u_sync_core_ready"
 
 [[crossing]]
 scheme = "qualified"
