@@ -60,7 +60,7 @@
        default:               return 0.0;
      endcase
    endfunction
-@@ -2406,40 +2428,281 @@
+@@ -2406,40 +2428,270 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -109,37 +109,11 @@
 +  longint  responses_at_reset;
 +  int      stopped_case_number;
 +  realtime ready_rise_time;
-+  longint  ready_rise_fabric;
-+  longint  ready_rise_core;
- 
--    // Traffic before the reset
--    target = REG_H0 + 4;
--    first_value.push_back(32'h1111_A5A5);
--    second_value.push_back(32'h2222_5A5A);
--    for (int n = 0; n < 3; n++)
--      samples.push_back(rng.word());
--    transfers_before = ingress_transfers;
--    write_registers(target, first_value);
--    write_registers(target, second_value);
--    write_distribution(700, samples);
--    request = read_registers(target, 1);
--    wait_reads();
--    moved = ingress_transfers - transfers_before;
--    $display("[%0t] %0d ingress words moved before the reset", $realtime, moved);
--    if (moved % 32 == 0)
--      fail($sformatf("%0d ingress words moved, a multiple of 32", moved));
--    wait_fabric(20);
-+  initial begin
-+    ready_rise_time   = 0.0;
-+    ready_rise_fabric = 0;
-+    ready_rise_core   = 0;
-+  end
 +
-+  always @(posedge in_ready) begin
-+    ready_rise_time   = $realtime;
-+    ready_rise_fabric = fabric_cycle;
-+    ready_rise_core   = core_cycle;
-+  end
++  initial ready_rise_time = 0.0;
++
++  always @(posedge in_ready)
++    ready_rise_time = $realtime;
 +
 +  function automatic int modulo_32(input longint value);
 +    return int'(((value % 32) + 32) % 32);
@@ -159,7 +133,24 @@
 +    stale_words        = 0;
 +    stale_watch        = 1'b1;
 +  endfunction
-+
+ 
+-    // Traffic before the reset
+-    target = REG_H0 + 4;
+-    first_value.push_back(32'h1111_A5A5);
+-    second_value.push_back(32'h2222_5A5A);
+-    for (int n = 0; n < 3; n++)
+-      samples.push_back(rng.word());
+-    transfers_before = ingress_transfers;
+-    write_registers(target, first_value);
+-    write_registers(target, second_value);
+-    write_distribution(700, samples);
+-    request = read_registers(target, 1);
+-    wait_reads();
+-    moved = ingress_transfers - transfers_before;
+-    $display("[%0t] %0d ingress words moved before the reset", $realtime, moved);
+-    if (moved % 32 == 0)
+-      fail($sformatf("%0d ingress words moved, a multiple of 32", moved));
+-    wait_fabric(20);
 +  // Clears the stop flags, the second one gap later, and returns at the first
 +  // rising edge of the clock that runs last
 +  task automatic restart_clocks(input bit core_too, input bit core_first, input real gap);
@@ -201,20 +192,18 @@
 +    #0.01;
 +    risen = in_ready === 1'b1;
 +    if (!risen) begin
-+      fail($sformatf({"%s: in_ready still low %0d fabric and %0d core edges after the last of ",
-+                      "fabric_rst_n high, test_mode low and both clocks running (bound: 4 core, ",
-+                      "4 fabric, 4 core and 4 fabric edges)"},
-+                     what, fabric_cycle - fabric_start, core_cycle - core_start));
++      fail($sformatf("%s: in_ready still low %0d fabric and %0d core edges after %s (bound: %s)",
++                     what, fabric_cycle - fabric_start, core_cycle - core_start,
++                     "the last of fabric_rst_n high, test_mode low and both clocks running",
++                     "4 core, 4 fabric, 4 core and 4 fabric edges"));
 +    end else if (ready_rise_time < start) begin
 +      $display("[%0t] %s: in_ready already high at the last event", $realtime, what);
 +    end else begin
 +      step = 0;
 +      while (step < 15 && step_time[step] < ready_rise_time)
 +        step++;
-+      $display("[%0t] %s", $realtime,
-+               $sformatf({"%s: in_ready rose %0d fabric and %0d core edges after the last ",
-+                          "event, by edge %0d of the 16 of the bound"}, what,
-+                         ready_rise_fabric - fabric_start, ready_rise_core - core_start, step + 1));
++      $display("[%0t] %s: in_ready rose %0.1f ns after the last event, by edge %0d of the 16 %s",
++               $realtime, what, ready_rise_time - start, step + 1, "of the bound");
 +    end
 +  endtask
 +
@@ -239,9 +228,9 @@
 +  // B the second clock restarts gap ns after the first. test_mode falls
 +  // test_low_ns after the restart (or after fabric_rst_n rises with
 +  // RELEASE_RUNNING), before the restart with test_low_first, or in the
-+  // middle of the pulse with RELEASE_TEST_LOW. With
-+  // mid_packet, case B stops the clocks with the core inside a write packet
-+  // whose remaining words never come, which the reset must cut.
++  // middle of the pulse with RELEASE_TEST_LOW. With mid_packet, case B stops
++  // the clocks with the core inside a write packet whose remaining words
++  // never come, which the reset must cut.
 +  task automatic stopped_reset_case(input string name, input bit core_stops,
 +                                    input real fall_phase, input real pulse_ns,
 +                                    input int release_mode, input bit test_low_first,
@@ -373,7 +362,7 @@
  
      // Test mode holds both SRAM chip selects inactive, so the pixel stream
      // and the host port stay idle until it ends.
-@@ -2448,41 +2711,183 @@
+@@ -2448,41 +2700,232 @@
      wait_core(4);
      fabric_clock_stopped = 1'b1;
      wait_core(4);
@@ -495,8 +484,8 @@
 +    end
 +    wait_ingress_empty();
 +    if (!offered_at_rise)
-+      fail($sformatf({"%s: the first packet after the stopped-clock reset was not offered as ",
-+                      "in_ready rose"}, name));
++      fail($sformatf("%s: the first packet after the stopped-clock reset was not offered as %s",
++                     name, "in_ready rose"));
 +
 +    // The packet taken as in_ready rose is executed, and what the words from
 +    // before the reset would have changed is unchanged
@@ -508,9 +497,9 @@
      wait_reads();
 +    stale_watch = 1'b0;
 +    if (stale_words > 0)
-+      fail($sformatf({"%s: stale response word %h (rsp_last %b) on rsp_data at %0t, %0d stale ",
-+                      "words in all: no read issued after the reset was waiting for it"}, name,
-+                     stale_first[31:0], stale_first[32], stale_first_time, stale_words));
++      fail($sformatf("%s: stale response word %h (rsp_last %b) on rsp_data at %0t, %0d %s", name,
++                     stale_first[31:0], stale_first[32], stale_first_time, stale_words,
++                     "stale words in all: no read issued after the reset was waiting for it"));
 +    if (registers.received.size() == 4 && words.received.size() == 1) begin
 +      stale_list = "";
 +      check_after_reset(name, "H5", registers.received[0], kept_h5, stale_h5, stale_list);
@@ -518,11 +507,11 @@
 +      check_after_reset(name, $sformatf("distribution word %0d", address), words.received[0],
 +                        kept_word, stale_word, stale_list);
 +      if (stale_list != "")
-+        fail($sformatf({"%s: stale ingress word executed after the reset:%s, values written ",
-+                        "only by packets accepted before it"}, name, stale_list));
++        fail($sformatf("%s: stale ingress word executed after the reset:%s, %s", name,
++                       stale_list, "values written only by packets accepted before it"));
 +      if (registers.received[2] !== first_h7)
-+        fail($sformatf({"%s: the packet taken as in_ready rose was not executed: H7 reads %h, ",
-+                        "expected %h"}, name, registers.received[2], first_h7));
++        fail($sformatf("%s: the packet taken as in_ready rose was not executed: %s %h, %s %h",
++                       name, "H7 reads", registers.received[2], "expected", first_h7));
 +      if (registers.received[3] !== word_t'(pending_set.h[8]))
 +        fail($sformatf("%s: H8 reads %h after the reset, expected %h", name, registers.received[3],
 +                       word_t'(pending_set.h[8])));
@@ -541,6 +530,38 @@
 -    third_value.push_back(32'h3333_C3C3);
 -    write_registers(target, third_value);
 -    request = read_registers(target, 1);
++  // The cases, one entry of each queue for each. The task runs from a single
++  // call, which Verilator inlines once.
++  string  case_names [$];
++  bit     case_core_stops [$];
++  real    case_fall_phase [$];
++  real    case_pulse_ns [$];
++  int     case_release_mode [$];
++  bit     case_test_low_first [$];
++  bit     case_core_first [$];
++  real    case_gap [$];
++  real    case_stopped_ns [$];
++  real    case_test_low_ns [$];
++  bit     case_mid_packet [$];
++
++  function automatic void add_case(input string name, input bit core_stops, input real fall_phase,
++                                   input real pulse_ns, input int release_mode,
++                                   input bit test_low_first, input bit core_first, input real gap,
++                                   input real stopped_ns, input real test_low_ns,
++                                   input bit mid_packet);
++    case_names.push_back(name);
++    case_core_stops.push_back(core_stops);
++    case_fall_phase.push_back(fall_phase);
++    case_pulse_ns.push_back(pulse_ns);
++    case_release_mode.push_back(release_mode);
++    case_test_low_first.push_back(test_low_first);
++    case_core_first.push_back(core_first);
++    case_gap.push_back(gap);
++    case_stopped_ns.push_back(stopped_ns);
++    case_test_low_ns.push_back(test_low_ns);
++    case_mid_packet.push_back(mid_packet);
++  endfunction
++
 +  task automatic run_stopped_clock_reset();
 +    word_t       values [$];
 +    read_request request;
@@ -559,26 +580,43 @@
 +    responses_at_reset  = response_words;
 +    stopped_case_number = 0;
 +
-+    // c and f are the core and fabric clock periods. The columns are the arguments of
-+    // stopped_reset_case: case name, core_stops, fall_phase, pulse_ns, release_mode,
-+    // test_low_first, core_first, gap, stopped_ns, test_low_ns and mid_packet.
-+    stopped_reset_case("A1",  0, 0.37 * c, 6.21 * c, RELEASE_STOPPED,  0, 0, 0.0,   24.0 * c, 8.3 * f,  0);
-+    stopped_reset_case("A2",  0, 0.81 * c, 3.4 * c,  RELEASE_STOPPED,  1, 0, 0.0,   13.7 * c, 0.0,      0);
-+    stopped_reset_case("B1",  1, 7.3,      61.0,     RELEASE_STOPPED,  0, 1, 37.0,  90.0,     1.3 * f,  0);
-+    stopped_reset_case("B2",  1, 2.9,      45.5,     RELEASE_STOPPED,  1, 0, 23.3,  70.0,     0.0,      0);
-+    stopped_reset_case("A3",  0, 0.13 * c, 9.0 * c,  RELEASE_RUNNING,  0, 0, 0.0,   2.0 * c,  2.9 * f,  0);
-+    stopped_reset_case("B3",  1, 11.1,     30.0,     RELEASE_STOPPED,  1, 1, 4.1,   55.0,     0.0,      0);
-+    stopped_reset_case("A4",  0, 0.55 * c, 5.0 * c,  RELEASE_LAST,     0, 0, 0.0,   3.0 * c,  1.7 * f,  0);
-+    stopped_reset_case("B4",  1, 4.4,      52.0,     RELEASE_STOPPED,  0, 0, 0.0,   40.0,     3.7,      0);
-+    stopped_reset_case("A5",  0, 0.66 * c, 7.7 * c,  RELEASE_STOPPED,  0, 0, 0.0,   19.3 * c, 0.3 * f,  0);
-+    stopped_reset_case("B5",  1, 8.8,      33.0,     RELEASE_STOPPED,  1, 1, 213.0, 25.0,     0.0,      0);
-+    stopped_reset_case("B6",  1, 5.6,      40.0,     RELEASE_RUNNING,  0, 1, 61.0,  20.0,     4.1 * f,  0);
-+    stopped_reset_case("A6",  0, 0.29 * c, 8.0 * c,  RELEASE_RUNNING,  0, 0, 0.0,   3.0 * c,  0.3 * f,  0);
-+    stopped_reset_case("B7",  1, 6.1,      47.0,     RELEASE_STOPPED,  1, 0, 900.0, 35.0,     0.0,      0);
-+    stopped_reset_case("B8",  1, 3.3,      38.0,     RELEASE_STOPPED,  0, 1, 14.2,  60.0,     2.2 * f,  1);
-+    stopped_reset_case("B9",  1, 9.7,      44.0,     RELEASE_STOPPED,  1, 0, 5.9,   50.0,     0.0,      1);
-+    stopped_reset_case("A7",  0, 0.47 * c, 5.3 * c,  RELEASE_TEST_LOW, 1, 0, 0.0,   21.0 * c, 0.0,      0);
-+    stopped_reset_case("B10", 1, 7.9,      58.0,     RELEASE_TEST_LOW, 1, 0, 31.0,  45.0,     0.0,      0);
++    // c and f are the core and fabric clock periods. The columns are the arguments
++    // of stopped_reset_case: case name, core_stops, fall_phase, pulse_ns,
++    // release_mode, test_low_first, core_first, gap, stopped_ns, test_low_ns and
++    // mid_packet.
++    case_names.delete();
++    case_core_stops.delete();
++    case_fall_phase.delete();
++    case_pulse_ns.delete();
++    case_release_mode.delete();
++    case_test_low_first.delete();
++    case_core_first.delete();
++    case_gap.delete();
++    case_stopped_ns.delete();
++    case_test_low_ns.delete();
++    case_mid_packet.delete();
++    add_case("A1",  0, 0.37 * c, 6.21 * c, RELEASE_STOPPED,  0, 0, 0.0,   24.0 * c, 8.3 * f, 0);
++    add_case("A2",  0, 0.81 * c, 3.4 * c,  RELEASE_STOPPED,  1, 0, 0.0,   13.7 * c, 0.0,     0);
++    add_case("B1",  1, 7.3,      61.0,     RELEASE_STOPPED,  0, 1, 37.0,  90.0,     1.3 * f, 0);
++    add_case("B2",  1, 2.9,      45.5,     RELEASE_STOPPED,  1, 0, 23.3,  70.0,     0.0,     0);
++    add_case("A3",  0, 0.13 * c, 9.0 * c,  RELEASE_RUNNING,  0, 0, 0.0,   2.0 * c,  2.9 * f, 0);
++    add_case("B3",  1, 11.1,     30.0,     RELEASE_STOPPED,  1, 1, 4.1,   55.0,     0.0,     0);
++    add_case("A4",  0, 0.55 * c, 5.0 * c,  RELEASE_LAST,     0, 0, 0.0,   3.0 * c,  1.7 * f, 0);
++    add_case("B4",  1, 4.4,      52.0,     RELEASE_STOPPED,  0, 0, 0.0,   40.0,     3.7,     0);
++    add_case("A5",  0, 0.66 * c, 7.7 * c,  RELEASE_STOPPED,  0, 0, 0.0,   19.3 * c, 0.3 * f, 0);
++    add_case("B5",  1, 8.8,      33.0,     RELEASE_STOPPED,  1, 1, 213.0, 25.0,     0.0,     0);
++    add_case("B6",  1, 5.6,      40.0,     RELEASE_RUNNING,  0, 1, 61.0,  20.0,     4.1 * f, 0);
++    add_case("A6",  0, 0.29 * c, 8.0 * c,  RELEASE_RUNNING,  0, 0, 0.0,   3.0 * c,  0.3 * f, 0);
++    add_case("B7",  1, 6.1,      47.0,     RELEASE_STOPPED,  1, 0, 900.0, 35.0,     0.0,     0);
++    add_case("B8",  1, 3.3,      38.0,     RELEASE_STOPPED,  0, 1, 14.2,  60.0,     2.2 * f, 1);
++    add_case("B9",  1, 9.7,      44.0,     RELEASE_STOPPED,  1, 0, 5.9,   50.0,     0.0,     1);
++    add_case("A7",  0, 0.47 * c, 5.3 * c,  RELEASE_TEST_LOW, 1, 0, 0.0,   21.0 * c, 0.0,     0);
++    add_case("B10", 1, 7.9,      58.0,     RELEASE_TEST_LOW, 1, 0, 31.0,  45.0,     0.0,     0);
++    foreach (case_names[n])
++      stopped_reset_case(case_names[n], case_core_stops[n], case_fall_phase[n], case_pulse_ns[n],
++                         case_release_mode[n], case_test_low_first[n], case_core_first[n],
++                         case_gap[n], case_stopped_ns[n], case_test_low_ns[n],
++                         case_mid_packet[n]);
 +
 +    // New traffic after all of them
 +    values.push_back(32'h3333_C3C3);
