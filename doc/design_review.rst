@@ -114,45 +114,53 @@ E4     In function mode a fabric reset given with ``fabric_clk`` stopped   serio
        release 1.1 never sees the fabric reset and keeps its FIFO                    function mode unchanged (interface datasheet, section 6.4).
        pointers, so it can execute stale ingress words and the fabric
        side can send stale responses.
-H1     A core reset alone is given in test mode with ``fabric_clk``        serious   The handshake of ECO 1 is needed in the other direction. A      none yet
+H1     A core reset alone is given in test mode with ``fabric_clk``        serious   The handshake of ECO 1 is needed in the other direction: a      none, open
        stopped, after 7 ingress words and 5 response words. The core's               core flag, cleared by the core reset and set once the core has
-       write pointer synchronizer restarts at zero and then sees the                 seen a fabric ready status low, crosses in place of
-       fabric write pointer of 7, so the core executes all 7 words again,            ``core_reset_n`` through ``u_sync_core_reset``. The fabric
-       two register writes among them. Once ``fabric_clk`` runs, the                 side clears its FIFO sides and holds that status low while it
-       fabric side, which never saw the reset, sends the 5 replayed                  sees the flag low, and the core keeps its FIFO sides flushed
-       answers with no request, and 11 undefined words before them if                and ``core_ready`` low until it sees the status high again.
-       ``core_clk`` ran during the reset. Release 1.1 does the same, as              Until then the interface datasheet, section 6.4, must require
-       does function mode with ``fabric_clk`` stopped.                               ``fabric_clk`` to run during a core reset in test mode.
-H2     ``test=stopped_clock_reset`` passes on release 1.1 as well. It      minor     The run must fail unless ``in_ready`` rises within the bound    none yet
-       only prints ``in_ready`` before it gives a second fabric reset                of the second table in the interface datasheet, section 6,
-       with the clock running, ``core_clk`` runs throughout, and both                with no further reset. It must repeat the reset with
-       FIFOs are empty at the reset.                                                 ``core_clk`` stopped, a read waiting for response space and
-                                                                                     register writes behind it.
-H3     In test mode ``fabric_rst_n`` falls 0.1 ns before a ``core_clk``    minor     The interface datasheet, section 6.4, must give 2 ``core_clk``  none, by construction and not
+       write pointer synchronizer restarts at zero and then sees the                 seen a fabric ready status low, crossing in place of
+       fabric write pointer of 7, so the core executes all 7 words again,            ``core_reset_n`` through ``u_sync_core_reset``. It is not part
+       two register writes among them. Once ``fabric_clk`` runs, the                 of ECO 1. The interface datasheet, section 6.4, requires
+       fabric side, which never saw the reset, sends the 5 replayed                  ``fabric_clk`` to run during a core reset, and the case stays
+       answers with no request, and 11 undefined words before them if                open.
+       ``core_clk`` ran during the reset. Release 1.1 does the same, as
+       does function mode with ``fabric_clk`` stopped.
+H2     ``test=stopped_clock_reset`` passes on release 1.1 as well. It      minor     The run now fails unless ``in_ready`` rises within the bound    ``test=stopped_clock_reset``,
+       only prints ``in_ready`` before it gives a second fabric reset                of the second table in the interface datasheet, section 6,      cases A and B, on the patched
+       with the clock running, ``core_clk`` runs throughout, and both                with no further reset, and repeats the reset with ``core_clk``  and frozen copies
+       FIFOs are empty at the reset.                                                 stopped, with a read waiting for response space and register
+                                                                                     writes behind it.
+H3     In test mode ``fabric_rst_n`` falls 0.1 ns before a ``core_clk``    minor     The interface datasheet, section 6.4, gives 2 ``core_clk``      none, by construction and not
        edge while ``core_clk`` runs. The first stage of                              rising edges after ``core_clk`` starts, or 3 after the reset    visible in zero-delay
        ``u_sync_fabric_reset`` can resolve to the old value of                       when ``core_clk`` runs during it. The word counts as taken      simulation
        ``settled``, so the core sees the flush after its third edge and              before the reset, so the outcome stands.
        the decoder can take a third ingress word.
-H4     Both clocks are stopped while a read of 20 registers waits for      minor     No fix is needed, because the response read side stays cleared  none yet
-       response space, with 16 answers in the response FIFO and two                  and ``in_ready`` low until ``core_ready`` is seen high again,
-       register writes behind the read (write and read pointers 8 and 5              at least 5 ``fabric_clk`` edges after both core pointers
+H4     Both clocks are stopped while a read of 20 registers waits for      minor     No fix is needed, because the response read side stays cleared  ``test=stopped_clock_reset``,
+       response space, with 16 answers in the response FIFO and two                  and ``in_ready`` low until ``core_ready`` is seen high again,   case A (a read stalled at the
+       register writes behind the read (write and read pointers 8 and 5              at least 5 ``fabric_clk`` edges after both core pointers        full response FIFO) and case B
        in the ingress FIFO, 19 and 3 in the response FIFO). At the                   reached zero, so no mixed pointer is used.
        restart the core sees the flush after its second edge and the
        zeroed fabric pointers after its third. Its response write pointer
        falls from 19 to 0 in one step, which the fabric side can catch as
        a mix of both.
-H5     ``test_mode`` falls while the stage flops of the fabric reset       minor     No fix is needed, because the handshake starts again from       none yet
-       synchronizer hold 0 after scan and ``fabric_clk`` is stopped,                 ``settled`` low and, at 80 and 50 MHz, the 4 edges of each
-       before or after ``fabric_rst_n`` rises. The fabric side is reset              step of the bound in the interface datasheet, section 6, leave
-       again until 2 ``fabric_clk`` edges have passed. The same value on             room for the 2 edges.
+H5     ``test_mode`` falls while the stage flops of the fabric reset       minor     No fix is needed, because the handshake starts again from       ``test=stopped_clock_reset``,
+       synchronizer hold 0 after scan and ``fabric_clk`` is stopped,                 ``settled`` low and, at 80 and 50 MHz, the 4 edges of each      cases with ``test_mode``
+       before or after ``fabric_rst_n`` rises. The fabric side is reset              step of the bound in the interface datasheet, section 6, leave  falling before and after the
+       again until 2 ``fabric_clk`` edges have passed. The same value on             room for the 2 edges.                                           restart
        the core side gives a core reset, as in release 1.1.
-H6     A core reset during the wait, with ``fabric_clk`` stopped in test   minor     No fix is needed, because the core reset clears the core's      none yet
+H6     A core reset during the wait, with ``fabric_clk`` stopped in test   minor     No fix is needed, because the core reset clears the core's      none
        mode or while the handshake runs, lets the fabric side see                    FIFO sides and decoder itself, and the fabric side has pushed
        ``core_ready`` low before the core has seen ``settled`` low, so               nothing since its own reset.
        ``settled`` can rise with no flush of the core's FIFO sides.
 H7     A fabric reset of 4 ``fabric_clk`` cycles is given in function      minor     No fix is needed, because the interface datasheet, section 6,   ``test=fabric_reset`` for the
-       mode during reads and writes. ``in_ready`` rises after the ninth              bounds only the falls, which are unchanged, as are the words    outcome, none yet for the rise
+       mode during reads and writes. ``in_ready`` rises after the ninth              bounds only the falls, which are unchanged, as are the words    outcome, none for the rise
        ``fabric_clk`` edge after ``fabric_rst_n`` rises, against the                 on ``rsp_data`` after either reset or both.
        sixth in release 1.1. The three edges are the round trip through
        ``settled``.
+H8     ``test_mode`` falls 6 ns after ``fabric_rst_n`` rises, with the     minor     No fix in ECO 1, because the synchronizer is release 1.1's and  ``test=stopped_clock_reset``,
+       clocks running. The reset synchronizer's multiplexer in                       the case is outside the handshake. The in_ready bound still     case A6
+       ``adb_reset_sync`` then selects a stage that still holds the                  holds. The case stays open.
+       reset, and the fabric reset pulses low again for one
+       ``fabric_clk`` cycle. A word accepted just before the pulse is
+       lost.
 =====  ==================================================================  ========  ==============================================================  ===============================
+
+ECO 1 (release 1.2) closes row M2 of section 1.3 and row E4. Rows H1 and H8 stay open, and the README lists them.

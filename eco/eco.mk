@@ -75,6 +75,24 @@ eco-sim-verilator: $(ECO_DIR)/copy.done
 eco-sim-frozen: $(ECO_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim TB_DIR=build/$(ECO)/tb-frozen TB_SOURCES="$(ECO_TB_SOURCES)"
 
+# Release 1.1 under the patched bench: the stopped-clock reset must fail on
+# in_ready, and with both clocks stopped on stale responses and stale
+# execution.
+FROZEN_LOG = build/$(ECO)/tb-frozen/stopped_clock_reset.log
+
+.PHONY: eco-frozen-case
+eco-frozen-case: $(ECO_DIR)/copy.done
+	@if $(MAKE) --no-print-directory eco-sim-frozen TEST=stopped_clock_reset > /dev/null 2>&1; then \
+	  echo "FAIL  release 1.1 passed the stopped-clock reset"; exit 1; \
+	fi; \
+	missing=0; \
+	for text in 'A1: in_ready still low' 'B1: in_ready still low' 'B1: stale response word' \
+	            'B1: stale ingress word executed'; do \
+	  if grep -q "ERROR $$text" $(FROZEN_LOG); then echo "PASS  release 1.1 fails: $$text"; \
+	  else echo "FAIL  release 1.1 did not print '$$text', see $(FROZEN_LOG)"; missing=1; fi; \
+	done; \
+	[ $$missing -eq 0 ]
+
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
