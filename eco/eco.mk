@@ -102,9 +102,10 @@ ECO_SYNTH_NETLIST := $(ECO_DIR)/synth.v
 $(ECO_DIR)/synth.key: $(ECO_DIR)/copy.done content_keys
 	$(call write_key,$(ECO_RTL_FILES) $(filter-out $(RTL_FILES),$(SYNTH_INPUTS)),$(SYNTH_VERSION) $(DONT_USE_CELLS))
 
-$(ECO_SYNTH_NETLIST): SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_NETLIST): SYNTH_NETLIST = $(ECO_SYNTH_NETLIST)
-$(ECO_SYNTH_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+# Private, so that the prerequisites' keys still hash the frozen RTL
+$(ECO_SYNTH_NETLIST): private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): private SYNTH_NETLIST = $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): private RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth.key
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
