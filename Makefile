@@ -241,7 +241,7 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function eco-patch-case \
-            signoff-function-eco eco-frozen-case sim-cases place \
+            signoff-function-eco eco-frozen-case eco-skew sim-cases place \
             check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
             check_handoff_sdc_case check_handoff_models_case equivalence signoff-early
 

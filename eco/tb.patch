@@ -60,7 +60,134 @@
        default:               return 0.0;
      endcase
    endfunction
-@@ -2406,40 +2428,270 @@
+@@ -1176,11 +1198,14 @@
+   end
+ 
+   // Configures and commits a set with no frame running, and reads the
+-  // identification back on the way
+-  task automatic configure(input coefficients_t h, input int boxes);
++  // identification back on the way. A box given as edge_box is moved over
++  // the first band.
++  task automatic configure(input coefficients_t h, input int boxes, input int edge_box = -1);
+     read_request identity;
+     set_homography(h);
+     random_boxes(boxes);
++    if (edge_box >= 0)
++      place_edge_box(edge_box);
+     write_configuration();
+     commit(no_words);
+     identity = read_registers(REG_ID, 7);
+@@ -1228,6 +1253,78 @@
+   endtask
+ 
+   // -------------------------------------------------------------------------
++  // Soft edge of one box over the first band
++  // -------------------------------------------------------------------------
++
++  // random_boxes places boxes 5 to 10 anywhere in the frame, while most runs
++  // check the first band alone, where box 1 sets the level of most pixels,
++  // so the soft edges of those boxes are seldom checked. The nominal run
++  // moves box 8 into the band with a low floor and a gentle slope, so that
++  // the quarter rise of its soft edge runs from 1 to beyond 64 in both
++  // lanes. Of a few places along the band, the one where the box sets the
++  // most levels is taken.
++  localparam int EDGE_BOX        = 8;
++  localparam int EDGE_WIDTH      = 64;
++  localparam int EDGE_MIN_LEVELS = 1000;
++  localparam int EDGE_MIN_RISE   = 64;
++
++  function automatic void set_edge_box(input int k, input int first_column);
++    pending_set.box_x[k]     = {5'd0, 11'(first_column + EDGE_WIDTH - 1), 5'd0, 11'(first_column)};
++    pending_set.box_y[k]     = {6'd0, 10'd39, 6'd0, 10'd8};
++    pending_set.box_shape[k] = {1'b1, 7'd0, 8'd12, 8'd7, 8'd4};
++  endfunction
++
++  // Pixels of the first band whose level box k sets alone through its soft
++  // edge, and the highest quarter rise among them, for the even and the odd
++  // lane
++  function automatic void edge_levels(input adb_model model, input int k, output int levels [2],
++                                      output int highest [2]);
++    int floor_level;
++    int level;
++    int rise;
++    bit alone;
++    levels      = '{0, 0};
++    highest     = '{0, 0};
++    floor_level = int'(model.box_shape[k][23:16]);
++    for (int v = 0; v < BAND_LINES; v++) begin
++      for (int u = 0; u < FRAME_WIDTH; u++) begin
++        level = box_attenuation(model.box_x[k], model.box_y[k], model.box_shape[k], u, v);
++        rise  = level - floor_level;
++        if (rise > 0 && level < FULL_LIGHT) begin
++          alone = 1'b1;
++          for (int j = 0; j < model.n_boxes; j++)
++            if (j != k && box_attenuation(model.box_x[j], model.box_y[j], model.box_shape[j], u, v)
++                          <= level)
++              alone = 1'b0;
++          if (alone) begin
++            levels[u % 2]++;
++            if (rise > highest[u % 2])
++              highest[u % 2] = rise;
++          end
++        end
++      end
++    end
++  endfunction
++
++  function automatic void place_edge_box(input int k);
++    int levels [2];
++    int highest [2];
++    int best_column;
++    int best_levels;
++    best_column = 0;
++    best_levels = -1;
++    for (int column = 96; column + EDGE_WIDTH + 96 <= FRAME_WIDTH; column += 160) begin
++      set_edge_box(k, column);
++      edge_levels(pending_set, k, levels, highest);
++      if (levels[0] + levels[1] > best_levels) begin
++        best_column = column;
++        best_levels = levels[0] + levels[1];
++      end
++    end
++    set_edge_box(k, best_column);
++  endfunction
++
++  // -------------------------------------------------------------------------
+   // Nominal mapping, two pixels in every clock
+   // -------------------------------------------------------------------------
+ 
+@@ -1235,9 +1332,11 @@
+     word_t words [DIST_WORDS];
+     frame_plan band;
+     word_t value;
++    int levels [2];
++    int highest [2];
+     random_distribution(words);
+     load_distribution(words);
+-    configure(H_NOMINAL, BUILD_BOXES);
++    configure(H_NOMINAL, BUILD_BOXES, EDGE_BOX);
+     band = make_plan(BAND_LINES, "nominal");
+     start_frame(band);
+     wait_bands(1, 2 * BAND_PAIRS);
+@@ -1253,6 +1352,17 @@
+     read_counter(REG_HOST_STALLS, value);
+     if (value != 0)
+       fail($sformatf("HOST_STALLS is %0d with no host writes", value));
++
++    // Box 8's soft edge in the checked pixels
++    edge_levels(band.model, EDGE_BOX, levels, highest);
++    $display("[%0t] box %0d sets %0d even and %0d odd levels of the band, %s %0d and %0d",
++             $realtime, EDGE_BOX, levels[0], levels[1], "quarter rise up to", highest[0],
++             highest[1]);
++    if (levels[0] < EDGE_MIN_LEVELS || levels[1] < EDGE_MIN_LEVELS || highest[0] < EDGE_MIN_RISE
++        || highest[1] < EDGE_MIN_RISE)
++      fail($sformatf("box %0d sets %0d even and %0d odd levels, %s %0d and %0d: %s", EDGE_BOX,
++                     levels[0], levels[1], "up to a quarter rise of", highest[0], highest[1],
++                     "its soft edge is not exercised"));
+   endtask
+ 
+   // -------------------------------------------------------------------------
+@@ -2406,40 +2516,270 @@
    endtask
  
    // -------------------------------------------------------------------------
@@ -362,7 +489,7 @@
  
      // Test mode holds both SRAM chip selects inactive, so the pixel stream
      // and the host port stay idle until it ends.
-@@ -2448,41 +2700,232 @@
+@@ -2448,41 +2788,232 @@
      wait_core(4);
      fabric_clock_stopped = 1'b1;
      wait_core(4);
@@ -525,11 +652,7 @@
 +    // Nothing flagged, and no core reset
 +    expect_status('0, FLAG_BITS);
 +  endtask
- 
--    // New traffic after the reset
--    third_value.push_back(32'h3333_C3C3);
--    write_registers(target, third_value);
--    request = read_registers(target, 1);
++
 +  // The cases, one entry of each queue for each. The task runs from a single
 +  // call, which Verilator inlines once.
 +  string  case_names [$];
@@ -561,7 +684,11 @@
 +    case_test_low_ns.push_back(test_low_ns);
 +    case_mid_packet.push_back(mid_packet);
 +  endfunction
-+
+ 
+-    // New traffic after the reset
+-    third_value.push_back(32'h3333_C3C3);
+-    write_registers(target, third_value);
+-    request = read_registers(target, 1);
 +  task automatic run_stopped_clock_reset();
 +    word_t       values [$];
 +    read_request request;
