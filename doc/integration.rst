@@ -12,7 +12,7 @@ Saentis-ADB integration notes
 
 ``saentis_adb`` is one flat hard block with eight SRAM macros inside. It is placed once on the chip. Its ports,
 packets and registers are given in the Saentis-ADB interface datasheet, and its function in the Saentis-ADB
-specification.
+specification. These notes describe release 1.2, which is release 1.1 with ECO 1 (section 8).
 
 2 Assumptions to confirm at chip level
 ======================================
@@ -82,6 +82,12 @@ Reset             Clock needed    Takes effect after               Held low at l
 A core reset also clears the fabric side of the FIFOs through a synchronizer into ``fabric_clk``, so ``in_ready`` falls
 only after 2 ``core_clk`` and then 3 ``fabric_clk`` rising edges. In test mode the reset synchronizers pass the reset
 pins through, and the resets act at once.
+
+In test mode a fabric reset may also be given with ``fabric_clk`` stopped, and ``core_clk`` running or stopped. After
+scan, one such reset with the clocks stopped is enough: ``in_ready`` rises on its own once ``fabric_rst_n`` is high,
+``test_mode`` is low and both clocks run, within the bound of the interface datasheet, section 6, and the block can be
+configured at once. Release 1.1 needed a second fabric reset with ``fabric_clk`` running before ``in_ready`` rose. A
+core reset must still be given with ``fabric_clk`` running (interface datasheet, section 6.4).
 
 4 Test
 ======
@@ -242,3 +248,38 @@ Macro power and the static drop    The typical view's power at ``tt_025C_1v80`` 
 Latency at the macro clock pins    The typical view's pin capacitance at both corners
 Timing views' arcs through macros  The same typical view (section 5)
 =================================  ======================================================================
+
+8 Changes from release 1.1
+==========================
+
+Release 1.2 is ECO 1 on the release 1.1 layout: the ports, pins, outline, placement of every other cell, the clock tree
+(one fabric sink replaced in its place) and met5 are unchanged. The changes seen at the ports are listed below.
+
+=========================================  ===================================  ===================================
+Behaviour                                  Release 1.1                          Release 1.2
+=========================================  ===================================  ===================================
+``in_ready`` after a fabric reset in test  Low until a fabric reset with the    Rises on its own, within the bound
+mode with ``fabric_clk`` stopped           clock running                        of the datasheet, section 6
+The same with ``core_clk`` stopped too     Stale ingress words could execute,   Both FIFOs flushed, nothing stale
+                                           stale responses could leave
+``in_ready`` after a fabric reset in       Sixth ``fabric_clk`` edge after the  Ninth edge, the round trip of the
+function mode                              release                              handshake added
+=========================================  ===================================  ===================================
+
+The timing figures of the two releases are compared below.
+
+=================================  =====================  =====================
+Figure                             Release 1.1            Release 1.2
+=================================  =====================  =====================
+Setup slack, ss_100C_1v60          +0.908 ns              +0.908 ns
+Hold slack, ff_n40C_1v95           +0.076 ns (shift)      +0.076 ns (shift)
+``core_clk`` mean latency, ss      3.277 ns               3.277 ns
+``fabric_clk`` mean latency, ss    1.397 ns               1.397 ns
+Core clock skew (sign-off)         0.386 ns               0.386 ns
+Power, typical                     159.1 mW               159.4 mW
+Static drop, worst rail            0.356 %                0.357 %
+Hand-off models against timing     within 4.1 ps          within 4.1 ps
+=================================  =====================  =====================
+
+The release 1.2 figures come from its record run (run record ECO 1 on the release 1.1 layout, section 4). The ports'
+budgets, the pins and the hand-off views' interfaces are unchanged.

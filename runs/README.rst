@@ -56,5 +56,6 @@ Record                         Runs
 ``rc_correlation_fast.rst``    r16, r19, release 1.1: layer RC against extraction, both corners
 ``handoff_views_r16.rst``      r16: hand-off SDC, models and abstract
 ``signoff_r19.rst``            r17 to r19: clean sign-off and release of layout r19
+``eco1.rst``                   ECO 1 on the release 1.1 layout: trial, record and release runs
 ``releases.rst``               Releases, their commits, runs and verdicts
 =============================  ===========================================

@@ -23,7 +23,15 @@ Release  Commit    Run                                   Sign-off command       
                    (Layer RC against sign-off
                    extraction at both corners,
                    section 8)
+1.2      (this     release run of ECO 1 on the layout    recorded in the run record   (the same run)      pending
+         commit)   of r19 (ECO 1 on the release 1.1      ECO 1 on the release 1.1
+                   layout, section 4 for its record      layout
+                   run)
 =======  ========  ====================================  ===========================  ==================  ==========
+
+Release 1.2 is ECO 1 on the release 1.1 layout, judged by the configuration ``saentis_adb_eco1``. Its record run
+(commit e754368) wrote that configuration's rows of ``runs/signoff.csv`` and gave SIGNOFF PASS with every own check
+passing. Its release run is made from the commit that adds this row, and its outcome is entered here.
 
 Release 1.0's failed own check was ``rc-correlation``: the fast corner was then judged on its 200 worst hold paths
 with a 5% bound on each, which 5 paths missed. From release 1.1 the check judges the specification's measure, the

@@ -19,3 +19,23 @@ saentis_adb,setup_slack_ns,0.907613
 saentis_adb,synth_cells,36784
 saentis_adb,timed_endpoints,55837
 saentis_adb,wire_length_um,5.71347e+06
+saentis_adb_eco1,bench_band_pixels_per_clock,2
+saentis_adb_eco1,bench_band_stalls,0
+saentis_adb_eco1,bench_cycles,36864
+saentis_adb_eco1,bench_host_write_stalls,310
+saentis_adb_eco1,bench_nominal_pixels_per_clock,2
+saentis_adb_eco1,bench_stress_pixels_per_clock,1.9296
+saentis_adb_eco1,bench_stress_stalls,1344
+saentis_adb_eco1,cell_area_um2,781806
+saentis_adb_eco1,core_area_um2,5.87716e+06
+saentis_adb_eco1,die_area_um2,6.09821e+06
+saentis_adb_eco1,excepted_endpoints,5366
+saentis_adb_eco1,exceptions,17
+saentis_adb_eco1,hold_slack_ns,0.076153
+saentis_adb_eco1,max_delays_ns,12.5
+saentis_adb_eco1,period_ns,12.5
+saentis_adb_eco1,power_mw,159.395
+saentis_adb_eco1,setup_slack_ns,0.907613
+saentis_adb_eco1,synth_cells,37159
+saentis_adb_eco1,timed_endpoints,55837
+saentis_adb_eco1,wire_length_um,5.72267e+06

@@ -1,109 +1,115 @@
 # Saentis-ADB
 
-Release 1.1 (tag `v1.1`, release commit cd4bfbd). `make release` from a clean checkout of cd4bfbd gave SIGNOFF PASS
-with the release bars, and every own check passed in the same run, so release 1.1 is signed off (see Status).
+Release 1.2 is release 1.1 with ECO 1, a functional ECO on the routed release 1.1 layout. Its record run (`make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of e754368, empty build folder, eight threads) gave SIGNOFF PASS
+on `saentis_adb_eco1`, and every own check passed on the ECO's layout in the same run. Release 1.2 is signed off
+only once `make release` from a clean checkout of its release commit passes as well (see Status).
 
-Since release 1.0 (commit 719e0c3) the own check `rc-correlation` judges the layer RC by the specification's measure,
-the 200 worst setup paths (5% each) and total net capacitance (10%), at the slow and at the fast corner. It still
-compares the fast corner's 200 worst hold paths in every run and records them without a verdict; their 5% bound is
-the project's own, beyond the specification's measure, and stays open. The hold-path error on the input port
-`in_data[6]` was traced to its nets' surroundings, the hold margin of repair has its derivation, and a failing own
-check is reported as listed or not listed in signoff/pending. The layout's inputs did not change: the release run
-built the same final DEF as r19 and release 1.0.
+ECO 1 removes the erratum of release 1.1. After a fabric reset given in test mode with `fabric_clk` stopped,
+as scan test programs do, `in_ready` now rises on its own once `fabric_rst_n` is high, `test_mode` is low and both
+clocks run, within a bound that the interface datasheet (section 6) gives. With `core_clk` stopped as well, no stale
+ingress word is executed and no stale response is sent. Release 1.1 needed a second fabric reset with the clock
+running, and with both clocks stopped it could execute stale words and send stale responses (design review,
+section 1.4, row E4, confirmed by `make eco-frozen-case`). The fabric side's handshake flag now crosses to the core
+in place of the fabric reset. The frozen RTL and flow scripts are those of release 1.1; the RTL and bench changes are
+patches in `eco/`, and `eco/eco1_layout.tcl` applies the change to the routed database: 108 cells added (63 gates, the
+replacing register, 44 repair buffers), 124 removed, 398 nets rerouted, no other cell moved or resized, and met5 with
+via4 untouched (run record ECO 1 on the release 1.1 layout).
 
 Saentis-ADB is the adaptive-driving-beam pattern generator of a DMD headlamp controller. It maps a 128x128 base light
 distribution, held in eight 512x32 SRAMs, through the frame's homography onto a 1152x576 frame, interpolates two
 pixels per clock in two bilinear lanes, attenuates them by a glare mask of up to 11 object boxes, and streams them to
 the DMD formatter. Configuration and the distribution arrive in band on a 32-bit stream from the fabric clock domain.
-It is one flat sky130hd block, `saentis_adb`, of 36,792 synthesized cells and eight `sky130_sram_2kbyte_1rw1r_32x512_8`
-macros, closed at 80 MHz.
+It is one flat sky130hd block, `saentis_adb`, of 36,792 synthesized cells (37,167 for the patched RTL) and eight
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros, closed at 80 MHz.
 
-![Routed saentis_adb of the release 1.1 run (the same final DEF as r19), drawn by scripts/layout_picture.py (make picture) without met5](doc/images/saentis_adb_r19.png)
+![Routed saentis_adb after ECO 1, from the final DEF of the record run, drawn by scripts/layout_picture.py (make picture) without met5](doc/images/saentis_adb_eco1.png)
 
-The picture was drawn from the release run's final DEF, and it equals, byte for byte, the one drawn from r19.
+The picture was drawn from the ECO's final DEF, which the record run and the trial round built alike, byte for byte.
 
 ## Targets and results
 
-The table below sets the targets against the measured results of the release 1.1 run: `make release` from a clean
-clone of commit cd4bfbd with an empty build folder, on eight threads (the release table in runs/). Its layout is
-that of r19, whose record run (`make signoff SIGNOFF_FLAGS=--record` at 3220d0b) wrote runs/signoff.csv; all 104
-figures of the release run's report equal those of release 1.0's run but the simulation time. Figures marked CI come
-from `make ci` in a clean clone of 8dda01c with an empty HOME (17 of 17 steps passed). Timing through the SRAMs
-rests on their typical-only view with a 10% derate, so those paths are estimates.
+The table below sets the targets against the measured results of the release 1.2 record run: `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit e754368 with an empty build folder, on eight threads, which
+rebuilt the release 1.1 layout (its final DEF equal to r19's), ran ECO 1 on it, signed off `saentis_adb_eco1` and ran
+the own checks on the ECO's layout. Its figures are the rows `saentis_adb_eco1` of runs/signoff.csv. Figures marked
+CI come from `make ci`. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths
+are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at ss_100C_1v60 | 80 MHz, setup slack >= 0 | +0.908 ns | release 1.1 sign-off |
-| Fabric clock | 50 MHz | met, setup slack >= 0 in both modes at every corner | release 1.1 sign-off |
-| Hold, fast corner included | >= 0 with 50 ps uncertainty | +0.076 ns (shift mode, ff_n40C_1v95) | release 1.1 sign-off |
-| Core insertion delay, every flop and macro pin | <= 3.5 ns | 2.933 to 3.358 ns (sign-off's extraction: 3.070 to 3.457 ns) | release 1.1, `make check_clock`, `make clock-latency` |
-| Core clock skew | <= 0.6 ns | 0.425 ns (sign-off: 0.386 ns) | release 1.1, `make check_clock` |
-| Port registers against the mean arrival | within 0.3 ns | 0.147 ns | release 1.1, `make check_clock` |
-| Static IR drop per rail | <= 2% at 8 mW per macro | 0.356% (VDD), 0.352% (VSS) | release 1.1 sign-off |
-| DRC, LVS, antennas, routing | clean | clean | release 1.1 sign-off |
-| Cells | about 37,000 | 36,792 synthesized with N_BOXES = 11 (sign-off counts 36,784) | synthesis, release 1.1 |
-| Die area (outline goal of the limits) | 6,037,000 to 6,160,000 um2 | 6,098,212 um2 (2848.78 x 2140.64 um) | release 1.1 sign-off |
-| Outline | 4:3 at 45% starting utilization | 1.3333 at 44.76% | CI, floorplan check |
+| Core clock at ss_100C_1v60 | 80 MHz, setup slack >= 0 | +0.908 ns | record run, sign-off |
+| Fabric clock | 50 MHz | met, setup slack >= 0 in both modes at every corner | record run, sign-off |
+| Hold, fast corner included | >= 0 with 50 ps uncertainty | +0.076 ns (shift mode, ff_n40C_1v95) | record run, sign-off |
+| Core insertion delay, every flop and macro pin | <= 3.5 ns | 2.933 to 3.358 ns (sign-off's extraction: 3.070 to 3.457 ns) | record run, `make check_clock`, `make clock-latency` |
+| Core clock skew | <= 0.6 ns | 0.425 ns (sign-off: 0.386 ns) | record run, `make check_clock` |
+| Port registers against the mean arrival | within 0.3 ns | 0.147 ns | record run, `make check_clock` |
+| Static IR drop per rail | <= 2% at 8 mW per macro | 0.357% (6.4 mV) | record run, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | record run, sign-off |
+| Cells | about 37,000 | 37,167 synthesized from the patched RTL (sign-off counts 37,159) | synthesis of ECO 1 |
+| Die area (outline goal of the limits) | 6,037,000 to 6,160,000 um2 | 6,098,212 um2 (2848.78 x 2140.64 um), unchanged | record run, sign-off |
+| ECO 1 cells added, removed; nets rerouted | at most 108, 124; 398 (ECO goals) | 108, 124; 398 | record run, frozen check |
+| ECO 1 frozen items: ports, pins, pin order, outline, placement, clock tree, met5 and via4 | unchanged but the listed exceptions | 9 of 9 items passed | record run, frozen check |
+| Stopped-clock fabric reset: in_ready rise | within 4 core, 4 fabric, 4 core and 4 fabric edges | 17 cases, latest at edge 13 of 16 | bench `test=stopped_clock_reset` |
 | Conflict-free throughput | 2 pixels per clock | 2.0000 | bench `test=nominal` |
 | Band at full steering | >= 1.6 pixels per clock | 2.0000 | bench `test=workload` |
-| Grant to pixel output | <= 10 cycles | 9 cycles, asserted in the RTL | bench, all runs |
-| Placed setup slack, ideal clocks, ss | >= -0.625 ns | +0.773 ns (core_clk), +5.471 ns (fabric_clk) | release 1.1 placement |
-| Early sign-off on the placed DEF | pass | pass (taps on every row) | CI |
-| Equivalence, placed netlist against RTL | equal, registers paired | equivalent, register by register | CI |
-| Layer RC against extraction, slow (200 setup paths) | 5% each, 10% on capacitance | 200 of 200 within, worst +2.29%; -1.36% | release 1.1, `make rc-correlation` |
-| Layer RC against extraction, fast (200 setup paths) | 5% each, 10% on capacitance | 200 of 200 within, worst -2.15%; -4.33% | release 1.1, `make rc-correlation` |
-| Fast corner's 200 hold paths (the project's own bound, not the specification's) | 5% each | missed, recorded: 195 of 200 within, worst +15.51% (+32.5 ps) | release 1.1, `make rc-correlation` |
-| Stage margins against sign-off | cover the loss | covered on r16, r17 and r19 | release 1.1, `make margin-coverage` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 100%, 100% | release 1.1 sign-off |
-| Project faults in sign-off | each caught | 20 of 20 | release 1.1 sign-off |
-| Hand-off models against block timing | agree | 30 figures within 4.1 ps | release 1.1, `make handoff` |
+| Layer RC against extraction (200 setup paths, both corners) | 5% each, 10% on capacitance | 200 of 200 within at both corners, worst +2.29% (slow), -2.15% (fast); capacitance -1.38%, -4.35% | record run, `make rc-correlation` |
+| Stage margins against sign-off | cover the loss | covered on r17, r19 and the ECO | record run, `make margin-coverage` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 90%, 100% | record run, sign-off |
+| Project faults in sign-off | each caught | 21 of 21 (the ECO's patch taken out among them) | record run, sign-off |
+| Hand-off models against block timing | agree | 30 figures within 4.1 ps | record run, `make handoff` |
+| Equivalence | equal, registers paired | sign-off's equiv and rtl pass on the ECO's netlist; CI proves the placed netlist | record run; CI |
 
 ## Status
 
-The release run, `make release` from a clean clone of the release commit cd4bfbd with an empty build folder, rebuilt
-the layout of r19 (the same final DEF, byte for byte) and gave, with the release bars:
+The record run, `make signoff SIGNOFF_FLAGS=--record` from a clean clone of e754368 with an empty build folder,
+rebuilt the release 1.1 layout, checked that its final DEF equals r19's, ran ECO 1, and gave:
 
-    SIGNOFF PASS saentis_adb: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS saentis_adb_eco1: 31 passed; not applicable: rebuilt, levels, record
 
-Its faults (20 of 20 caught) and its record (22 figures within 2% of runs/signoff.csv) passed too. The project's own
-checks of the same run ended with:
+Its frozen check passed 9 of 9 items with the exceptions that the trial round set, its goals 7 of 7 and its faults 21
+of 21, the patch taken out of the copy among them. It wrote the 20 rows `saentis_adb_eco1` of runs/signoff.csv. The
+own checks of the same run, on the ECO's layout, ended with:
 
     own checks: 8 passed, 0 failed
 
-Release 1.1 is therefore signed off: the sign-off command passed with the release bars and every own check passed in
-the same run. signoff/pending is empty, as no check of that run failed. The releases, their commits, runs and
-verdicts are in the run record Releases (in runs/).
+The ECO's final DEF of the record run equals the trial round's byte for byte. Release 1.2 is signed off once `make
+release` from a clean checkout of its release commit gives SIGNOFF PASS with the release bars against these rows, with
+every own check passing in the same run; that run is recorded in the run record Releases (in runs/). Release 1.1 stays
+buildable from cd4bfbd and keeps its verdict; `make signoff-base` runs its configuration.
 
-Closed since release 1.0: the own check of the layer RC judges the specification's measure at both corners, and
-passes on r16 and r19 (run record Layer RC against sign-off extraction at both corners, section 7); the `in_data[6]`
-error is traced (same record, section 6); the hold margin has its derivation from measured figures (Technology
-set-up for sky130hd, section 4.1); a failing own check is reported as listed or not listed in signoff/pending.
+Closed by ECO 1: the stopped-clock fabric reset erratum (design review, rows M2 and E4; interface datasheet, section
+6.4), confirmed for release 1.1 by `make eco-frozen-case` in CI, which requires the patched bench to fail on the frozen
+RTL on `in_ready` and, with both clocks stopped, on stale responses and stale execution.
 
 Open:
 
-- The fast corner's 200 worst hold paths miss a 5% bound on 5 paths: 195 of 200 within, worst +15.51% (+32.5 ps)
-  on the input port `in_data[6]` into the ingress FIFO; the best figure is r16's, 195 of 200 and worst +5.98%
-  (14 ps). This bound is the project's own, beyond the specification's measure, which takes setup paths; the
-  comparison is printed and recorded in every run and decides nothing. The cause is nets whose surroundings differ
-  from the typical ones that one capacitance per layer assumes: `in_data[6]` and its buffer's net run alone on
-  sparsely used met2 tracks, where extraction gives a lone wire's capacitance (0.089 fF/um against the set-up's
-  0.137). Three attempts were made: two lower track occupancies, which moved the miss to dense nets, and the trace
-  of the port net, which found no fault in either extraction.
-- The flow's hold repair does not see the scan input ports' paths of shift mode, because the flow times the
-  function-mode constraints, which hold `scan_in` at 0. They are sign-off's worst hold paths (+0.076 ns, `scan_in[5]`,
-  shift mode, ff_n40C_1v95) and get none of the 0.15 ns hold margin. In function mode the margin covers the loss
-  from global route to sign-off (34 ps on r19).
+- ECO 1 is all-layer: the layout holds no spare cells, so no metal-only change was possible.
+- A core reset given with `fabric_clk` stopped is not seen by the fabric side, so the core can replay ingress words
+  and the fabric side can resend answers, as in release 1.1 (design review, row H1). The interface datasheet, section
+  6.4, requires `fabric_clk` to run during a core reset; the fix, the same handshake in the other direction, is not
+  part of ECO 1.
+- When `test_mode` falls just after `fabric_rst_n` rises, the frozen reset synchronizer gives one more cycle of fabric
+  reset (design review, row H8). The `in_ready` bound still holds.
+- In function mode `in_ready` rises three `fabric_clk` edges later after a fabric reset than in release 1.1 (ninth edge
+  against sixth, design review, row H7). The datasheet bounds only the falls, which are unchanged.
+- Mutants of the record run: 27 of 30 caught. The survivors are `u_ingress_fifo.write_gray` never reset (hidden by the
+  other domain's clear, as in release 1.1), the term `!core_ready_seen` of the new response read clear (needed only
+  when the two synchronizers resolve one edge apart, which zero-delay simulation does not show), and bit 4 of box 8's
+  registered rise stuck at 1 in the glare mask. After the record run the `nominal` test was extended so that box 8 sets a soft edge, which fails with that bit stuck, and `make eco-skew` (in CI) holds the fabric side's view of the zeroed response pointer one edge late in a copy of the bench and fails without the term; a bench that reaches inside the design cannot stand in the sign-off bench, so that mutant still survives there.
+- The fast corner's 200 worst hold paths miss the project's own 5% bound, beyond the specification's measure, on 5
+  paths (195 of 200 within, worst +15.51%, +32.5 ps, in release 1.1; recorded again in every run); the cause is nets whose surroundings differ from the typical ones that one capacitance per layer
+  assumes (run record Layer RC against sign-off extraction at both corners, sections 6 to 8).
+- The flow's hold repair does not see the scan input ports' paths of shift mode, which are sign-off's worst hold
+  paths (+0.076 ns, `scan_in[5]`, shift mode, ff_n40C_1v95).
 - The core insertion delay (3.358 ns, 3.457 ns with sign-off's extraction) meets its 3.5 ns limit but not the plan's
-  3.2 ns budget, and the P0 gaps are 80.26 um, wider than the plan's 60 um minimum, because narrower gaps overflowed
-  at their mouths (run record Global routing overflow, runs r01 to r07).
-- After a fabric reset given in test mode with `fabric_clk` stopped, `in_ready` stays low until a fabric reset with
-  the clock running. The interface datasheet (section 6) states this, and the RTL is unchanged (design review row M2).
+  3.2 ns budget, and the P0 gaps are 80.26 um, wider than the plan's 60 um minimum.
 - The SRAM macros have a typical view only, so timing through them, their power and the drop are estimates. Density
   decks were not run. The fault commands run without CPU pinning.
 
 ## Hand-off
 
-`make handoff` builds the hand-off views of the final layout in `build/handoff/` and checks them: GDS, LEF,
+`make handoff` builds the hand-off views of the ECO's final layout in `build/handoff/` and checks them: GDS, LEF,
 netlist, SPEF at three corners, Liberty models for func and shift at three corners, and a stand-alone SDC for each
 mode. The Saentis-ADB integration notes give the clock latency, supply, reset, scan and estimate tables, and what
 the chip applies to the models. For the next lighting block, the technology set-up with its margin table and hold
@@ -122,7 +128,8 @@ items too.
 | [doc/layout.rst](doc/layout.rst) | Layout flow, rows and taps, clock trees and checks |
 | [doc/setup.rst](doc/setup.rst) | Technology set-up: don't-use list, clock cells, layer RC, margins, adoption |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration and the hand-off views |
-| [runs/](runs/) | Run table and run records |
+| [eco/](eco/) | ECO 1: RTL and bench patches, the patch script and the layout script |
+| [runs/](runs/) | Run table and run records, ECO 1's among them |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and steps |
 
 ## Test
@@ -132,14 +139,18 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the technology set-up check and its bad input; the RC correlation's bad inputs; the sign-off command on the
-lock, the design description, the testbench, coverage and mutants; the testbench's bad inputs; the flow through
-placement with scan stitched; the floorplan check and its bad input; the bad inputs of the clock and hand-off
+lock, the design description, the testbench, coverage and mutants, for release 1.1's configuration and for ECO 1's on
+its patched copies; the ECO patch step's bad input; the patched bench on the frozen RTL, which must fail
+(`eco-frozen-case`); the synchronizer skew bench and its mutant (`eco-skew`); the testbench's bad inputs; the flow
+through placement with scan stitched; the floorplan check and its bad input; the bad inputs of the clock and hand-off
 checks; the scan shift and four-state checks; the equivalence check of the placed netlist against the RTL; and early
-sign-off on the placed DEF. `make signoff`, outside CI, builds the layout to GDS from a clean checkout, runs the full
-sign-off command and then the project's own checks on the final layout (clock insertion and skew, clock latency at
-the slow and fast corners, scan shift, four-state, hand-off views with their SDC and timing models read back in
-OpenSTA, RC correlation at both corners, margin coverage, the set-up check). `make release` does the same with the
-release bars, which compare the figures with runs/signoff.csv. `make help` lists the other targets.
+sign-off on the placed DEF. `make signoff`, outside CI, builds the release 1.1 layout to GDS from a clean checkout,
+checks that its final DEF equals r19's, runs ECO 1 to GDS, runs the sign-off command on `saentis_adb_eco1` and then
+the project's own checks on the ECO's layout (clock insertion and skew, clock latency at the slow and fast corners,
+scan shift, four-state, hand-off views with their SDC and timing models read back in OpenSTA, RC correlation at both
+corners, margin coverage, the set-up check). `make release` does the same with the release bars, which compare the
+figures with runs/signoff.csv. `make signoff-base` signs off release 1.1's layout with its own configuration. `make
+help` lists the other targets.
 
 ## Requirements
 
