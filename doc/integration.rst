@@ -281,5 +281,6 @@ Static drop, worst rail            0.356 %                0.357 %
 Hand-off models against timing     within 4.1 ps          within 4.1 ps
 =================================  =====================  =====================
 
-The release 1.2 figures come from its record run (run record ECO 1 on the release 1.1 layout, section 4). The ports'
-budgets, the pins and the hand-off views' interfaces are unchanged.
+The release 1.2 figures come from its record run (run record ECO 1 on the release 1.1 layout, section 4); its release
+run from commit 6f76a41 gave the same figures (section 7 of that record). The ports' budgets, the pins and the
+hand-off views' interfaces are unchanged.

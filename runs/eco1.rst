@@ -141,6 +141,33 @@ Hand-off models against timing     within 4.1 ps          within 4.1 ps
 
 The first ECO round had no repair of the touched nets and failed the electrical check, and a version that repaired
 antennas on the global route changed nets the ECO never touched (section 3). The crossings entry failed once on the
-synchronizer output that no longer crosses. The release run of release 1.2 is recorded in the run record Releases.
+synchronizer output that no longer crosses. The release run of release 1.2 is section 7, and the run record Releases carries its row.
 The ECO's patch script judges changed cones by random signatures, which cannot prove equality; sign-off's equiv and
 rtl checks prove the result on the final netlist, and both passed.
+
+7 Release run
+=============
+
+The release run, ``make release`` from a clean clone of 6f76a41 with an empty build folder on eight threads, started
+at 11:39 on 2026-12-21 and ended after 87 minutes (layout and ECO 7 minutes, sign-off 64, own checks 16 with the
+hand-off views). Its lines::
+
+    eco: the base's final DEF equals r19's (sha256 8e54e5d076fd6beda2676127ecf2889bbe088e7b9ee880ab40bffaf284909402)
+    PASS  frozen       9 of 9 items passed, 755 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       21 of 21 items passed, 256 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS saentis_adb_eco1: 32 passed; not applicable: rebuilt, levels
+    own checks: 8 passed, 0 failed
+
+The record check compared the run's figures with the 20 rows ``saentis_adb_eco1`` of ``runs/signoff.csv`` that the
+record run wrote. Every figure of section 5's record column came out the same: setup +0.908 ns, hold +0.076 ns (shift
+mode, ff_n40C_1v95), function-mode hold at ff_n40C_1v95 +0.116 ns, 37,159 cells, cell area 781,806 um2, power
+159.4 mW, static drop 0.357 % (6.4 mV), wire length 5,722,674 um, DRC, LVS, antennas and routing clean, core
+insertion 2.933 to 3.358 ns (3.070 to 3.457 ns with sign-off's extraction), skew 0.425 ns (0.386 ns), port
+registers 0.147 ns, hand-off models within 4.1 ps, layer RC within 5 % on 200 of 200 setup paths at both corners
+(worst +2.29 % and -2.15 %). The frozen figures were 108 cells added, 124 removed, none resized or moved, and 398
+nets rerouted. The one figure that differs is the mutant check: 28 of 30 caught (27 in the record run), 20 of 20
+control mutants. Bit 4 of glare box 8's rise is now caught by ``test=nominal``; the survivors are
+``u_ingress_fifo.write_gray`` never reset and the term ``!core_ready_seen`` of the response read clear (section 4).
+``make picture`` on the run's final DEF drew the committed picture byte for byte. The tag v1.2 is on 6f76a41.

@@ -23,15 +23,17 @@ Release  Commit    Run                                   Sign-off command       
                    (Layer RC against sign-off
                    extraction at both corners,
                    section 8)
-1.2      (this     release run of ECO 1 on the layout    recorded in the run record   (the same run)      pending
-         commit)   of r19 (ECO 1 on the release 1.1      ECO 1 on the release 1.1
-                   layout, section 4 for its record      layout
-                   run)
+1.2      6f76a41   release run of ECO 1 on the layout    SIGNOFF PASS, 32 passed      8 passed, 0 failed  yes
+                   of r19 (ECO 1 on the release 1.1
+                   layout, section 7)
 =======  ========  ====================================  ===========================  ==================  ==========
 
 Release 1.2 is ECO 1 on the release 1.1 layout, judged by the configuration ``saentis_adb_eco1``. Its record run
 (commit e754368) wrote that configuration's rows of ``runs/signoff.csv`` and gave SIGNOFF PASS with every own check
-passing. Its release run is made from the commit that adds this row, and its outcome is entered here.
+passing. Its release run, ``make release`` from a clean clone of 6f76a41 on 2026-12-21, rebuilt the release 1.1
+layout to r19's final DEF, ran ECO 1, and compared the figures with those rows (record, 22 of 22 items passed). It
+gave ``SIGNOFF PASS saentis_adb_eco1: 32 passed; not applicable: rebuilt, levels`` and ``own checks: 8 passed, 0
+failed``. The tag v1.2 is on 6f76a41. Release 1.1 keeps its verdict and stays buildable from cd4bfbd.
 
 Release 1.0's failed own check was ``rc-correlation``: the fast corner was then judged on its 200 worst hold paths
 with a 5% bound on each, which 5 paths missed. From release 1.1 the check judges the specification's measure, the
