@@ -14,6 +14,9 @@ module adb_ingress_control (
   input  logic        in_last,
   output logic        in_ready,
 
+  // Fabric reset handshake, to the core
+  output logic        settled,
+
   // Ingress FIFO write side
   output logic        push,
   output logic [32:0] push_data,
@@ -29,8 +32,7 @@ module adb_ingress_control (
   logic       at_header_next;
   logic       discard;
   logic       discard_next;
-  logic       waiting;
-  logic       waiting_next;
+  logic       settled_next;
   logic [3:0] header_op;
   logic       header_counted;
   logic [4:0] level_next;
@@ -46,9 +48,13 @@ module adb_ingress_control (
   assign discard_next = (discard && !(accept && in_last)) || (core_clear && !at_header_next);
 
   // Handshake after a fabric reset
-  // in_ready waits until the core has been seen to leave its ready state and
-  // come back. The core sides of both FIFOs are then known to be flushed.
-  assign waiting_next = waiting && core_ready;
+  // settled is cleared by the reset and crosses to the core, which keeps its
+  // FIFO sides flushed and its ready status low until it sees settled high.
+  // Being a level, it reaches a core whose clock was stopped during the
+  // reset. in_ready waits until the core has been seen to leave its ready
+  // state and come back. The core sides of both FIFOs are then known to be
+  // flushed.
+  assign settled_next = settled || !core_ready;
 
   // Reads the core will answer
   assign header_op      = in_data[31:28];
@@ -61,18 +67,18 @@ module adb_ingress_control (
   // Ready for the next cycle
   assign level_next = write_pointer + {4'd0, push} - write_read_pointer;
   assign space_next = (level_next < 5'd16);
-  assign ready_next = !core_clear && core_ready && !waiting_next && (discard_next || space_next);
+  assign ready_next = !core_clear && core_ready && settled_next && (discard_next || space_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       at_header <= 1'b1;
       discard   <= 1'b0;
-      waiting   <= 1'b1;
+      settled   <= 1'b0;
       in_ready  <= 1'b0;
     end else begin
       at_header <= at_header_next;
       discard   <= discard_next;
-      waiting   <= waiting_next;
+      settled   <= settled_next;
       in_ready  <= ready_next;
     end
   end

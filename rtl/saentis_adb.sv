@@ -80,6 +80,7 @@ module saentis_adb #(
   logic fabric_clear;
   logic core_ready;
   logic core_ready_seen;
+  logic fabric_settled;
 
   // Core reset crossing into the fabric clock
   adb_sync #(.STAGES(2)) u_sync_core_reset (
@@ -90,10 +91,14 @@ module saentis_adb #(
   );
 
   // Fabric reset crossing into the core clock
+  // The fabric side's settled flag crosses in place of the reset. The reset
+  // clears it, and it stays low until the fabric side has seen the core's
+  // ready status fall, so a reset given while either clock is stopped still
+  // flushes the core side once core_clk runs.
   adb_sync #(.STAGES(2)) u_sync_fabric_reset (
     .clk   (core_clk),
     .rst_n (core_reset_n),
-    .d     (fabric_reset_n),
+    .d     (fabric_settled),
     .q     (fabric_seen_n)
   );
 
@@ -140,6 +145,7 @@ module saentis_adb #(
     .in_data            (in_data),
     .in_last            (in_last),
     .in_ready           (in_ready),
+    .settled            (fabric_settled),
     .push               (ingress_push),
     .push_data          (ingress_push_data),
     .write_pointer      (ingress_write_pointer),
@@ -297,6 +303,13 @@ module saentis_adb #(
   logic        response_valid;
   logic [32:0] response_word;
   logic        response_pop;
+  logic        response_read_clear;
+
+  // A core stopped during a fabric reset may hold words in its write side.
+  // The read side stays flushed until the core is seen ready again, by which
+  // time that write pointer has been zero for longer than its synchronizer
+  // takes.
+  assign response_read_clear = core_clear || !fabric_settled || !core_ready_seen;
 
   adb_async_fifo #(.WIDTH(33)) u_response_fifo (
     .write_clk          (core_clk),
@@ -308,7 +321,7 @@ module saentis_adb #(
     .write_read_pointer (response_write_read_pointer),
     .read_clk           (fabric_clk),
     .read_rst_n         (fabric_reset_n),
-    .read_clear         (core_clear),
+    .read_clear         (response_read_clear),
     .pop                (response_pop),
     .out_valid          (response_valid),
     .out_data           (response_word)

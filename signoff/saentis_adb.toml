@@ -75,8 +75,8 @@ reason = "Gray-coded FIFO pointers, each bit through a three-stage synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_ready", "u_reset_sync_core.stage[1]", "u_reset_sync_fabric.stage[1]"]
-reason = "the reset handshakes and the core ready status, single bits that cross through two-stage synchronizers (u_sync_core_reset, u_sync_fabric_reset, u_sync_core_ready)"
+from   = ["core_ready", "u_reset_sync_core.stage[1]", "u_ingress_control.settled"]
+reason = "the reset handshakes and the core ready status, single bits that cross through two-stage synchronizers: the core reset through u_sync_core_reset, the fabric side's settled flag, which the fabric reset clears, through u_sync_fabric_reset, and the core ready status through u_sync_core_ready"
 
 [[crossing]]
 scheme = "qualified"
@@ -299,6 +299,11 @@ needs   = ["build/saentis_adb/place.def", "build/saentis_adb/scan_chains.tsv", "
 build   = "cp tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/scan_chains.tsv build/saentis_adb/ && cp tests/cases/floorplan_bad/synth_area.txt build/saentis_adb/synth/ && cp tests/cases/floorplan_bad/config.mk flow/config.mk"
 command = "env PLACED_DEF=build/saentis_adb/place.def SCAN_CHAINS=build/saentis_adb/scan_chains.tsv SYNTH_AREA=build/saentis_adb/synth/synth_area.txt FLOW_CONFIG=flow/config.mk openroad -exit scripts/check_floorplan.tcl"
 says    = "not 4:3 within 0.5 %"
+
+# The fabric reset handshake of release 1.1, with ECO 1's fix taken out
+[[fault]]
+patch = "tests/faults/eco1_fix_out.patch"
+fails = "bench"
 
 # Left out:
 # - The SRAM model's collision case is a bench of its own that must provoke
