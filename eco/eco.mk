@@ -163,9 +163,9 @@ $(ECO_DIR)/patch.key: $(ECO_SYNTH_NETLIST) $(BLOCK_DIR)/final.gds content_keys
 
 $(ECO_PATCH): $(ECO_DIR)/patch.key
 	mkdir -p $(@D)
-	$(PYTHON) eco/eco_patch.py --routed $(BLOCK_DIR)/final.v --patched $(ECO_SYNTH_NETLIST) \
+	set -o pipefail; $(PYTHON) eco/eco_patch.py --routed $(BLOCK_DIR)/final.v --patched $(ECO_SYNTH_NETLIST) \
 	  --liberty $(STD_LIB) $(SRAM_LIB) --chains $(BLOCK_DIR)/scan_chains.tsv --inserted-ports scan_out \
-	  --out $@.new --chains-out $(ECO_DIR)/scan_chains.tsv | tee $(ECO_DIR)/patch/patch.log
+	  --out $@.new --chains-out $(ECO_DIR)/scan_chains.tsv 2>&1 | tee $(ECO_DIR)/patch/patch.log
 	mv $@.new $@
 
 # The platform's fill rules without met5, whose fill stays as it is
@@ -229,3 +229,44 @@ eco-base-check: $(BLOCK_DIR)/final.gds
 	else \
 	  echo "eco: the base's final DEF differs from r19's (sha256 $$built, r19 $(ECO_BASE_SHA256))"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the patch generator
+# ----------------------------------------------------------------------------
+# A small routed netlist and three resynthesized ones. The clean one must
+# give the expected patch; one with a register that the routed netlist lacks and that
+# replaces none of its registers, and one cut off before its end, must each
+# be refused on their own line.
+ECO_CASE     := $(REPO_DIR)/tests/cases/eco_patch_bad
+ECO_CASE_DIR := $(REPO_DIR)/build/eco-patch-cases
+
+.PHONY: eco-patch-cases
+
+# Arguments: netlist, output folder. The exit status is left in $status.
+define eco_patch_case
+	mkdir -p $(2); \
+	$(PYTHON) eco/eco_patch.py --routed $(ECO_CASE)/routed.v --patched $(ECO_CASE)/$(1).v --liberty $(STD_LIB) \
+	  --chains $(ECO_CASE)/chains.tsv --inserted-ports scan_out --out $(2)/patch.tsv \
+	  --chains-out $(2)/scan_chains.tsv > $(2)/result.txt 2>&1; status=$$?
+endef
+
+eco-patch-cases:
+	@rm -rf $(ECO_CASE_DIR); failed=0; \
+	$(call eco_patch_case,patched,$(ECO_CASE_DIR)/patched); \
+	if [ $$status -eq 0 ] && grep -v '^#' $(ECO_CASE_DIR)/patched/patch.tsv | cmp -s - $(ECO_CASE)/expected_patch.tsv; then \
+	  echo "PASS  clean resynthesized netlist patched: $$(tail -1 $(ECO_CASE_DIR)/patched/result.txt)"; \
+	else \
+	  echo "FAIL  clean resynthesized netlist not patched as expected, see $(ECO_CASE_DIR)/patched"; failed=1; \
+	fi; \
+	for entry in 'missing_register:register u_ctl.armed$$_DFF_PP0_ of the patched netlist is not in the routed netlist' \
+	             'truncated:truncated.v does not run from module to endmodule: the netlist is cut short'; do \
+	  case=$${entry%%:*}; text=$${entry#*:}; \
+	  $(call eco_patch_case,$$case,$(ECO_CASE_DIR)/$$case); \
+	  if [ $$status -eq 1 ] && grep -qF -- "$$text" $(ECO_CASE_DIR)/$$case/result.txt \
+	     && [ ! -e $(ECO_CASE_DIR)/$$case/patch.tsv ]; then \
+	    echo "PASS  $$case refused: $$(tail -1 $(ECO_CASE_DIR)/$$case/result.txt)"; \
+	  else \
+	    echo "FAIL  $$case not refused with '$$text' (exit $$status), see $(ECO_CASE_DIR)/$$case"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]

@@ -142,6 +142,10 @@ def read_netlist(path):
     text = open(path).read()
     text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
     text = re.sub(r'//[^\n]*', '', text)
+    # A netlist cut short would lose its last statements without a word, and
+    # the patch would then be computed against a part of the design.
+    if not re.match(r'\s*module\b', text) or not re.search(r'\bendmodule\s*$', text):
+        sys.exit('eco_patch: %s does not run from module to endmodule: the netlist is cut short' % path)
     ports = {}
     widths = {}
     for match in re.finditer(r'\b(input|output|inout)\s+(?:wire\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);', text):
@@ -201,7 +205,8 @@ def read_netlist(path):
             continue
         match = re.match(r'([\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$', statement, re.S)
         if not match:
-            continue
+            sys.exit('eco_patch: %s: unreadable statement, neither a declaration, an assign nor a cell: %s'
+                     % (path, ' '.join(statement.split())[:120]))
         cell, name, connections = match.group(1), net_name(match.group(2)), match.group(3)
         pins = {}
         for pin in re.finditer(r'\.(\w+)\s*\(', connections):
@@ -441,7 +446,9 @@ def main():
         partners = [old for old in removed if (old.rsplit('.', 1)[0] if '.' in old else '') == scope
                     and old not in replaced.values()]
         if len(partners) != 1:
-            sys.exit('eco_patch: added register %s has no single removed partner in its module' % name)
+            sys.exit('eco_patch: register %s of the patched netlist is not in the routed netlist, and its module %s '
+                     'removes %d registers, where it must take the place of exactly one'
+                     % (name, scope or '(top)', len(partners)))
         replaced[name] = partners[0]
 
     # Cones
