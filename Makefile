@@ -241,7 +241,7 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function eco-patch-case \
-            signoff-function-eco eco-frozen-case eco-skew sim-cases eco-patch-cases place \
+            signoff-function-eco eco-frozen-case sync-skew sim-cases eco-patch-cases place \
             check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
             check_handoff_sdc_case check_handoff_models_case equivalence signoff-early
 
@@ -280,7 +280,8 @@ help:
 	@echo "make signoff-function | signoff-slack | signoff  sign-off runs (ECO 1)"
 	@echo "make signoff-base | signoff-function-eco          release 1.1's sign-off, ECO 1's bench checks"
 	@echo "make eco-copy | eco-synth | eco-route | eco-final  ECO 1 stages on the release 1.1 layout"
-	@echo "make eco-sim TEST=name | eco-sim-all | eco-skew   bench on the patched copies"
+	@echo "make eco-sim TEST=name | eco-sim-all              bench on the patched copies"
+	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"
 	@echo "make eco-frozen-case | eco-patch-case            release 1.1 under the patched bench, a stale patch"
 	@echo "make eco-patch-cases                             the ECO patch generator's bad inputs"
 	@echo "make ci                                          what CI runs"

@@ -94,41 +94,6 @@ eco-frozen-case: $(ECO_DIR)/copy.done
 	[ $$missing -eq 0 ]
 
 # ----------------------------------------------------------------------------
-# Synchronizer skew on the response pointer
-# ----------------------------------------------------------------------------
-# The stopped-clock reset again, with the fabric side's view of the core's
-# zeroed response write pointer held one fabric edge late, as its
-# synchronizer may resolve. This bench reaches inside the design, which the
-# sign-off bench must not, so it is a copy of the patched bench with one more
-# patch. It must pass on the patched RTL and fail when the response read
-# clear ignores the core's ready status.
-ECO_SKEW_DIR   := $(ECO_DIR)/skew
-ECO_SKEW_TESTS  = $(ECO_SKEW_DIR)/model/adb_model_pkg.sv $(ECO_SKEW_DIR)/tb/adb_tb_pkg.sv $(ECO_SKEW_DIR)/tb/adb_tb.sv
-
-$(ECO_SKEW_DIR)/copy.done: $(ECO_DIR)/copy.done $(REPO_DIR)/eco/tb_skew.patch $(REPO_DIR)/tests/cases/eco_read_clear_mutant.patch
-	rm -rf $(ECO_SKEW_DIR)
-	mkdir -p $(ECO_SKEW_DIR)/mutant
-	cp -r $(ECO_DIR)/tb $(ECO_DIR)/model $(ECO_SKEW_DIR)/
-	$(call apply_patch,$(ECO_SKEW_DIR),$(REPO_DIR)/eco/tb_skew.patch)
-	cp -r $(ECO_DIR)/rtl $(ECO_SKEW_DIR)/mutant/
-	$(call apply_patch,$(ECO_SKEW_DIR)/mutant,$(REPO_DIR)/tests/cases/eco_read_clear_mutant.patch)
-	touch $@
-
-.PHONY: eco-skew
-eco-skew: $(ECO_SKEW_DIR)/copy.done
-	@$(MAKE) --no-print-directory sim TEST=stopped_clock_reset TB_DIR=build/$(ECO)/skew/run \
-	  TB_RTL="$(ECO_RTL_FILES)" TB_SOURCES="$(ECO_SKEW_TESTS)" || exit 1; \
-	if $(MAKE) --no-print-directory sim TEST=stopped_clock_reset TB_DIR=build/$(ECO)/skew/mutant-run \
-	     TB_RTL="$(addprefix $(ECO_SKEW_DIR)/mutant/rtl/,$(notdir $(RTL_FILES)))" TB_SOURCES="$(ECO_SKEW_TESTS)" \
-	     > /dev/null 2>&1; then \
-	  echo "FAIL  the read clear without the core's ready status passed"; exit 1; \
-	elif grep -q 'ERROR B11: stale response word' build/$(ECO)/skew/mutant-run/stopped_clock_reset.log; then \
-	  echo "PASS  the read clear without the core's ready status sends stale responses in case B11"; \
-	else \
-	  echo "FAIL  mutant case, see build/$(ECO)/skew/mutant-run/stopped_clock_reset.log"; exit 1; \
-	fi
-
-# ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 ECO_SYNTH_DIR     := $(ECO_DIR)/synth

@@ -153,6 +153,48 @@ sim-cases: $(TB_DIR)/collision.f $(TB_DIR)/stuck_bit.f
 	$(call bench_case,commit_new_set_shifted,commit,so the frame fits neither set)
 
 #------------------------------------------------------------------------------
+# Synchronizer skew on the response pointer
+#------------------------------------------------------------------------------
+# The stopped-clock reset again, with the fabric side's view of the core's
+# zeroed response write pointer held one fabric edge late, as its
+# synchronizer may resolve (case B11). This bench reaches inside the design,
+# which the sign-off bench must not, so it is a copy of the locked bench and
+# model with one more patch. It must pass on rtl/, and fail on a copy of rtl/
+# whose response read clear ignores the core's ready status.
+SKEW_DIR        := build/sync-skew
+SKEW_PATCH      := tests/cases/sync_skew_tb.patch
+SKEW_MUTANT     := tests/cases/eco_read_clear_mutant.patch
+SKEW_SOURCES     = $(SKEW_DIR)/model/adb_model_pkg.sv $(SKEW_DIR)/tb/adb_tb_pkg.sv $(SKEW_DIR)/tb/adb_tb.sv
+SKEW_MUTANT_RTL  = $(addprefix $(SKEW_DIR)/mutant/rtl/,$(notdir $(TB_RTL)))
+
+# Arguments: folder, patch. A patch that does not apply exactly stops the
+# target.
+define skew_patch
+	patch -d $(1) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -i $(abspath $(2)) \
+	  > $(1)/$(notdir $(2)).log 2>&1 \
+	  || { cat $(1)/$(notdir $(2)).log; echo "sync-skew: $(2) does not apply to the locked sources"; exit 1; }
+endef
+
+.PHONY: sync-skew
+sync-skew:
+	@rm -rf $(SKEW_DIR)
+	@mkdir -p $(SKEW_DIR)/mutant
+	@cp -r tb model $(SKEW_DIR)/
+	@$(call skew_patch,$(SKEW_DIR),$(SKEW_PATCH))
+	@cp -r rtl $(SKEW_DIR)/mutant/
+	@$(call skew_patch,$(SKEW_DIR)/mutant,$(SKEW_MUTANT))
+	@$(MAKE) --no-print-directory sim TEST=stopped_clock_reset TB_DIR=$(SKEW_DIR)/run \
+	  TB_SOURCES="$(SKEW_SOURCES)" || exit 1; \
+	if $(MAKE) --no-print-directory sim TEST=stopped_clock_reset TB_DIR=$(SKEW_DIR)/mutant-run \
+	     TB_RTL="$(SKEW_MUTANT_RTL)" TB_SOURCES="$(SKEW_SOURCES)" > /dev/null 2>&1; then \
+	  echo "FAIL  the read clear without the core's ready status passed"; exit 1; \
+	elif grep -q 'ERROR B11: stale response word' $(SKEW_DIR)/mutant-run/stopped_clock_reset.log; then \
+	  echo "PASS  the read clear without the core's ready status sends stale responses in case B11"; \
+	else \
+	  echo "FAIL  mutant case, see $(SKEW_DIR)/mutant-run/stopped_clock_reset.log"; exit 1; \
+	fi
+
+#------------------------------------------------------------------------------
 # Planted faults
 #------------------------------------------------------------------------------
 # The fault is planted in a copy of the project, and the runs go on there.
