@@ -10,7 +10,6 @@ FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 CONFIG       := signoff/saentis_adb.toml
-ECO_CONFIG   := signoff/saentis_adb_eco1.toml
 SIGNOFF_JOBS ?= 8
 export PDK_ROOT FLOW_HOME
 
@@ -82,46 +81,34 @@ include eco/eco.mk
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Release 1.2 is ECO 1 on the release 1.1 layout, and the sign-off targets
-# judge it. Release 1.1 keeps its own targets (signoff-base and the base
-# configuration). Each partial run gets its own folder, since a run empties
-# its folder first.
-.PHONY: signoff-function signoff-function-eco signoff-early signoff signoff-base signoff-slack
+# The sign-off targets judge the block's own layout in build/saentis_adb, laid
+# out from rtl/, into which release 1.2's ECO 1 is folded. Each partial run
+# gets its own folder, since a run empties its folder first.
+.PHONY: signoff-function signoff-early signoff signoff-slack
 
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
-
-signoff-function-eco: eco-copy
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff-function-eco
 
 signoff-early: $(BLOCK_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
 
 # Timing and limits alone, between layouts
-signoff-slack: $(ECO_DIR)/final.gds
-	$(SIGNOFF) run $(ECO_CONFIG) --only slack,electrical --out build/signoff-slack
+signoff-slack: $(BLOCK_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
 
 # The sign-off command, then the project's own checks of what it does not
 # measure, each run even when an earlier one fails. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv. The release runs the same
 # with the release bars, which compare the figures with that record. The
 # scan shift faults of the sign-off run take the placed netlist. The own
-# checks judge the ECO's layout; margin coverage takes the base's stage
-# slacks, which are those of the ECO's layout too.
+# checks judge the same layout (LAYOUT_FINAL_DIR) and read that run's
+# parasitics and report (SIGNOFF_NAME).
 SIGNOFF_FLAGS ?=
-BASE_LAYOUT    = LAYOUT_FINAL_DIR=$(BLOCK_DIR) SIGNOFF_NAME=$(BLOCK)
 
-signoff: eco-base-check $(ECO_DIR)/final.gds $(CHECK_DIR)/place.v
-	@status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	exit $$status
-
-signoff-base: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
+signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own $(BASE_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 .PHONY: release
@@ -241,7 +228,7 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function eco-patch-case \
-            signoff-function-eco eco-frozen-case sync-skew sim-cases eco-patch-cases place \
+            eco-frozen-case sync-skew sim-cases eco-patch-cases place \
             check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
             check_handoff_sdc_case check_handoff_models_case equivalence signoff-early
 
@@ -277,8 +264,8 @@ help:
 	@echo "make handoff | check_handoff                     hand-off views and their check"
 	@echo "make check_handoff_sdc | check_handoff_models     hand-off SDC and models in plain OpenSTA"
 	@echo "make check_handoff_case | check_handoff_sdc_case | check_handoff_models_case   their bad inputs"
-	@echo "make signoff-function | signoff-slack | signoff  sign-off runs (ECO 1)"
-	@echo "make signoff-base | signoff-function-eco          release 1.1's sign-off, ECO 1's bench checks"
+	@echo "make signoff-function | signoff-slack | signoff  sign-off runs on the block's layout"
+	@echo "make release                                     sign-off with the release bars"
 	@echo "make eco-copy | eco-synth | eco-route | eco-final  ECO 1 stages on the release 1.1 layout"
 	@echo "make eco-sim TEST=name | eco-sim-all              bench on the patched copies"
 	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"

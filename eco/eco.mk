@@ -8,7 +8,6 @@
 ECO_RTL_PATCH ?= $(REPO_DIR)/eco/rtl.patch
 ECO_TB_PATCH  ?= $(REPO_DIR)/eco/tb.patch
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
-ECO_CONFIG    := signoff/saentis_adb_$(ECO).toml
 
 # ----------------------------------------------------------------------------
 # Patched copies
@@ -178,22 +177,6 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.key
 
 .PHONY: eco-final
 eco-final: $(ECO_DIR)/final.gds
-
-# ----------------------------------------------------------------------------
-# Start database
-# ----------------------------------------------------------------------------
-# The ECO starts from the release 1.1 layout, and the rebuilt base must be
-# that layout exactly: its final DEF equals the one of layout run r19.
-ECO_BASE_SHA256 := $(shell sed -n 's/^\([0-9a-f]\{64\}\) .*/\1/p' $(REPO_DIR)/eco/base_final_def.sha256)
-
-.PHONY: eco-base-check
-eco-base-check: $(BLOCK_DIR)/final.gds
-	@built=$$(sha256sum < $(BLOCK_DIR)/final.def | cut -d' ' -f1); \
-	if [ "$$built" = "$(ECO_BASE_SHA256)" ]; then \
-	  echo "eco: the base's final DEF equals r19's (sha256 $$built)"; \
-	else \
-	  echo "eco: the base's final DEF differs from r19's (sha256 $$built, r19 $(ECO_BASE_SHA256))"; exit 1; \
-	fi
 
 # ----------------------------------------------------------------------------
 # Bad inputs of the patch generator

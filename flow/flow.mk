@@ -42,8 +42,8 @@ REPORT_DIR    := $(BLOCK_DIR)/reports
 # Release 1.1's checks name the block's own folder and run.
 ECO              := eco1
 ECO_DIR          := $(REPO_DIR)/build/$(ECO)
-LAYOUT_FINAL_DIR ?= $(ECO_DIR)
-SIGNOFF_NAME     ?= $(BLOCK)_$(ECO)
+LAYOUT_FINAL_DIR ?= $(BLOCK_DIR)
+SIGNOFF_NAME     ?= $(BLOCK)
 
 SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
                  $(SETUP_DIR)/setup.mk $(STD_LIB) $(SRAM_KIT_LIB) $(TECH_LEF) $(STD_LEF) $(SRAM_LEF)
