@@ -227,10 +227,10 @@ picture:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function eco-patch-case \
-            eco-frozen-case sync-skew sim-cases eco-patch-cases place \
-            check_floorplan check_floorplan_case check_clock_case scan-shift four-state check_handoff_case \
-            check_handoff_sdc_case check_handoff_models_case equivalence signoff-early
+CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function sync-skew \
+            sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_clock_case \
+            scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
+            equivalence signoff-early
 
 .PHONY: ci
 ci:
@@ -264,11 +264,10 @@ help:
 	@echo "make handoff | check_handoff                     hand-off views and their check"
 	@echo "make check_handoff_sdc | check_handoff_models     hand-off SDC and models in plain OpenSTA"
 	@echo "make check_handoff_case | check_handoff_sdc_case | check_handoff_models_case   their bad inputs"
+	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"
 	@echo "make signoff-function | signoff-slack | signoff  sign-off runs on the block's layout"
 	@echo "make release                                     sign-off with the release bars"
-	@echo "make eco-copy | eco-synth | eco-route | eco-final  ECO 1 stages on the release 1.1 layout"
-	@echo "make eco-sim TEST=name | eco-sim-all              bench on the patched copies"
-	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"
-	@echo "make eco-frozen-case | eco-patch-case            release 1.1 under the patched bench, a stale patch"
+	@echo "make eco-synth | eco-patch | eco-route | eco-final ECO=name ECO_RTL=folder [ECO_BASE=folder]"
+	@echo "                                                 a functional ECO on a routed layout"
 	@echo "make eco-patch-cases                             the ECO patch generator's bad inputs"
 	@echo "make ci                                          what CI runs"

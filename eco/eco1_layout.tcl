@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------------
-# eco1_layout.tcl  ECO 1 on the routed release 1.1 database
+# eco1_layout.tcl  A functional ECO patch applied and routed on a routed
+# database (written for ECO 1 on the release 1.1 layout; eco/eco.mk runs it)
 # ----------------------------------------------------------------------------
 read_db $::env(BASE_DB)
 set block [ord::get_db_block]
