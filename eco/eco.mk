@@ -132,7 +132,7 @@ ECO_CASE_DIR := $(REPO_DIR)/build/eco-patch-cases
 define eco_patch_case
 	mkdir -p $(2); \
 	$(PYTHON) eco/eco_patch.py --routed $(ECO_CASE)/routed.v --patched $(ECO_CASE)/$(1).v --liberty $(STD_LIB) \
-	  --chains $(ECO_CASE)/chains.tsv --inserted-ports scan_out --out $(2)/patch.tsv \
+	  --chains $(ECO_CASE)/chains.tsv --inserted-ports scan_out --prefix case_ --out $(2)/patch.tsv \
 	  --chains-out $(2)/scan_chains.tsv > $(2)/result.txt 2>&1; status=$$?
 endef
 
