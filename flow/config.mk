@@ -15,7 +15,7 @@ export PLATFORM            = sky130hd
 
 export VERILOG_FILES       = $(RTL_FILES)
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
-export SDC_FILE            = $(REPO_DIR)/constraints/func.sdc
+export SDC_FILE            = $(REPO_DIR)/constraints/flow.sdc
 
 # ----------------------------------------------------------------------------
 # Libraries and corners

@@ -14,7 +14,7 @@ export CTS_ARGS            = -clk_nets fabric_clk -buf_list {$(CTS_BUF_LIST)} $(
 export PRE_CTS_TCL         = $(REPO_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL        = $(REPO_DIR)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FLOW_SDC            = $(REPO_DIR)/constraints/func.sdc
+export FLOW_SDC            = $(REPO_DIR)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN   = 0.15
 
 # ----------------------------------------------------------------------------

@@ -48,7 +48,7 @@ SIGNOFF_NAME     ?= $(BLOCK)
 SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
                  $(SETUP_DIR)/setup.mk $(STD_LIB) $(SRAM_KIT_LIB) $(TECH_LEF) $(STD_LEF) $(SRAM_LEF)
 
-LAYOUT_INPUTS := $(REPO_DIR)/constraints/func.sdc $(REPO_DIR)/flow/config.mk \
+LAYOUT_INPUTS := $(REPO_DIR)/constraints/func.sdc $(REPO_DIR)/constraints/flow.sdc $(REPO_DIR)/flow/config.mk \
                  $(addprefix $(SETUP_DIR)/,setup.mk layer_rc.tcl rc_slow.tcl rc_typical.tcl rc_fast.tcl margins.tcl)
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SRAM_RUN_LEF) $(LAYOUT_INPUTS) \
@@ -160,7 +160,7 @@ $(BLOCK_DIR)/floorplan.odb: $(BLOCK_DIR)/floorplan.key
 	rm -rf $(ORFS_DIR)
 	mkdir -p $(ORFS_RESULTS) $(REPORT_DIR)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(REPO_DIR)/constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(REPO_DIR)/constraints/flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call run_layout_flow,do-1_synth do-floorplan)
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(BLOCK_DIR)/floorplan.sdc
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@.new
