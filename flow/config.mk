@@ -66,6 +66,7 @@ export POST_FLOORPLAN_TCL  = $(REPO_DIR)/flow/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/spare_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/supplies.tcl
 export SCAN_CHAINS_FILE    = $(BLOCK_DIR)/scan_chains.tsv
