@@ -56,8 +56,8 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SRAM_RUN_LEF) $(LAYOUT_INPUTS) \
                    scan_swap.tcl write_def.tcl)
 
 PLACE_INPUTS  := $(BLOCK_DIR)/floorplan.odb $(LAYOUT_INPUTS) $(REPO_DIR)/constraints/shift.sdc \
-                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl buffer_tree.tcl repair_place.tcl \
-                   padding.tcl supplies.tcl check_placed.tcl)
+                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl spare_cells.tcl buffer_tree.tcl \
+                   repair_place.tcl padding.tcl supplies.tcl check_placed.tcl)
 
 CTS_INPUTS    := $(BLOCK_DIR)/place.odb $(LAYOUT_INPUTS) \
                  $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl port_trees.tcl buffer_tree.tcl clock_tree.tcl \
