@@ -255,16 +255,29 @@ equivalence: $(BLOCK_DIR)/place.def
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-# The placed block against the floorplan and scan targets, and the kept bad
-# case, which the same check must refuse.
+# The placed block against the floorplan, scan and spare cell targets, and
+# the kept bad cases, which the same check must refuse.
 CHECK_FLOORPLAN = openroad -exit $(REPO_DIR)/scripts/check_floorplan.tcl
+
+# The spares case holds one cluster of two flops and three gates beside the
+# fabric reset units, none of them on fabric_clk, a register 920 um from
+# it, a spare flop with its clock tied low and in a chain, and a gate with an
+# open input. Each must be found.
+SPARE_CASE_FAULTS := 'registers over 150 um from a spare cluster: 1 of 3' \
+                     'registers over 150 um from a spare cluster with a flop of their clock: 3 of 3' \
+                     'spares within 100 um of u_ingress_control: 2 flops and 3 gates' \
+                     'spares within 100 um of u_response_control: 2 flops and 3 gates' \
+                     'spares take [0-9.]* % of the cell area, over 2 %' \
+                     'spare flop spare_0_flop_1 is clocked by' \
+                     'spare flop spare_0_flop_1 is in 1 chains' \
+                     'spare gate spare_0_inv_0 has A not tied low'
 
 .PHONY: check_floorplan check_floorplan_case
 check_floorplan: $(BLOCK_DIR)/place.def
 	PLACED_DEF=$(BLOCK_DIR)/place.def SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.tsv \
 	SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt FLOW_CONFIG=$(REPO_DIR)/flow/config.mk \
 	$(CHECK_FLOORPLAN) > $(REPORT_DIR)/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E '^(FAULT|outline|FLOORPLAN)' $(REPORT_DIR)/check_floorplan.txt; exit $$status
+	  status=$$?; grep -E '^(FAULT|outline|spares|FLOORPLAN)' $(REPORT_DIR)/check_floorplan.txt; exit $$status
 
 check_floorplan_case:
 	@case=$(REPO_DIR)/tests/cases/floorplan_bad; \
@@ -274,6 +287,16 @@ check_floorplan_case:
 	  status=$$?; grep -c '^FAULT' $(BLOCK_DIR)/check_floorplan_case.txt; \
 	  if [ $$status -eq 1 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_floorplan_case.txt; then \
 	    echo "bad floorplan case refused, as it must be"; else echo "bad floorplan case passed"; exit 1; fi
+	@case=$(REPO_DIR)/tests/cases/spares_bad; \
+	PLACED_DEF=$$case/place.def SCAN_CHAINS=$$case/scan_chains.tsv \
+	SYNTH_AREA=$$case/synth_area.txt FLOW_CONFIG=$$case/config.mk \
+	$(CHECK_FLOORPLAN) > $(BLOCK_DIR)/check_spares_case.txt 2>&1; \
+	  status=$$?; missing=0; \
+	  for fault in $(SPARE_CASE_FAULTS); do \
+	    grep "^FAULT $$fault" $(BLOCK_DIR)/check_spares_case.txt || { echo "missing: FAULT $$fault"; missing=1; }; \
+	  done; \
+	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_spares_case.txt; then \
+	    echo "bad spares case refused, as it must be"; else echo "bad spares case passed"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew

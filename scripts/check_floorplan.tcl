@@ -25,6 +25,12 @@ set chain_domains      {core core core core core core core fabric}
 set clock_domains      {core_clk core fabric_clk fabric}
 set signal_layers      {met1 met2 met3 met4}
 set grid_layers        {met4 met5}
+set spare_units        {u_ingress_control u_response_control}
+set spare_unit_reach   100.0
+set spare_unit_flops   4
+set spare_unit_gates   8
+set spare_reach        150.0
+set spare_area_share   0.02
 
 set pin_sides {
   north {in_* rsp_* fabric_clk fabric_rst_n}
@@ -393,7 +399,144 @@ if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mat
 foreach inst [$block getInsts] {
   if {![string match *__sdf* [[$inst getMaster] getName]]} continue
   set count [expr {[dict exists $chained [$inst getName]] ? [dict get $chained [$inst getName]] : 0}]
-  if {$count != 1} { fault "scan flop [$inst getName] is in $count chains" }
+  if {[string match spare_* [$inst getName]]} {
+    if {$count} { fault "spare flop [$inst getName] is in $count chains" }
+  } elseif {$count != 1} {
+    fault "scan flop [$inst getName] is in $count chains"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Spares are named spare_CLUSTER_*, and a cluster stands at the mean of its
+# cells. Distances run between cell centres.
+proc tied {net level} {
+  if {$net eq "NULL"} { return 0 }
+  set driver [net_driver $net]
+  expr {$driver ne "" && [string match *__conb_* [[[$driver getInst] getMaster] getName]]
+        && [[$driver getMTerm] getName] eq $level}
+}
+
+set cell_area  0.0
+set spare_area 0.0
+set clusters   {}
+set cluster_clocks {}
+set spare_flops {}
+set spare_gates {}
+set registers  {}
+set unit_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK"} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set center [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  foreach unit $spare_units {
+    if {[string first $unit. $name] == 0} { dict lappend unit_cells $unit $center }
+  }
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    if {[string match *__sdf* [$master getName]]} { lappend registers [list $name {*}$center [flop_clock $inst]] }
+    continue
+  }
+  set spare_area [expr {$spare_area + $area}]
+  dict lappend clusters $cluster $center
+  switch -glob [$master getName] {
+    *__sdf*  {
+      lappend spare_flops [list $name {*}$center]
+      dict lappend cluster_clocks $cluster [flop_clock $inst]
+    }
+    *__conb* { continue }
+    default  { lappend spare_gates [list $name {*}$center] }
+  }
+
+  # Inputs tied, flops on a block clock and off the scan path
+  if {[string match *__sdf* [$master getName]]} {
+    if {![dict exists $clock_domains [flop_clock $inst]]} {
+      fault "spare flop $name is clocked by '[flop_clock $inst]'"
+    }
+    foreach {pin level} {D LO SCD LO SCE LO RESET_B HI} {
+      if {![tied [[$inst findITerm $pin] getNet] $level]} { fault "spare flop $name has $pin not tied to $level" }
+    }
+  } else {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![tied [$iterm getNet] LO]} {
+        fault "spare gate $name has [[$iterm getMTerm] getName] not tied low"
+      }
+    }
+  }
+}
+
+set cluster_centers {}
+dict for {cluster points} $clusters {
+  set count [llength $points]
+  set clocks [expr {[dict exists $cluster_clocks $cluster] ? [dict get $cluster_clocks $cluster] : {}}]
+  lappend cluster_centers [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}] $clocks]
+}
+
+# Every register within reach of a cluster, and of a cluster with a flop of
+# its own clock
+set farthest {any 0.0 own 0.0}
+set farthest_register {any "" own ""}
+set beyond {any 0 own 0}
+if {![llength $cluster_centers]} { fault "the block holds no spare cells" }
+foreach register $registers {
+  lassign $register name x y clock
+  set nearest {any Inf own Inf}
+  foreach center $cluster_centers {
+    lassign $center center_x center_y clocks
+    set distance [expr {hypot($center_x - $x, $center_y - $y)}]
+    if {$distance < [dict get $nearest any]} { dict set nearest any $distance }
+    if {$clock in $clocks && $distance < [dict get $nearest own]} { dict set nearest own $distance }
+  }
+  foreach kind {any own} {
+    if {[dict get $nearest $kind] > $spare_reach} { dict incr beyond $kind }
+    if {[dict get $nearest $kind] > [dict get $farthest $kind]} {
+      dict set farthest $kind [dict get $nearest $kind]
+      dict set farthest_register $kind $name
+    }
+  }
+}
+foreach kind {any own} text {"a spare cluster" "a spare cluster with a flop of their clock"} {
+  if {[dict get $beyond $kind]} {
+    set distance [dict get $farthest $kind]
+    fault [format "registers over %.0f um from %s: %d of %d, the farthest %s %s" $spare_reach $text \
+      [dict get $beyond $kind] [llength $registers] [dict get $farthest_register $kind] \
+      [expr {$distance == Inf ? "with none at all" : [format "at %.1f um" $distance]}]]
+  }
+}
+
+# Flops and gates beside the fabric reset units
+set beside {}
+foreach unit $spare_units {
+  if {![dict exists $unit_cells $unit]} {
+    fault "the block holds no cell of $unit, so the spares beside it cannot be counted"
+    continue
+  }
+  set points [dict get $unit_cells $unit]
+  set unit_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set unit_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+  set counts {}
+  foreach kind {flops gates} cells [list $spare_flops $spare_gates] {
+    dict set counts $kind 0
+    foreach cell $cells {
+      if {hypot([lindex $cell 1] - $unit_x, [lindex $cell 2] - $unit_y) <= $spare_unit_reach} { dict incr counts $kind }
+    }
+  }
+  lappend beside [format "%s %d flops %d gates" $unit [dict get $counts flops] [dict get $counts gates]]
+  if {[dict get $counts flops] < $spare_unit_flops || [dict get $counts gates] < $spare_unit_gates} {
+    fault [format "spares within %.0f um of %s: %d flops and %d gates, not %d and %d" $spare_unit_reach $unit \
+      [dict get $counts flops] [dict get $counts gates] $spare_unit_flops $spare_unit_gates]
+  }
+}
+
+# Share of the cell area, taps and spares included
+set spare_share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0.0}]
+if {$spare_share > $spare_area_share} {
+  fault [format "spares take %.2f %% of the cell area, over %.0f %%" [expr {100 * $spare_share}] [expr {100 * $spare_area_share}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -402,6 +545,9 @@ foreach inst [$block getInsts] {
 foreach text $faults { puts "FAULT $text" }
 puts [format "outline %.2f x %.2f um, aspect %.4f, starting utilization %.2f %%, chains %s" \
   $core_width $core_height $aspect [expr {100 * $utilization}] [lmap {chain members} $chains { llength $members }]]
+puts [format "spares %d clusters, %d flops, %d gates, %.0f of %.0f um2 (%.2f %%), farthest register %.1f um (%.1f um to a flop of its clock), within %.0f um: %s" \
+  [dict size $clusters] [llength $spare_flops] [llength $spare_gates] $spare_area $cell_area [expr {100 * $spare_share}] \
+  [dict get $farthest any] [dict get $farthest own] $spare_unit_reach [join $beside ", "]]
 if {[llength $faults]} {
   puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"
   exit 1
