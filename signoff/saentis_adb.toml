@@ -50,6 +50,20 @@ stage  = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains after the first global placement, and the RTL declares the scan ports with the outputs tied low"
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["spare_*_nand2_*", "spare_*_nor2_*", "spare_*_and2_*", "spare_*_or2_*", "spare_*_xor2_*",
+          "spare_*_mux2_*", "spare_*_inv_*", "spare_*_buf_*"]
+reason = "spare gates for metal-only fixes, placed in clusters after global placement with every input tied low by the cluster's conb_1 and the output left open until a fix connects it"
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_*_flop_*"]
+reason = "spare flops for metal-only fixes, off the scan chains, with D, SCD and SCE tied low and RESET_B tied high, so that Q holds 0 once clocked; each is clocked from its domain's tree, so that a fix needs no clock wiring"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 # In test mode the reset synchronizers pass the reset ports straight through,
