@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl  Placed block against floorplan and scan targets
+# check_floorplan.tcl  Placed block against floorplan, scan and spare targets
 # ----------------------------------------------------------------------------
 # Run as: openroad -exit scripts/check_floorplan.tcl, with PLACED_DEF,
 # SCAN_CHAINS, SYNTH_AREA and FLOW_CONFIG in the environment. Prints each
