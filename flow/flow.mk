@@ -361,3 +361,36 @@ clock-latency: $(LAYOUT_FINAL_DIR)/final.gds
 	( $(call clock_latency_run,fast,$(FAST_STD_LIB),ff_n40C_1v95) ) || failed=$$((failed + 1)); \
 	echo "clock-latency: $$failed of 2 corners failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Clock power at the tree stage
+# ----------------------------------------------------------------------------
+# The tree-stage layout at the typical corner with the workload activity of
+# a sign-off run of this netlist (SCREEN_ACTIVITY, by default the last one in
+# build/signoff). The layout document gives its offset from sign-off.
+SCREEN_DEF      ?= $(BLOCK_DIR)/cts.def
+SCREEN_ACTIVITY ?= $(REPO_DIR)/build/signoff/$(BLOCK)/activity/activity.tcl
+TYPICAL_STD_LIB := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: clock-power-screen
+clock-power-screen: $(SCREEN_DEF)
+	@mkdir -p $(REPORT_DIR)
+	LAYOUT_DEF=$(SCREEN_DEF) ACTIVITY=$(SCREEN_ACTIVITY) LEF_FILES="$(CLOCK_LEFS)" \
+	LIB_FILES="$(TYPICAL_STD_LIB) $(SRAM_KIT_LIB)" SDC_FILE=$(REPO_DIR)/constraints/func.sdc \
+	RC_FILE=$(SETUP_DIR)/layer_rc.tcl \
+	$(PINNED) openroad -threads $(THREADS) -exit $(REPO_DIR)/scripts/clock_power_screen.tcl \
+	  > $(REPORT_DIR)/clock_power_screen.txt 2>&1; \
+	  status=$$?; grep -E '^(FAULT|note|activity|clock|block)' $(REPORT_DIR)/clock_power_screen.txt; \
+	  exit $$status
+
+# An activity file that names no pin must be refused.
+.PHONY: clock-power-screen-case
+clock-power-screen-case: $(SETUP_DIR)/setup.mk
+	@case=$(REPO_DIR)/tests/cases/clock_insertion_bad; mkdir -p $(BLOCK_DIR); \
+	LAYOUT_DEF=$$case/tree.def ACTIVITY=$(REPO_DIR)/tests/cases/clock_power_no_activity.tcl \
+	LEF_FILES="$(TECH_LEF) $(STD_LEF)" LIB_FILES="$(TYPICAL_STD_LIB)" SDC_FILE=$$case/clocks.sdc \
+	RC_FILE=$(SETUP_DIR)/layer_rc.tcl openroad -exit $(REPO_DIR)/scripts/clock_power_screen.tcl \
+	  > $(BLOCK_DIR)/clock_power_screen_case.txt 2>&1; \
+	  status=$$?; grep -E '^FAULT' $(BLOCK_DIR)/clock_power_screen_case.txt; \
+	  if [ $$status -ne 0 ] && grep -q '^FAULT activity: no pin activity' $(BLOCK_DIR)/clock_power_screen_case.txt; then \
+	    echo "activity without pins refused, as it must be"; else echo "activity without pins passed"; exit 1; fi
