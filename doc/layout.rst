@@ -59,45 +59,68 @@ tap stops the flow. The floorplan at 11 boxes has no such piece.
 --------------
 
 ``core_clk`` gets a designed tree, built by ``flow/clock_tree.tcl`` before
-the tree builder runs. Every sink lies the same number of stages below the
-pin, and clock gates stand at the leaf level. The stages are listed below.
+the tree builder runs. The tree of release 1.1 put every clock gate at the
+leaf level with a copy for each group of eight flops, drove every cluster
+and leaf with ``clkbuf_16`` and balanced the branches with ``clkbuf_1``
+trim buffers. On the folded RTL (layout run r20) sign-off put that tree at
+46.4 mW of the block's 159.5 mW, and its latest sink at 3.576 ns with a
+skew of 0.529 ns. The tree of release 2.0 below is planned from r20's power
+breakdown (section 3.6) and its tree-stage figures, and acts on the largest
+terms first: the cluster and leaf buffers, the gate copies and the trim
+buffers.
 
-=====  ==========  =========================================================
-Stage  Cell        Role
-=====  ==========  =========================================================
-1      clkbuf_16   Root beside the pin, driving the trunk to the middle of
-                   the sinks
-2      clkbuf_16   Hubs at the middle, at most 12 inputs each
-3      clkbuf_16   Top level, one far child each
-4      clkbuf_16   Second level, at most two children within 500 um
-5      clkbuf_16   Taps, at most six clusters within 300 um
-6      clkbuf_16   Clusters, at most ten leaves within 200 um
-7      clkbuf_8,   Leaves: a buffer for at most 20 flops within 100 um
-       clkbuf_16,  (``clkbuf_16`` above 8 flops), or a copy of a clock gate
-       sdlclkp_4   for at most 8 of its flops within 50 um
-=====  ==========  =========================================================
+The stages from the pin to the sinks are listed below.
+
+=====  ==============  =========================================================
+Stage  Cell            Role
+=====  ==============  =========================================================
+1      clkbuf_16       Root beside the pin, driving the trunk to the middle of
+                       the sinks
+2      clkbuf_16       Hubs at the middle, at most 12 inputs each
+3      clkbuf_16       Top level, at the middle, one child each, or up to three
+                       far taps within 400 um
+4      clkbuf_16       Second level, at most two taps within 500 um, for taps
+                       within 1,000 um of the middle only
+5      clkbuf_16       Taps, at most eight loads within 300 um
+6      clkbuf_16, 8,   Clusters, at most ten leaves within 200 um, or a clock
+       4, sdlclkp_4    gate copy with at most five leaves within 120 um
+7      clkbuf_8, 4     Leaves, at most 20 flops within 100 um: ``clkbuf_4`` for
+                       up to six flops, ``clkbuf_8`` above
+=====  ==============  =========================================================
 
 The sinks are split into 16 groups of equal weight by two levels of
-four-way splits, each at the median of the longer side. A clock gate weighs
-as many as its flops. Each group is served by one or more taps.
+four-way splits, each at the median of the longer side, and each group is
+served by one or more taps.
 
-A clock gate whose flops lie apart is copied, one copy for each leaf group,
-and the copies share the gate's enable. The copies' test enables get a
-buffer tree of their own from ``scan_en``, because the scan enable nets are
-constant in function mode, where repair leaves them alone, and the gate's
-own net would then carry loads across the die. The port 0 clock gates,
-which drive one macro pin each, stand at the cluster stage with a leaf
-buffer after them. The ``clk1`` pins get a cluster and a leaf buffer of
-their own.
+Clock gates stand at the cluster stage, where a copy drives up to five leaf
+buffers of its own flops, and those leaves are idle while the gate is
+closed. A gate there sees its clock a leaf stage (about 0.45 ns at the slow
+corner) earlier than its flops, so a gate is raised only where its enable
+slack with ideal clocks before the tree is at least 1.15 ns: the tree
+stage's margin of 0.35 ns, the leaf stage, and 0.35 ns for the gate's own
+delay, which a copy at the leaf level also loses. A gate below that stays
+at the leaf level with a copy for each group of at most eight flops within
+50 um. The port 0 clock gates stand at the cluster stage and drive their
+macro pin alone. Section 3.7 lists every gate with its place and enable
+slack.
 
-3.2 Trimming
-------------
+Taps more than 1,000 um from the middle are fed by a top-level buffer each,
+or by one for up to three such taps within 400 um, with no second-level
+buffer between. On r20 the second-level buffer behind a top-level wire of
+1.2 to 2.4 mm took that wire's slew and put its taps up to 0.9 ns after the
+taps near the middle. A repeater half way along those wires was tried and
+made them later (section 3.8).
 
-After the tree is legalized, each cluster is measured at the slow corner on
-the placement estimate, and a cluster whose latest sink lies 0.25 ns or more
-before the latest sink of the whole tree gets a ``clkbuf_1`` ahead of it.
-The step is repeated up to eight times, so that no cluster passes the
-latest sinks.
+3.2 Balancing
+-------------
+
+After the tree is legalized, each cluster is measured at the slow corner
+on the placement estimate. A cluster whose latest sink lies 0.25 ns or more
+before the latest sink of the whole tree is first taken down a size
+(``clkbuf_16`` to ``clkbuf_8`` to ``clkbuf_4``), which slows it and saves
+power, as long as its output slew, taken from its load, stays under
+0.22 ns. Otherwise a ``clkbuf_1`` is put ahead of it. The step is repeated
+up to eight times, so that no cluster passes the latest sinks.
 
 3.3 Scan enable and test mode
 -----------------------------
@@ -112,54 +135,81 @@ two buffers under a ``buf_16``, within twice the span at each level up to
 a port band a gap away, with slews of 1.8 ns at the slow corner, and with
 four buffers under each upper one the top net crossed the die with 0.9 ns.
 Both builds, and the buffers on the scan inputs, use the procedures of
-``flow/buffer_tree.tcl``.
+``flow/buffer_tree.tcl``. A gate copy's test enable joins the ``scan_en``
+tree, and in shift mode every gate is open, so the tree runs free at
+20 MHz.
 
 3.4 Fabric clock
 ----------------
 
-``fabric_clk`` reaches 668 flops beside the north edge. Its tree is left to
-the tree builder, with the kit's clock buffers and its skew bounded by the
-budget.
+``fabric_clk`` reaches 668 flops and ten spare flops beside the north edge.
+Its tree is left to the tree builder, with the kit's clock buffers and its
+skew bounded by the budget.
 
-3.5 Figures
------------
+3.5 Targets and screening
+-------------------------
 
-The figures below were measured by ``make check_clock`` on the final layout,
-with the slow-corner extraction of the final report and without the SDC's
-derates, and by sign-off, whose latency is the mean arrival at the slow
-corner and whose slew is taken at the typical corner.
+The targets of the tree are listed below. Clock power is sign-off's
+``clock_power_mw`` at ``tt_025C_1v80`` on the ``workload`` activity, and a
+goal in the configuration. Insertion and skew are those of ``make
+clock-latency`` at the slow corner with sign-off's extraction.
 
-=================================  ==========  ==========  ==========
-Figure                             Check       Sign-off    Limit
-=================================  ==========  ==========  ==========
-``core_clk`` insertion, earliest   2.953 ns
-``core_clk`` insertion, latest     3.370 ns                3.5 ns
-``core_clk`` mean arrival          3.193 ns    3.287 ns
-``core_clk`` skew                  0.417 ns    0.385 ns    0.6 ns
-Port registers from the mean       0.123 ns    0.153 ns    0.3 ns
-Clock pin slew                                 115 ps      150 ps
-``fabric_clk`` insertion, latest   1.382 ns                3.5 ns
-``fabric_clk`` skew                0.018 ns                0.6 ns
-=================================  ==========  ==========  ==========
+=====================================  =========  =========  ==========  ==========
+Figure                                 r20        Target     Offset      Screening
+=====================================  =========  =========  ==========  ==========
+Clock network power                    46.41 mW   35.0 mW    -0.59 mW    35.59 mW
+Core insertion, latest sink            3.576 ns   3.2 ns     +0.007 ns   3.193 ns
+Core skew                              0.529 ns   0.45 ns    +0.056 ns   0.394 ns
+Port registers from the mean           0.102 ns   0.3 ns
+=====================================  =========  =========  ==========  ==========
 
-The tree meets the limits and the skew budget of 0.45 ns, and misses the
-insertion budget of 3.2 ns by 0.17 ns. Before trimming, the branches to the
-port bands in the gaps, which carry the longest wires from the middle of the
-die, are the latest.
+Ideas are judged on the tree stage, whose figures differ from sign-off's.
+The offsets above were measured on r20 as sign-off's figure less the tree
+stage's: ``make check_clock CLOCK_STAGE=cts`` for insertion and skew, and
+``make clock-power-screen`` for power, which reads the tree-stage layout
+with the workload activity of r20's sign-off run. Registers and enables keep
+their names between layouts of one netlist, so their activity carries over,
+and every pin behind a clock gate takes the gate's gated clock. Without
+that, a gated branch counts as free-running. A tree is routed only when its
+screening figures meet the last column.
 
-The cells of the tree on the last layout are counted below.
+The block power goal is r20's 159.52 mW less its clock power's excess over
+35.0 mW (11.41 mW), plus 1.0 mW for the spare cells and the shift-mode hold
+buffers: 149.1 mW. The 123 spare flops run free on their leaves at about
+2.3 uW each, as r20's flops do on average, which is 0.3 mW, and the spare
+gates are constant. Hold buffers on the chains switch with the data of the
+flop ahead of them, about 0.1 uW each at the workload's rates, so that even
+2,000 of them add 0.2 mW. The remaining 0.5 mW covers the spread between
+layouts, which was 0.9 mW between r16 and r19.
 
-=================================  ==========  ============
-Cells                              Count       Area
-=================================  ==========  ============
-Tree buffers, root to leaves       1,257       29,000 um2
-Trim buffers                       1,129       4,238 um2
-Clock gates, copies included       2,413       54,345 um2
-Test enable buffers of the copies  351         4,497 um2
-=================================  ==========  ============
+3.6 Power breakdown of r20
+--------------------------
 
-Together they take about 11 % of the cell area. Sign-off puts the clock
-network's power at 44 mW of the block's 157 mW at the typical corner.
+The clock network of r20 at ``tt_025C_1v80`` on the ``workload`` activity is
+broken down below by ``scripts/power_breakdown.py`` from its sign-off run.
+
+=========================  ==========  =====  ==========  ===========  ========
+Class                      Cell        Count  Internal    Switching    Total
+=========================  ==========  =====  ==========  ===========  ========
+Clusters                   clkbuf_16   482    6.81 mW     6.00 mW      12.81 mW
+Clock gates and copies     sdlclkp_4   2,534  7.48 mW     1.28 mW      8.76 mW
+Leaves                     clkbuf_16   310    4.40 mW     3.97 mW      8.37 mW
+Top level                  clkbuf_16   78     1.14 mW     3.28 mW      4.43 mW
+Taps                       clkbuf_16   142    2.00 mW     1.45 mW      3.44 mW
+Trim buffers               clkbuf_1    1,211  1.57 mW     1.51 mW      3.08 mW
+Leaves                     clkbuf_8    193    1.34 mW     0.86 mW      2.20 mW
+Second level               clkbuf_16   78     1.09 mW     1.01 mW      2.09 mW
+Fabric tree                clkbuf_*    38     0.20 mW     0.46 mW      0.66 mW
+Hubs and root              clkbuf_16   9      0.13 mW     0.26 mW      0.39 mW
+Macro clusters and leaves  clkbuf_*    24     0.16 mW     0.03 mW      0.19 mW
+Clock network                          5,099  26.30 mW    20.11 mW     46.41 mW
+=========================  ==========  =====  ==========  ===========  ========
+
+Switching is the power of each buffer's output net, wire and pins, so the
+leaves' switching is that of the flops' clock pins and the leaf wires. Of
+the rest of the block, sign-off puts 23.87 mW in the registers (15.90 mW in
+the pixel pipe, 3.79 mW on the fabric side, 3.07 mW in the banks), 7.17 mW
+in the other logic and 82.07 mW in the SRAMs.
 
 4 Timing repair
 ===============

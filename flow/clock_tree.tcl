@@ -21,18 +21,23 @@ set tree_cell       sky130_fd_sc_hd__clkbuf_16
 set leaf_cell       sky130_fd_sc_hd__clkbuf_8
 set big_leaf        sky130_fd_sc_hd__clkbuf_16
 set gate_cell       sky130_fd_sc_hd__sdlclkp_4
+set small_leaf      sky130_fd_sc_hd__clkbuf_4
 set leaf_limit      20
 set leaf_span_um    100.0
 set gate_limit      8
 set gate_span_um    50.0
 set cluster_limit   10
 set cluster_span_um 200.0
-set tap_limit       6
+set tap_limit       8
 set tap_span_um     300.0
 set fanout_levels   2
 set node_limits     {1 2 2 1}
 set node_span_um    500.0
 set hub_limit       12
+set raised_limit    5
+set raised_span_um  120.0
+set skip_um         1000.0
+set far_pair_um     400.0
 set halo_um         3.0
 
 # ----------------------------------------------------------------------------
@@ -195,17 +200,19 @@ proc input_pin {inst} {
 
 # Leaf buffers for sink pins, each at the centroid of its group; returns
 # their inputs as {x y 1 iterm} items.
-proc leaf_layer {sinks stem} {
-  global leaf_cell big_leaf leaf_limit leaf_span_um dbu
+proc leaf_layer {sinks stem {smallest ""}} {
+  global leaf_cell big_leaf small_leaf leaf_limit leaf_span_um dbu
+  if {$smallest eq ""} { set smallest $small_leaf }
   set inputs {}
   if {![llength $sinks]} { return $inputs }
   set index 0
   foreach group [split_by_location $sinks $leaf_limit [expr {round($leaf_span_um * $dbu)}]] {
     lassign [centroid [lmap sink $group { list [lindex $sink 0] [lindex $sink 1] 1 }]] x y
-    set cell [expr {[llength $group] > 8 ? $big_leaf : $leaf_cell}]
+    set count [llength $group]
+    set cell [expr {$count > 6 ? $leaf_cell : $smallest}]
     set buffer [new_buffer $cell ${stem}_leaf_$index $x $y]
     attach [lmap sink $group { lindex $sink 3 }] [output_net $buffer]
-    lappend inputs [list $x $y 1 [$buffer findITerm A]]
+    lappend inputs [list $x $y $count [$buffer findITerm A]]
     incr index
   }
   return $inputs
@@ -240,12 +247,29 @@ if {![llength $flops]} { utl::error FLW 971 "core_clk drives no flop directly." 
 # buffer or clock gate. Macro clock pins get the same two stages.
 set cluster_loads {}
 
-# Clock gates stand at the leaf level. A gate whose flops lie apart is
-# copied, one copy for each leaf group, each copy beside its group and fed
-# from the cluster stage of its tap; the copies share the gate's enable. A
-# gate that drives a macro pin stays at the cluster stage with a leaf buffer
-# after it, like the macros' own clock pins. A copy's test enable joins the
-# scan_en port, whose tree is rebuilt over the gates' new places afterwards.
+# A clock gate stands at the cluster stage, where one copy serves up to ten
+# leaf buffers of its own flops and the leaves are idle while it is closed.
+# Standing there, it sees its clock a leaf stage earlier than its flops, so
+# only a gate whose enable has the margin is raised; the others stay at the
+# leaf level, one copy for each leaf group of at most eight flops, fed from
+# the cluster stage. The enable slack is taken with ideal clocks before the
+# tree, where a leaf copy loses about its own delay and a raised copy that
+# and a leaf stage, so a raised gate needs the tree stage's margin on top
+# of both. A gate that drives a macro pin stands at the cluster stage and
+# drives the pin alone. The copies share the gate's enable, and a copy's
+# test enable joins the scan_en port, whose tree is rebuilt over the gates'
+# new places afterwards.
+set raise_slack_ns  [expr {0.35 + 0.45 + 0.35}]
+estimate_parasitics -placement
+
+proc enable_slack {inst} {
+  set pin [get_pins -quiet "[$inst getName]/GATE"]
+  if {![llength $pin]} { return "" }
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path eq ""} { return "" }
+  set slack [get_property $path slack]
+  expr {[string is double -strict $slack] ? $slack : ""}
+}
 proc clone_gate {inst name} {
   global block db gate_cell
   set clone [odb::dbInst_create $block [$db findMaster $gate_cell] $name]
@@ -257,8 +281,18 @@ proc clone_gate {inst name} {
   return $clone
 }
 
+# Every enable is timed before the first gate moves, since the tree is not
+# whole while it is being built.
+set ideal_slack {}
+foreach gate $gates {
+  set inst [[lindex $gate 3] getInst]
+  dict set ideal_slack [$inst getName] [enable_slack $inst]
+}
+
 set gate_index 0
 set clones 0
+set raised 0
+set gate_table {}
 foreach gate $gates {
   lassign $gate x y weight iterm
   set inst [$iterm getInst]
@@ -275,11 +309,36 @@ foreach gate $gates {
   $inst swapMaster [$db findMaster $gate_cell]
 
   if {$drives_macro} {
-    set leaves [leaf_layer $sinks $stem]
-    foreach leaf $leaves { attach [list [lindex $leaf 3]] $net }
-    lassign [legal_point {*}[centroid $leaves]] x y
+    lassign [legal_point {*}[centroid $sinks]] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     lappend cluster_loads [list $x $y 1 $iterm]
+    lappend gate_table [list [$inst getName] macro 1 [dict get $ideal_slack [$inst getName]]]
+    continue
+  }
+
+  set slack [dict get $ideal_slack [$inst getName]]
+  if {$slack ne "" && $slack >= $raise_slack_ns} {
+    set leaves [leaf_layer $sinks $stem]
+    set group_index 0
+    foreach group [split_by_location $leaves $raised_limit [expr {round($raised_span_um * $dbu)}]] {
+      lassign [legal_point {*}[centroid $group]] x y
+      if {$group_index == 0} {
+        set copy $inst
+        set copy_net $net
+      } else {
+        set copy [clone_gate $inst ${stem}_copy_$group_index]
+        set copy_net [[$copy findITerm GCLK] getNet]
+        incr clones
+      }
+      attach [lmap leaf $group { lindex $leaf 3 }] $copy_net
+      $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+      $copy setPlacementStatus PLACED
+      set weight [tcl::mathop::+ {*}[lmap leaf $group { lindex $leaf 2 }]]
+      lappend cluster_loads [list $x $y $weight [$copy findITerm CLK]]
+      incr group_index
+    }
+    incr raised
+    lappend gate_table [list [$inst getName] cluster $group_index $slack]
     continue
   }
 
@@ -298,8 +357,9 @@ foreach gate $gates {
     lappend cluster_loads [list $x $y [llength $group] [$leaf_gate findITerm CLK] leaf]
     incr group_index
   }
+  lappend gate_table [list [$inst getName] leaf $group_index $slack]
 }
-utl::info FLW 974 "$gate_index clock gates at the leaf level, with $clones copies."
+utl::info FLW 974 "$gate_index clock gates, $raised of them at the cluster stage, with $clones copies."
 
 # Macro clock pins: a cluster and a leaf buffer beside the pin
 set macro_index 0
@@ -386,19 +446,44 @@ proc build_node {items level name} {
   set span [expr {$level == $::fanout_levels ? 0 : round($node_span_um * $dbu * 2 ** ($level - 1))}]
   set inputs {}
   set part 0
+
+  # Taps far from the middle are fed by a top-level buffer each, with no
+  # second-level buffer between. Their top-level wires are the longest, and
+  # the second-level buffer behind such a wire took its slow slew and made
+  # those taps the latest by up to 0.9 ns.
+  if {$level == 1} {
+    lassign $::tree_middle middle_x middle_y
+    set near {}
+    set far {}
+    foreach pin $pins {
+      if {abs([lindex $pin 0] - $middle_x) + abs([lindex $pin 1] - $middle_y) > $::skip_um * $dbu} {
+        lappend far $pin
+      } else {
+        lappend near $pin
+      }
+    }
+    if {[llength $far]} {
+      foreach group [split_by_location $far 3 [expr {round($::far_pair_um * $dbu)}]] {
+        lappend inputs [list {*}[centroid $group] [llength $group] [lmap pin $group { lindex $pin 3 }]]
+      }
+    }
+    set pins $near
+    if {![llength $pins]} { return $inputs }
+  }
   # The top buffers stand together at the middle of everything, where the
   # trunk from the pin ends.
   lassign [centroid $pins] middle_x middle_y
   foreach group [split_by_location $pins [dict get $node_limits $level] $span] {
     lassign [expr {$level == $::fanout_levels ? [list $middle_x $middle_y] : [centroid $group]}] x y
     set buffer [new_buffer $tree_cell ${name}_$part $x $y]
-    attach [lmap pin $group { lindex $pin 3 }] [output_net $buffer]
+    attach [concat {*}[lmap pin $group { lindex $pin 3 }]] [output_net $buffer]
     lappend inputs [list $x $y 1 [$buffer findITerm A]]
     incr part
   }
   return $inputs
 }
 
+set tree_middle [centroid $cluster_loads]
 set top [build_node $cluster_loads $fanout_levels ctree_node]
 utl::info FLW 972 "[llength $tap_counts] taps of [tcl::mathfunc::min {*}$tap_counts] to [tcl::mathfunc::max {*}$tap_counts] sinks."
 
@@ -476,10 +561,33 @@ proc cluster_cells {} {
   return $clusters
 }
 
-# Each pass adds at most one trim buffer to a cluster, and only where the
-# cluster lacks at least the slowest trim buffer's delay (0.25 ns with a
-# cluster behind it), so that no cluster passes the latest sinks.
+# A cluster buffer that drives a light net is first taken down a size,
+# which slows it and saves its power, as long as its output slew stays
+# under the limit below at the slow corner. Otherwise each pass adds at most
+# one trim buffer ahead of a cluster, and only where the cluster lacks at
+# least the slowest trim buffer's delay (0.25 ns with a cluster behind it),
+# so that no cluster passes the latest sinks.
+# The smaller cell's slew is taken from its load as 0.04 ns plus its slope
+# at the slow corner (2.4 and 4.4 ns/pF for clkbuf_8 and clkbuf_4).
+set downsize_slew_ns 0.22
+set smaller_cell [dict create sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 2.4} \
+                              sky130_fd_sc_hd__clkbuf_8  {sky130_fd_sc_hd__clkbuf_4 4.4}]
+
+proc downsize {inst} {
+  global db smaller_cell downsize_slew_ns
+  set master [[$inst getMaster] getName]
+  if {![dict exists $smaller_cell $master]} { return 0 }
+  lassign [dict get $smaller_cell $master] smaller slope
+  set net [get_nets -quiet [[output_net $inst] getName]]
+  if {![llength $net]} { return 0 }
+  set load_pf [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  if {0.04 + $slope * $load_pf > $downsize_slew_ns} { return 0 }
+  $inst swapMaster [$db findMaster $smaller]
+  return 1
+}
+
 set trim_index 0
+set downsized 0
 for {set pass 1} {$pass <= $trim_most} {incr pass} {
   estimate_parasitics -placement
   set measured {}
@@ -494,6 +602,11 @@ for {set pass 1} {$pass <= $trim_most} {incr pass} {
   foreach cluster $measured {
     lassign $cluster inst worst
     if {$latest - $worst < $trim_step_ns} continue
+    if {[downsize $inst]} {
+      incr downsized
+      incr added
+      continue
+    }
     set input [input_pin $inst]
     set pin_name "[[$input getInst] getName]/[[$input getMTerm] getName]"
     insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $pin_name] \
@@ -501,8 +614,15 @@ for {set pass 1} {$pass <= $trim_most} {incr pass} {
     incr trim_index
     incr added
   }
-  utl::info FLW 975 [format "Trim pass %d: %d of %d clusters lay a step or more before the latest sink at %.3f ns." \
-    $pass $added [llength $measured] $latest]
+  utl::info FLW 975 [format "Trim pass %d: %d of %d clusters lay a step or more before the latest sink at %.3f ns, %d cluster buffers taken down a size so far." \
+    $pass $added [llength $measured] $latest $downsized]
   detailed_placement
   if {!$added} break
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate places
+# ----------------------------------------------------------------------------
+# Kept for the enable report after repair, where the constraints count the
+# port delays from the built tree.
+set ::clock_gate_table $gate_table
