@@ -115,7 +115,7 @@ signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-OWN_CHECKS := check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation margin-coverage \
+OWN_CHECKS := check_clock clock-latency insertion-budget skew-budget scan-shift-final four-state-final handoff rc-correlation margin-coverage \
               setup-check
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
@@ -228,7 +228,7 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function sync-skew \
-            sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_clock_case \
+            sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_clock_case clock-power-screen-case \
             scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
             equivalence signoff-early
 

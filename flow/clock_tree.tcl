@@ -5,6 +5,7 @@
 # alone and so leaves this tree as it is built here.
 
 source $::env(REPO_DIR)/flow/padding.tcl
+source $::env(REPO_DIR)/flow/clock_trim.tcl
 
 set block  [ord::get_db_block]
 set db     [ord::get_db]
@@ -36,8 +37,8 @@ set node_span_um    500.0
 set hub_limit       12
 set raised_limit    5
 set raised_span_um  120.0
-set skip_um         1000.0
-set far_pair_um     400.0
+set far_um          1000.0
+set far_pair_um     150.0
 set halo_um         3.0
 
 # ----------------------------------------------------------------------------
@@ -176,26 +177,11 @@ proc new_buffer {master_name name x y {kind CLOCK}} {
   return $inst
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return "NULL"
-}
-
 proc attach {iterms net} {
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
-}
-
-proc input_pin {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} { return $iterm }
-  }
-  error "no clock input on [$inst getName]"
 }
 
 # Leaf buffers for sink pins, each at the centroid of its group; returns
@@ -209,7 +195,7 @@ proc leaf_layer {sinks stem {smallest ""}} {
   foreach group [split_by_location $sinks $leaf_limit [expr {round($leaf_span_um * $dbu)}]] {
     lassign [centroid [lmap sink $group { list [lindex $sink 0] [lindex $sink 1] 1 }]] x y
     set count [llength $group]
-    set cell [expr {$count > 6 ? $leaf_cell : $smallest}]
+    set cell [expr {$count > 4 ? $leaf_cell : $smallest}]
     set buffer [new_buffer $cell ${stem}_leaf_$index $x $y]
     attach [lmap sink $group { lindex $sink 3 }] [output_net $buffer]
     lappend inputs [list $x $y $count [$buffer findITerm A]]
@@ -259,7 +245,7 @@ set cluster_loads {}
 # drives the pin alone. The copies share the gate's enable, and a copy's
 # test enable joins the scan_en port, whose tree is rebuilt over the gates'
 # new places afterwards.
-set raise_slack_ns  [expr {0.35 + 0.45 + 0.35}]
+set raise_slack_ns  1.65
 estimate_parasitics -placement
 
 proc enable_slack {inst} {
@@ -312,7 +298,7 @@ foreach gate $gates {
     lassign [legal_point {*}[centroid $sinks]] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
     lappend cluster_loads [list $x $y 1 $iterm]
-    lappend gate_table [list [$inst getName] macro 1 [dict get $ideal_slack [$inst getName]]]
+    lappend gate_table [list [$inst getName] macro 1 [dict get $ideal_slack [$inst getName]] $stem]
     continue
   }
 
@@ -338,7 +324,7 @@ foreach gate $gates {
       incr group_index
     }
     incr raised
-    lappend gate_table [list [$inst getName] cluster $group_index $slack]
+    lappend gate_table [list [$inst getName] cluster $group_index $slack $stem]
     continue
   }
 
@@ -357,7 +343,7 @@ foreach gate $gates {
     lappend cluster_loads [list $x $y [llength $group] [$leaf_gate findITerm CLK] leaf]
     incr group_index
   }
-  lappend gate_table [list [$inst getName] leaf $group_index $slack]
+  lappend gate_table [list [$inst getName] leaf $group_index $slack $stem]
 }
 utl::info FLW 974 "$gate_index clock gates, $raised of them at the cluster stage, with $clones copies."
 
@@ -447,34 +433,35 @@ proc build_node {items level name} {
   set inputs {}
   set part 0
 
-  # Taps far from the middle are fed by a top-level buffer each, with no
-  # second-level buffer between. Their top-level wires are the longest, and
-  # the second-level buffer behind such a wire took its slow slew and made
-  # those taps the latest by up to 0.9 ns.
+  # Taps far from the middle are fed by a top-level buffer each, or by one
+  # for two taps that stand close, with no second-level buffer between.
+  # Their top-level wires are the longest, and a second-level buffer behind
+  # such a wire took its slew and put those taps up to 0.9 ns after the near
+  # ones.
   if {$level == 1} {
-    lassign $::tree_middle middle_x middle_y
+    lassign $::tree_middle tree_x tree_y
     set near {}
     set far {}
     foreach pin $pins {
-      if {abs([lindex $pin 0] - $middle_x) + abs([lindex $pin 1] - $middle_y) > $::skip_um * $dbu} {
+      if {abs([lindex $pin 0] - $tree_x) + abs([lindex $pin 1] - $tree_y) > $::far_um * $dbu} {
         lappend far $pin
       } else {
         lappend near $pin
       }
     }
-    if {[llength $far]} {
-      foreach group [split_by_location $far 3 [expr {round($::far_pair_um * $dbu)}]] {
-        lappend inputs [list {*}[centroid $group] [llength $group] [lmap pin $group { lindex $pin 3 }]]
-      }
+    foreach group [expr {[llength $far] ? [split_by_location $far 2 [expr {round($::far_pair_um * $dbu)}]] : {}}] {
+      lappend inputs [list {*}[centroid $group] [llength $group] [lmap pin $group { lindex $pin 3 }]]
     }
     set pins $near
     if {![llength $pins]} { return $inputs }
   }
+
   # The top buffers stand together at the middle of everything, where the
   # trunk from the pin ends.
   lassign [centroid $pins] middle_x middle_y
   foreach group [split_by_location $pins [dict get $node_limits $level] $span] {
     lassign [expr {$level == $::fanout_levels ? [list $middle_x $middle_y] : [centroid $group]}] x y
+
     set buffer [new_buffer $tree_cell ${name}_$part $x $y]
     attach [concat {*}[lmap pin $group { lindex $pin 3 }]] [output_net $buffer]
     lappend inputs [list $x $y 1 [$buffer findITerm A]]
@@ -508,117 +495,68 @@ foreach group [split_by_location $top $hub_limit] {
 utl::info FLW 973 "Built the core clock tree from $made cells."
 
 # ----------------------------------------------------------------------------
-# Trimming
+# Balancing
 # ----------------------------------------------------------------------------
 # With the tree legalized and its wires estimated, each cluster that lies
-# early against the latest sinks gets trim buffers ahead of it. Clock pins
-# are measured at the slow corner; the SDC's derates scale all of them
-# alike.
+# early against the latest sinks is slowed. Clock pins are measured at the
+# slow corner; the SDC's derates scale all of them alike.
 detailed_placement
-estimate_parasitics -placement
 set_propagated_clock [get_clocks core_clk]
-
-set trim_cell    sky130_fd_sc_hd__clkbuf_1
-set trim_step_ns 0.25
-set trim_most    8
-
-proc pin_arrival {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {![llength $pin]} { return "" }
-  set edge [expr {[[$iterm getMTerm] getName] eq "CLK_N" ? "fall" : "rise"}]
-  set arrival [get_property $pin arrival_max_$edge]
-  expr {[string is double -strict $arrival] ? $arrival : ""}
-}
-
-proc is_clock_cell {inst} {
-  regexp {__(clkbuf|sdlclkp)_} [[$inst getMaster] getName]
-}
-
-# The latest sink at or below a clock cell
-proc latest_below {inst} {
-  set worst ""
-  set net [output_net $inst]
-  if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set arrival [expr {[is_clock_cell [$iterm getInst]] ? [latest_below [$iterm getInst]] : [pin_arrival $iterm]}]
-    if {$arrival ne "" && ($worst eq "" || $arrival > $worst)} { set worst $arrival }
-  }
-  return $worst
-}
-
-# Cluster cells: those that the taps drive
-proc cluster_cells {} {
-  global block
-  set clusters {}
-  foreach inst [$block getInsts] {
-    if {![string match ctree_tap_* [$inst getName]] || [string match *_cluster_* [$inst getName]]} continue
-    if {[string match *_flops_leaf_* [$inst getName]]} continue
-    foreach iterm [[output_net $inst] getITerms] {
-      if {[$iterm isInputSignal]} { lappend clusters [$iterm getInst] }
-    }
-  }
-  return $clusters
-}
-
-# A cluster buffer that drives a light net is first taken down a size,
-# which slows it and saves its power, as long as its output slew stays
-# under the limit below at the slow corner. Otherwise each pass adds at most
-# one trim buffer ahead of a cluster, and only where the cluster lacks at
-# least the slowest trim buffer's delay (0.25 ns with a cluster behind it),
-# so that no cluster passes the latest sinks.
-# The smaller cell's slew is taken from its load as 0.04 ns plus its slope
-# at the slow corner (2.4 and 4.4 ns/pF for clkbuf_8 and clkbuf_4).
-set downsize_slew_ns 0.22
-set smaller_cell [dict create sky130_fd_sc_hd__clkbuf_16 {sky130_fd_sc_hd__clkbuf_8 2.4} \
-                              sky130_fd_sc_hd__clkbuf_8  {sky130_fd_sc_hd__clkbuf_4 4.4}]
-
-proc downsize {inst} {
-  global db smaller_cell downsize_slew_ns
-  set master [[$inst getMaster] getName]
-  if {![dict exists $smaller_cell $master]} { return 0 }
-  lassign [dict get $smaller_cell $master] smaller slope
-  set net [get_nets -quiet [[output_net $inst] getName]]
-  if {![llength $net]} { return 0 }
-  set load_pf [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
-  if {0.04 + $slope * $load_pf > $downsize_slew_ns} { return 0 }
-  $inst swapMaster [$db findMaster $smaller]
-  return 1
-}
-
-set trim_index 0
-set downsized 0
-for {set pass 1} {$pass <= $trim_most} {incr pass} {
-  estimate_parasitics -placement
-  set measured {}
-  set latest 0.0
-  foreach inst [cluster_cells] {
-    set worst [latest_below $inst]
-    if {$worst eq ""} continue
-    lappend measured [list $inst $worst]
-    set latest [expr {max($latest, $worst)}]
-  }
-  set added 0
-  foreach cluster $measured {
-    lassign $cluster inst worst
-    if {$latest - $worst < $trim_step_ns} continue
-    if {[downsize $inst]} {
-      incr downsized
-      incr added
-      continue
-    }
-    set input [input_pin $inst]
-    set pin_name "[[$input getInst] getName]/[[$input getMTerm] getName]"
-    insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $pin_name] \
-      -buffer_name ctree_trim_$trim_index -net_name ctree_trim_net_$trim_index
-    incr trim_index
-    incr added
-  }
-  utl::info FLW 975 [format "Trim pass %d: %d of %d clusters lay a step or more before the latest sink at %.3f ns, %d cluster buffers taken down a size so far." \
-    $pass $added [llength $measured] $latest $downsized]
+balance_clusters tree {
   detailed_placement
-  if {!$added} break
+  estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Sign-off holds clock pins to 150 ps at the typical corner, which the slow
+# corner's estimate reaches at about 0.24 ns. A leaf whose pins pass 0.22 ns
+# is taken up a size.
+set slow_slew_ns 0.22
+set larger_cell [dict create sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+                             sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+
+proc clock_pin_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk0 clk1}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} { lappend slews [list $iterm $slew] }
+    }
+  }
+  return $slews
+}
+
+set upsized 0
+foreach entry [clock_pin_slews] {
+  lassign $entry iterm slew
+  if {$slew <= $slow_slew_ns} continue
+  foreach driver [[$iterm getNet] getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set leaf [$driver getInst]
+    set master [[$leaf getMaster] getName]
+    if {[dict exists $larger_cell $master]} {
+      $leaf swapMaster [$db findMaster [dict get $larger_cell $master]]
+      incr upsized
+    }
+  }
+}
+estimate_parasitics -placement
+set over 0
+set worst_slew 0.0
+foreach entry [clock_pin_slews] {
+  lassign $entry iterm slew
+  if {$slew > $slow_slew_ns} { incr over }
+  set worst_slew [expr {max($worst_slew, $slew)}]
+}
+utl::info FLW 978 [format "%d leaves taken up a size for slew; clock pins over %.2f ns at the slow corner: %d, worst %.3f ns." \
+  $upsized $slow_slew_ns $over $worst_slew]
 
 # ----------------------------------------------------------------------------
 # Clock gate places

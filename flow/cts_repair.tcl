@@ -31,21 +31,27 @@ report_worst_slack -min -digits 3
 # the layout document. A gate at the cluster stage must keep the tree stage's
 # margin.
 set block [ord::get_db_block]
-set worst_of_net {}
+set gate_of_stem {}
+foreach row $::clock_gate_table {
+  dict set gate_of_stem [lindex $row 4] [lindex $row 0]
+}
+set worst_of_gate {}
 foreach inst [$block getInsts] {
   if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set gate [$inst getName]
+  if {[regexp {^(ctree_gate_\d+)_copy_\d+$} $gate -> stem] && [dict exists $gate_of_stem $stem]} {
+    set gate [dict get $gate_of_stem $stem]
+  }
   set pin [get_pins -quiet "[$inst getName]/GATE"]
   set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
   if {$path eq ""} continue
   set slack [get_property $path slack]
-  set net [[[$inst findITerm GATE] getNet] getName]
-  if {![dict exists $worst_of_net $net] || $slack < [dict get $worst_of_net $net]} { dict set worst_of_net $net $slack }
+  if {![dict exists $worst_of_gate $gate] || $slack < [dict get $worst_of_gate $gate]} { dict set worst_of_gate $gate $slack }
 }
 set short 0
 foreach row $::clock_gate_table {
   lassign $row name place copies before
-  set net [[[[$block findInst $name] findITerm GATE] getNet] getName]
-  set after [expr {[dict exists $worst_of_net $net] ? [format %.3f [dict get $worst_of_net $net]] : "none"}]
+  set after [expr {[dict exists $worst_of_gate $name] ? [format %.3f [dict get $worst_of_gate $name]] : "none"}]
   set before [expr {$before eq "" ? "none" : [format %.3f $before]}]
   utl::info FLW 976 "Gate $name at the $place stage, $copies copies, enable slack $before ns with ideal clocks, $after ns after the tree."
   if {$place eq "cluster" && ($after eq "none" || $after < $::setup_margin_ns(cts))} { incr short }

@@ -60,7 +60,7 @@ PLACE_INPUTS  := $(BLOCK_DIR)/floorplan.odb $(LAYOUT_INPUTS) $(REPO_DIR)/constra
                    repair_place.tcl padding.tcl supplies.tcl check_placed.tcl)
 
 CTS_INPUTS    := $(BLOCK_DIR)/place.odb $(LAYOUT_INPUTS) \
-                 $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl port_trees.tcl buffer_tree.tcl clock_tree.tcl \
+                 $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl port_trees.tcl buffer_tree.tcl clock_tree.tcl clock_trim.tcl \
                    cts_prepare.tcl cts_repair.tcl) \
                  $(REPO_DIR)/tools/tools.mk
 
@@ -354,6 +354,26 @@ define clock_latency_run
 	  status=$$?; grep -E '^(corner|clock|insertion|skew|port regs|FAULT|CLOCK)' $(REPORT_DIR)/clock_latency_$(1).txt; \
 	  [ $$status -eq 0 ]
 endef
+
+# The plan's budgets of 3.2 ns insertion and 0.45 ns skew, each judged on
+# its own, at the slow corner with sign-off's parasitics.
+# Arguments: report name, insertion limit, skew limit
+define clock_budget_run
+	@mkdir -p $(REPORT_DIR); \
+	CORNER=slow INSERTION_LIMIT=$(2) SKEW_LIMIT=$(3) LAYOUT_DEF=$(LAYOUT_FINAL_DIR)/final.def LEF_FILES="$(CLOCK_LEFS)" \
+	LIB_FILES="$(STD_LIB) $(SRAM_LIB)" SDC_FILE=$(REPO_DIR)/constraints/func.sdc \
+	PARASITICS=spef:$(LATENCY_PARASITICS)/ss_100C_1v60.spef \
+	$(PINNED) $(CHECK_CLOCK) > $(REPORT_DIR)/$(1).txt 2>&1; \
+	  status=$$?; grep -E '^(insertion|skew|FAULT|CLOCK)' $(REPORT_DIR)/$(1).txt; \
+	  [ $$status -eq 0 ]
+endef
+
+.PHONY: insertion-budget skew-budget
+insertion-budget: $(LAYOUT_FINAL_DIR)/final.gds
+	$(call clock_budget_run,insertion_budget,3.2,0.6)
+
+skew-budget: $(LAYOUT_FINAL_DIR)/final.gds
+	$(call clock_budget_run,skew_budget,3.5,0.45)
 
 clock-latency: $(LAYOUT_FINAL_DIR)/final.gds
 	@mkdir -p $(REPORT_DIR); failed=0; \

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 # Run as: openroad -exit scripts/clock_insertion.tcl, with LAYOUT_DEF,
 # LEF_FILES, LIB_FILES, SDC_FILE and PARASITICS in the environment, and
-# CORNER (slow or fast, default slow) naming the corner of LIB_FILES. Prints
+# CORNER (slow or fast, default slow) naming the corner of LIB_FILES, and
+# INSERTION_LIMIT and SKEW_LIMIT to judge against budgets tighter than the
+# limits. Prints
 # the figures of each clock and every fault, and exits with 1 on a fault or
 # on anything that keeps the check from running.
 
@@ -16,6 +18,10 @@ set port_spread_limit 0.30
 set clock_names       {core_clk fabric_clk}
 set port_patterns     {in_* rsp_* pix_* frame_sync}
 set corner_names      {slow ss_100C_1v60 fast ff_n40C_1v95}
+
+foreach {name variable} {INSERTION_LIMIT insertion_limit SKEW_LIMIT skew_limit} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { set $variable $::env($name) }
+}
 
 set faults {}
 proc fault {text} { lappend ::faults $text }
