@@ -64,6 +64,21 @@ names  = ["spare_*_flop_*"]
 reason = "spare flops for metal-only fixes, off the scan chains, with D, SCD and SCE tied low and RESET_B tied high, so that Q holds 0 once clocked; each is clocked from its domain's tree, so that a fix needs no clock wiring"
 
 # -----------------------------------------------------------------------------
+# Power goals
+# -----------------------------------------------------------------------------
+# The clock network at tt_025C_1v80 on the workload activity, and the block
+# at r20's 159.52 mW less its clock network's excess over 35.0 mW (11.41 mW),
+# plus 1.0 mW for the spare cells and the shift-mode hold buffers, as the
+# layout document derives them (Saentis-ADB layout, section 3.5).
+[[goal]]
+figure = "clock_power_mw"
+max    = 35.0
+
+[[goal]]
+figure = "power_mw"
+max    = 149.1
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 # In test mode the reset synchronizers pass the reset ports straight through,
