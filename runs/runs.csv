@@ -21,3 +21,4 @@ r19_release_layout,2026-12-21,3220d0b,full sign-off and own checks,0.908,0.000,0
 release_1_1,2026-12-21,cd4bfbd,full sign-off with the release bars and own checks,0.908,0.000,0.076,1,0,781851,53.0
 eco1_record,2026-12-21,e754368,full sign-off of ECO 1 and own checks,0.908,0.000,0.076,1,0,781806,53.0
 release_1_2,2026-12-21,6f76a41,release run of ECO 1: full sign-off with the release bars and own checks,0.908,0.000,0.076,1,0,781806,53.0
+r20_baseline,2026-12-21,beb89b0,full sign-off and own checks,1.074,0.000,0.124,4,0,789437,
