@@ -52,6 +52,63 @@ then cuts the rows around the banks with a halo of 2 um. A row piece under
 14 um that it leaves without a tap is removed, and a longer one without a
 tap stops the flow. The floorplan at 11 boxes has no such piece.
 
+2.1 Spare cells
+---------------
+
+Spare cells for metal-only fixes are added by ``flow/spare_cells.tcl`` after
+global placement, once the scan chains are stitched, and are legalized with
+the other cells. They stand in clusters whose cells are named ``spare_N_*``.
+A cluster holds one ``sdfrtp_1`` and one set of gates (``nand2_1``,
+``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, two ``inv_2`` and
+``buf_2``), and a ``conb_1`` that ties every input low and the flop's
+``RESET_B`` high. Outputs are left open. Gates and tie cells are kept from
+repair. The flops are not, because the core tree moves the clock pin of
+every flop onto a leaf, and a flop kept from repair stops the tree builder.
+
+The clusters stand on a 200 um grid over the registers, each at the register
+nearest its grid point. A register that lies over 135 um from every cluster
+with a flop of its clock gets a cluster of its own. The flop of a grid
+cluster is clocked from ``core_clk`` or ``fabric_clk``, whichever clocks
+most registers within 135 um, and the trees give it a leaf, so that spare
+flops count in the insertion, skew and clock power figures. Two clusters
+beside ``u_ingress_control`` and ``u_response_control`` hold two sets of
+gates and four flops, two on each clock, for the fix of review finding H1
+(Saentis-ADB design review, section 1.4), which needs a register and a
+two-stage synchronizer into the fabric domain.
+
+Spare flops are kept off the scan chains, with ``SCE`` and ``SCD`` tied low.
+The chains and their list then do not depend on the spares, and a spare that
+a fix takes as a synchronizer's first stage can never end a chain, which
+the crossings check refuses. A spare flop that a fix uses is not scanned
+unless the fix also wires it into a chain.
+
+The spares of the placed layout are counted below by cell and place. The
+fabric band is the part of the spine that holds the ``fabric_clk`` flops.
+
+=============================  ===========  =====  ===========  =======  =======  ============  =====
+Cell                           Reset units  Spine  Fabric band  P1 gaps  P0 gaps  End channels  Total
+=============================  ===========  =====  ===========  =======  =======  ============  =====
+``sdfrtp_1`` (``core_clk``)    4            54     0            30       10       15            113
+``sdfrtp_1`` (``fabric_clk``)  4            0      6            0        0        0             10
+``nand2_1``                    4            54     6            30       10       15            119
+``nor2_1``                     4            54     6            30       10       15            119
+``and2_1``                     4            54     6            30       10       15            119
+``or2_1``                      4            54     6            30       10       15            119
+``xor2_1``                     4            54     6            30       10       15            119
+``mux2_1``                     4            54     6            30       10       15            119
+``inv_2``                      8            108    12           60       20       30            238
+``buf_2``                      4            54     6            30       10       15            119
+``conb_1``                     2            54     6            30       10       15            117
+Clusters                       2            54     6            30       10       15            117
+=============================  ===========  =====  ===========  =======  =======  ============  =====
+
+Together the spares take 10,540 um2, 1.50 % of the 703,149 um2 of standard
+cells and taps of the placed layout. Every register lies within 134.8 um of
+a cluster with a flop of its clock, and 5 spare flops and 27 spare gates
+lie within 100 um of the centroid of each reset unit's cells. The floorplan
+check (``make check_floorplan``) fails above 150 um, below 4 flops or 8
+gates beside either unit, and above 2 % of the cell area.
+
 3 Clock trees
 =============
 
@@ -222,6 +279,20 @@ With 0.10 ns, hold at the fast corner came out at 9 ps in sign-off.
 After the tree is built, the constraints are read again with the tree marked
 as built, so that every port delay counts from the register nearest the mean
 clock arrival. Repair then runs in the hook after the tree step.
+
+The flow repairs against ``constraints/flow.sdc``, which reads the function
+mode's constraints and then leaves ``scan_en`` and the scan inputs free.
+Every flop is then timed through its data and its scan input at once, and
+the scan inputs carry shift mode's minimum input delays, so hold repair and
+each stage's hold report cover the chains and the scan inputs of shift mode
+as well as the function mode's paths. Setup on the scan inputs is left to
+sign-off's shift mode at 20 MHz. ``test_mode`` stays low, because the
+paths that it opens in shift mode (the reset ports straight to the flops)
+have no hold check. Release 1.2 repaired function mode alone, so its worst
+hold path at sign-off, from ``scan_in[5]`` in shift mode at the fast
+corner, stood at +0.076 ns by chance. In layout run r20 the function mode's
+constraints left the chain net behind ``rebuffer20435`` unsized, at 412 fF
+and a slew of 1.88 ns.
 
 5 Routing
 =========
