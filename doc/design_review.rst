@@ -109,9 +109,9 @@ edge, on the patched RTL and on release 1.1.
 =====  ==================================================================  ========  ==============================================================  ===============================
 No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
 =====  ==================================================================  ========  ==============================================================  ===============================
-E4     In function mode a fabric reset given with ``fabric_clk`` stopped   serious   ECO 1 requires the outcome of section 6.1 after such a reset    ``test=stopped_clock_reset`` on
-       has no effect. In test mode with both clocks stopped, the core of             in test mode, with ``core_clk`` running or stopped, and leaves  the patched and frozen copies
-       release 1.1 never sees the fabric reset and keeps its FIFO                    function mode unchanged (interface datasheet, section 6.4).
+E4     In function mode a fabric reset given with ``fabric_clk`` stopped   serious   ECO 1 requires the outcome of section 6.1 after such a reset    ``test=stopped_clock_reset``,
+       has no effect. In test mode with both clocks stopped, the core of             in test mode, with ``core_clk`` running or stopped, and leaves  fault ``eco1_fix_out`` in
+       release 1.1 never sees the fabric reset and keeps its FIFO                    function mode unchanged (interface datasheet, section 6.4).     sign-off
        pointers, so it can execute stale ingress words and the fabric
        side can send stale responses.
 H1     A core reset alone is given in test mode with ``fabric_clk``        serious   The handshake of ECO 1 is needed in the other direction: a      none, open
@@ -124,8 +124,8 @@ H1     A core reset alone is given in test mode with ``fabric_clk``        serio
        ``core_clk`` ran during the reset. Release 1.1 does the same, as
        does function mode with ``fabric_clk`` stopped.
 H2     ``test=stopped_clock_reset`` passes on release 1.1 as well. It      minor     The run now fails unless ``in_ready`` rises within the bound    ``test=stopped_clock_reset``,
-       only prints ``in_ready`` before it gives a second fabric reset                of the second table in the interface datasheet, section 6,      cases A and B, on the patched
-       with the clock running, ``core_clk`` runs throughout, and both                with no further reset, and repeats the reset with ``core_clk``  and frozen copies
+       only prints ``in_ready`` before it gives a second fabric reset                of the second table in the interface datasheet, section 6,      cases A and B, and fault
+       with the clock running, ``core_clk`` runs throughout, and both                with no further reset, and repeats the reset with ``core_clk``  ``eco1_fix_out`` in sign-off
        FIFOs are empty at the reset.                                                 stopped, with a read waiting for response space and register
                                                                                      writes behind it.
 H3     In test mode ``fabric_rst_n`` falls 0.1 ns before a ``core_clk``    minor     The interface datasheet, section 6.4, gives 2 ``core_clk``      none, by construction and not
@@ -164,3 +164,61 @@ H8     ``test_mode`` falls 6 ns after ``fabric_rst_n`` rises, with the     minor
 =====  ==================================================================  ========  ==============================================================  ===============================
 
 ECO 1 (release 1.2) closes row M2 of section 1.3 and row E4. Rows H1 and H8 stay open, and the README lists them.
+
+1.5 Clock tree review of release 2.0
+------------------------------------
+
+The cases below were worked through the plan of the core clock tree of release 2.0 (Saentis-ADB layout, sections 3.1
+to 3.5) on the tree-stage layout of screening run E, before the release layout was built, and on the sign-off data of
+layout run r20. Runs are named as in the run record Core clock tree of release 2.0.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+T1     At the typical corner on the placement estimate of run E, 697 flop  serious   After balancing, the tree script takes every leaf whose clock   Tree-stage report FLW-0978,
+       clock pins on 41 leaves have a slew over sign-off's 150 ps, up to             pins pass 0.22 ns of slew at the slow corner up a size and      sign-off clocks check (clock
+       191 ps at ``g_slot[2].u_row_y.entry[246]`` (a ``clkbuf_1`` trim,              reports what is left (run J: 54 leaves taken up, none left      pin slew at tt_025C_1v80)
+       then a gate copy, then a ``clkbuf_4`` leaf of 5 flops). 35 of them            over).
+       are ``clkbuf_8`` leaves of 16 to 20 flops.
+T2     Run E reads 3.259 ns and 0.414 ns at the tree stage against the     serious   Run E is not the release tree. The offsets are read again on    ``make check_clock
+       screening bars of 3.193 and 0.394 ns, and r20's offsets do not                the routed release layout against its tree stage and written    CLOCK_STAGE=cts``, ``make
+       carry over: on r20 each sink moved by -0.282 to +0.084 ns from the            into the run record, and the budgets are judged on the release  clock-latency``, ``make
+       tree stage to sign-off, and +0.007 ns is a difference of maxima on            layout by ``make insertion-budget`` and ``make skew-budget``.   insertion-budget`` and ``make
+       different pins. Run E also has branch kinds that r20 lacked (far                                                                              skew-budget`` on the release
+       taps on long top-level wires, gate copies with leaves below them,                                                                             layout
+       downsized clusters).
+T3     An enable timed with ideal clocks before the tree at 1.15 ns may    moderate  The threshold is raised to 1.65 ns, and the report after        Tree-stage report FLW-0976 and
+       lose up to 1.268 ns at the slow corner once the tree is built (a              repair warns (FLW-0977) when a gate at the cluster stage keeps  warning FLW-0977
+       copy of ``g_slot[0].u_row_y``), since a port's input delay then               less than 0.35 ns.
+       counts from the reference flop (3.228 ns) while the copy sees its
+       clock at 2.193 ns, and the derates take 0.27 ns of that. A gate
+       admitted at 1.15 ns with such a loss ends at -0.12 ns.
+T4     The gates that open once per committed frame keep their margin:     minor     No change to the gates. The report groups copies by the gate    Tree-stage report FLW-0976,
+       after the tree the worst copy of ``u_cg_active_h`` has 2.137 ns               they were made from, since repair split ``copy_now`` into 14    sign-off setup at ss_100C_1v60
+       and the worst ``u_cg_active_box`` copy 2.148 ns, both on the path             nets for the 30 copies of ``u_cg_active_h`` and a report by
+       from ``pix_ready`` through ``frame_end`` and ``copy_now``. The                enable net missed them.
+       stall-following gates have 4.108 ns or more.
+T5     At the fast corner after the tree, hold on the flow's constraints   minor     No change to the tree. Repair at global routing holds the same  Sign-off hold at ff_n40C_1v95
+       (chain paths included) is 0.139 ns at worst, between gate copies              margin again.                                                   in both modes
+       at 1.045 and 1.116 ns, and 68 endpoints lie under the 0.15 ns
+       margin, none negative.
+T6     In shift mode every gate is open through its test enable, and a     minor     No change. The flow's constraints leave the scan enable free,   Sign-off hold in shift mode at
+       copy's delay from clock to gated clock is that of function mode,              so repair covers the chain paths of both modes.                 ff_n40C_1v95
+       so chain paths between gated and ungated neighbours see the same
+       latencies. Hold at the fast corner in shift mode is 0.139 ns, and
+       clock slew at the slow corner at most 0.327 ns.
+T7     The port 0 gates drive ``clk0`` alone and reach it at 3.218 to      minor     No change, since both macro pins lie within the flops' spread   Sign-off timing at ss_100C_1v60
+       3.380 ns at the slow corner, and ``clk1`` at 3.186 to 3.322 ns,               at both corners.                                                and ff_n40C_1v95
+       inside the flops' 2.987 to 3.422 ns. Hold into the SRAM is 0.171
+       ns at the fast corner, setup from it 3.944 ns at the slow corner.
+T8     The workload holds ``pix_ready`` at 1, so ``u_cg_held``,            moderate  The gates stay, since a copy (11.5 uW) costs less than the      ``make clock-power-screen``,
+       ``u_cg_request``, the 11 ``u_cg_box`` gates and ``u_cg_stepper``              ``clkbuf_16`` cluster it replaces (33.6 uW). The block goal's   sign-off ``clock_power_mw`` and
+       stay open, and their 103 copies cost 1.189 mW with no saving. The             allowance of 1.0 mW covers the spares' 0.67 mW.                 ``power_mw``
+       spare cells take 0.669 mW (0.490 mW in 124 free-running flops),
+       not the 0.3 mW that r20's mean flop power gave.
+T9     Run E has 1,453 ``clkbuf_1`` trims (3.33 mW) against r20's 1,211    minor     The plan no longer claims fewer trims. The balancing report     Tree-stage report FLW-0975
+       (3.08 mW), and each macro branch carries one to three.                        gives their count, and the run record their power.
+=====  ==================================================================  ========  ==============================================================  ===============================
+
+Rows T1, T3 and T4 changed the tree script before the release layout was built. Row T2 holds for the release tree as
+well, so its budgets are judged on the release layout and not on screening offsets.

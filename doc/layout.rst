@@ -134,15 +134,17 @@ Stage  Cell            Role
 1      clkbuf_16       Root beside the pin, driving the trunk to the middle of
                        the sinks
 2      clkbuf_16       Hubs at the middle, at most 12 inputs each
-3      clkbuf_16       Top level, at the middle, one child each, or up to three
-                       far taps within 400 um
+3      clkbuf_16       Top level, at the middle, one child each, or two far
+                       taps within 150 um
 4      clkbuf_16       Second level, at most two taps within 500 um, for taps
                        within 1,000 um of the middle only
 5      clkbuf_16       Taps, at most eight loads within 300 um
 6      clkbuf_16, 8,   Clusters, at most ten leaves within 200 um, or a clock
        4, sdlclkp_4    gate copy with at most five leaves within 120 um
-7      clkbuf_8, 4     Leaves, at most 20 flops within 100 um: ``clkbuf_4`` for
-                       up to six flops, ``clkbuf_8`` above
+7      clkbuf_4, 8,    Leaves, at most 20 flops within 100 um: ``clkbuf_4`` for
+       16              up to four flops, ``clkbuf_8`` above, each taken up a
+                       size where its clock pins pass 0.22 ns of slew at the
+                       slow corner
 =====  ==============  =========================================================
 
 The sinks are split into 16 groups of equal weight by two levels of
@@ -153,17 +155,21 @@ Clock gates stand at the cluster stage, where a copy drives up to five leaf
 buffers of its own flops, and those leaves are idle while the gate is
 closed. A gate there sees its clock a leaf stage (about 0.45 ns at the slow
 corner) earlier than its flops, so a gate is raised only where its enable
-slack with ideal clocks before the tree is at least 1.15 ns: the tree
-stage's margin of 0.35 ns, the leaf stage, and 0.35 ns for the gate's own
-delay, which a copy at the leaf level also loses. A gate below that stays
-at the leaf level with a copy for each group of at most eight flops within
-50 um. The port 0 clock gates stand at the cluster stage and drive their
+slack, timed with ideal clocks before the tree, is at least 1.65 ns. That is
+the tree stage's margin of 0.35 ns and the largest loss that the review
+measured once the tree was built (1.27 ns, Saentis-ADB design review, row
+T3), which adds the gate's own delay, the leaf stage, the move of the port
+budgets' reference to the mean arrival and the derates. A gate below that
+stays at the leaf level with a copy for each group of at most eight flops
+within 50 um. The report after repair gives every gate's worst enable slack
+over its copies and warns of a raised gate under 0.35 ns. The port 0 clock gates stand at the cluster stage and drive their
 macro pin alone. Section 3.7 lists every gate with its place and enable
 slack.
 
 Taps more than 1,000 um from the middle are fed by a top-level buffer each,
-or by one for up to three such taps within 400 um, with no second-level
-buffer between. On r20 the second-level buffer behind a top-level wire of
+or by one for two such taps within 150 um, with no second-level buffer
+between. Two taps 450 um apart on one such wire put 0.864 ns of slew on
+the farther tap's input at the slow corner, over the 0.75 ns limit. On r20 the second-level buffer behind a top-level wire of
 1.2 to 2.4 mm took that wire's slew and put its taps up to 0.9 ns after the
 taps near the middle. A repeater half way along those wires was tried and
 made them later (section 3.8).
@@ -227,8 +233,12 @@ stage's: ``make check_clock CLOCK_STAGE=cts`` for insertion and skew, and
 with the workload activity of r20's sign-off run. Registers and enables keep
 their names between layouts of one netlist, so their activity carries over,
 and every pin behind a clock gate takes the gate's gated clock. Without
-that, a gated branch counts as free-running. A tree is routed only when its
-screening figures meet the last column.
+that, a gated branch counts as free-running. The review showed that r20's offsets
+do not carry over to a tree of other branch kinds (Saentis-ADB design
+review, row T2): the far taps' branches, which the estimate puts among the
+latest, route 0.25 to 0.5 ns earlier. The insertion and skew budgets are
+therefore judged on the release layout by ``make insertion-budget`` and
+``make skew-budget``, own checks of the sign-off run.
 
 The block power goal is r20's 159.52 mW less its clock power's excess over
 35.0 mW (11.41 mW), plus 1.0 mW for the spare cells and the shift-mode hold

@@ -35,6 +35,11 @@ layout to r19's final DEF, ran ECO 1, and compared the figures with those rows (
 gave ``SIGNOFF PASS saentis_adb_eco1: 32 passed; not applicable: rebuilt, levels`` and ``own checks: 8 passed, 0
 failed``. The tag v1.2 is on 6f76a41. Release 1.1 keeps its verdict and stays buildable from cd4bfbd.
 
+From release 2.0 the RTL and the bench hold ECO 1, and the checked-in lock holds that folded design. Release 1.2
+keeps its verdict and stays buildable: ``make release`` from a clean clone of 6f76a41 (tag v1.2) builds it as before.
+Beside the new lock its run fails the lock check alone, because rtl/ and the bench of that commit are release 1.1's
+and ECO 1 is a patch there, so the lock finds two RTL files and the bench changed.
+
 Release 1.0's failed own check was ``rc-correlation``: the fast corner was then judged on its 200 worst hold paths
 with a 5% bound on each, which 5 paths missed. From release 1.1 the check judges the specification's measure, the
 200 worst setup paths and total capacitance at both corners, and records the hold paths (Layer RC against sign-off
