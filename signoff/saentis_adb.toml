@@ -52,16 +52,11 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 # -----------------------------------------------------------------------------
 # Spare cells
 # -----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*_nand2_*", "spare_*_nor2_*", "spare_*_and2_*", "spare_*_or2_*", "spare_*_xor2_*",
-          "spare_*_mux2_*", "spare_*_inv_*", "spare_*_buf_*"]
-reason = "spare gates for metal-only fixes, placed in clusters after global placement with every input tied low by the cluster's conb_1 and the output left open until a fix connects it"
-
-[[allow]]
-what   = "constant_output"
-names  = ["spare_*_flop_*"]
-reason = "spare flops for metal-only fixes, off the scan chains, with D, SCD and SCE tied low and RESET_B tied high, so that Q holds 0 once clocked; each is clocked from its domain's tree, so that a fix needs no clock wiring"
+# The spare gates and flops have their inputs tied and their outputs open.
+# The structure check reads the layout's netlist with the spares in and finds
+# no constant output on them, since their outputs drive nothing, so they need
+# no [[allow]]: entries for them matched no finding and failed the check in
+# the first record run of release 2.0 (Saentis-ADB layout, section 2.1).
 
 # -----------------------------------------------------------------------------
 # Power goals
