@@ -70,19 +70,23 @@ GRT_INPUTS    := $(BLOCK_DIR)/cts.odb $(BLOCK_DIR)/cts.sdc $(LAYOUT_INPUTS) \
 ROUTE_INPUTS  := $(BLOCK_DIR)/grt.odb $(BLOCK_DIR)/grt.sdc $(LAYOUT_INPUTS) \
                  $(addprefix $(REPO_DIR)/flow/,config_route.mk padding.tcl)
 
-FINAL_INPUTS  := $(BLOCK_DIR)/route.odb $(BLOCK_DIR)/route.sdc $(LAYOUT_INPUTS) \
+CLOCK_ECO_INPUTS := $(BLOCK_DIR)/route.odb $(BLOCK_DIR)/route.sdc $(LAYOUT_INPUTS) $(REPO_DIR)/constraints/func.sdc \
+                 $(addprefix $(REPO_DIR)/flow/,padding.tcl clock_eco.tcl)
+
+FINAL_INPUTS  := $(BLOCK_DIR)/clock_eco.odb $(BLOCK_DIR)/clock_eco.sdc $(LAYOUT_INPUTS) \
                  $(addprefix $(REPO_DIR)/flow/,config_route.mk gds_pins.py)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route final equivalence content_keys
+.PHONY: synth floorplan place cts grt route clock_eco final equivalence content_keys
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BLOCK_DIR)/floorplan.odb
 place:     $(BLOCK_DIR)/place.def
 cts:       $(BLOCK_DIR)/cts.odb
 grt:       $(BLOCK_DIR)/grt.odb
 route:     $(BLOCK_DIR)/route.def
+clock_eco: $(BLOCK_DIR)/clock_eco.def
 final:     $(BLOCK_DIR)/final.gds
 
 # A key is rewritten only when the hash of its inputs differs from the one it
@@ -113,7 +117,10 @@ $(BLOCK_DIR)/grt.key: $(BLOCK_DIR)/cts.odb content_keys
 $(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.odb content_keys
 	$(call write_key,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
 
-$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/route.def content_keys
+$(BLOCK_DIR)/clock_eco.key: $(BLOCK_DIR)/route.def content_keys
+	$(call write_key,$(CLOCK_ECO_INPUTS),$(LAYOUT_VERSION) $(CLOCK_ECO_SKEW))
+
+$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/clock_eco.def content_keys
 	$(call write_key,$(FINAL_INPUTS),$(LAYOUT_VERSION))
 
 # ----------------------------------------------------------------------------
@@ -222,6 +229,30 @@ $(BLOCK_DIR)/route.def: $(BLOCK_DIR)/route.key
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
+# Clock balancing on the routed layout
+# ----------------------------------------------------------------------------
+# Trim buffers ahead of the core tree's leaves that route earlier than the
+# tree stage estimated them (flow/clock_eco.tcl), with the routes of every
+# other net kept. CLOCK_ECO_SKEW is the skew that the stage leaves on the core
+# tree at the slow corner with the final report's extraction (the kit's
+# maximum rules). The plan's budget is 0.45 ns with sign-off's extraction,
+# which put single sinks of the release layout's first routing up to 0.10 ns
+# apart from this one; 0.40 ns leaves room for that spread.
+CLOCK_ECO_SKEW  ?= 0.40
+CLOCK_ECO_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(BLOCK_DIR)/clock_eco.def: $(BLOCK_DIR)/clock_eco.key
+	@mkdir -p $(REPORT_DIR)
+	rm -f $@ $(BLOCK_DIR)/clock_eco.odb
+	$(call run_layout_script,flow/clock_eco.tcl,INPUT_DB=$(BLOCK_DIR)/route.odb OUTPUT_DB=$(BLOCK_DIR)/clock_eco.odb.new \
+	  OUTPUT_DEF=$@.new SDC_FILE=$(REPO_DIR)/constraints/func.sdc RCX_RULES=$(CLOCK_ECO_RULES) FILL_CELLS="$(FILL_CELLS)" \
+	  SKEW_TARGET=$(CLOCK_ECO_SKEW)) > $(REPORT_DIR)/clock_eco.log 2>&1 || { tail -20 $(REPORT_DIR)/clock_eco.log; exit 1; }
+	grep -E 'FLW-099[0-3]' $(REPORT_DIR)/clock_eco.log | grep -v 'FLW-0992' || true
+	cp $(BLOCK_DIR)/route.sdc $(BLOCK_DIR)/clock_eco.sdc
+	mv $(BLOCK_DIR)/clock_eco.odb.new $(BLOCK_DIR)/clock_eco.odb
+	mv $@.new $@
+$(BLOCK_DIR)/clock_eco.odb $(BLOCK_DIR)/clock_eco.sdc: $(BLOCK_DIR)/clock_eco.def
+
+# ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 # Metal fill, the final report with extraction and drop, and the GDS from the
@@ -231,8 +262,8 @@ FILL_LAYER_MAP := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'m
 
 $(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.key
 	rm -f $(ORFS_RESULTS)/6_* $@
-	cp $(BLOCK_DIR)/route.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(BLOCK_DIR)/route.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(BLOCK_DIR)/clock_eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BLOCK_DIR)/clock_eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	sed "s|layer_map(|layer_map($(FILL_LAYER_MAP)|" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(SRAM_VIEWS)/sky130hd_fill.lyt
 	$(call run_layout_flow,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(ORFS_RESULTS)/6_final.odb $(BLOCK_DIR)/final.odb

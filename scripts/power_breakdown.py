@@ -21,6 +21,7 @@ CLOCK_CLASSES = [
     ("top level", r"^ctree_node_\d+$"),
     ("second level", r"^ctree_node_\d+_\d+$"),
     ("trim buffers", r"^ctree_trim_"),
+    ("routed trim buffers", r"^ctree_eco_trim_"),
     ("macro clusters", r"^ctree_macro_\d+_cluster$"),
     ("macro leaves", r"^ctree_macro_\d+_leaf$"),
     ("gated leaves", r"^ctree_gate_\d+_leaf_\d+$"),
