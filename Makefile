@@ -253,7 +253,7 @@ ci:
 help:
 	@echo "make sim TEST=name | sim-all | sim-verilator   testbench runs"
 	@echo "make synth | floorplan | place | equivalence       flow stages"
-	@echo "make cts | grt | route | final                    layout stages to GDS"
+	@echo "make cts | grt | route | clock_eco | final        layout stages to GDS"
 	@echo "make check_floorplan | signoff-early             placed-design checks"
 	@echo "make check_clock [CLOCK_STAGE=cts] | check_clock_case   clock tree check"
 	@echo "make scan-shift | four-state                    own netlist checks"

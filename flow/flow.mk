@@ -231,9 +231,10 @@ $(BLOCK_DIR)/route.def: $(BLOCK_DIR)/route.key
 # ----------------------------------------------------------------------------
 # Clock balancing on the routed layout
 # ----------------------------------------------------------------------------
-# Trim buffers ahead of the core tree's leaves that route earlier than the
-# tree stage estimated them (flow/clock_eco.tcl), with the routes of every
-# other net kept. CLOCK_ECO_SKEW is the skew that the stage leaves on the core
+# The core tree measured on its routes (flow/clock_eco.tcl): trim buffers of
+# the tree stage that the routes have made needless come out, and trim
+# buffers go ahead of the leaves that route earlier than the tree stage
+# estimated them, with the routes of every other net kept. CLOCK_ECO_SKEW is the skew that the stage leaves on the core
 # tree at the slow corner with the final report's extraction (the kit's
 # maximum rules). The plan's budget is 0.45 ns with sign-off's extraction,
 # which put single sinks of the release layout's first routing up to 0.10 ns
@@ -246,7 +247,7 @@ $(BLOCK_DIR)/clock_eco.def: $(BLOCK_DIR)/clock_eco.key
 	$(call run_layout_script,flow/clock_eco.tcl,INPUT_DB=$(BLOCK_DIR)/route.odb OUTPUT_DB=$(BLOCK_DIR)/clock_eco.odb.new \
 	  OUTPUT_DEF=$@.new SDC_FILE=$(REPO_DIR)/constraints/func.sdc RCX_RULES=$(CLOCK_ECO_RULES) FILL_CELLS="$(FILL_CELLS)" \
 	  SKEW_TARGET=$(CLOCK_ECO_SKEW)) > $(REPORT_DIR)/clock_eco.log 2>&1 || { tail -20 $(REPORT_DIR)/clock_eco.log; exit 1; }
-	grep -E 'FLW-099[0-3]' $(REPORT_DIR)/clock_eco.log | grep -v 'FLW-0992' || true
+	grep -E 'FLW-099[0-5]' $(REPORT_DIR)/clock_eco.log | grep -v 'FLW-0992' || true
 	cp $(BLOCK_DIR)/route.sdc $(BLOCK_DIR)/clock_eco.sdc
 	mv $(BLOCK_DIR)/clock_eco.odb.new $(BLOCK_DIR)/clock_eco.odb
 	mv $@.new $@
