@@ -57,5 +57,8 @@ Record                         Runs
 ``handoff_views_r16.rst``      r16: hand-off SDC, models and abstract
 ``signoff_r19.rst``            r17 to r19: clean sign-off and release of layout r19
 ``eco1.rst``                   ECO 1 on the release 1.1 layout: trial, record and release runs
+``baseline_r20.rst``           r20: release 1.1's flow on the folded RTL
+``clock_tree_release2.rst``    A to J, r21 to r25: core clock tree of release 2.0
+``release2.rst``               r25 against release 1.2: power, clock cells, timing, area
 ``releases.rst``               Releases, their commits, runs and verdicts
 =============================  ===========================================

@@ -44,3 +44,35 @@ Release 1.0's failed own check was ``rc-correlation``: the fast corner was then 
 with a 5% bound on each, which 5 paths missed. From release 1.1 the check judges the specification's measure, the
 200 worst setup paths and total capacitance at both corners, and records the hold paths (Layer RC against sign-off
 extraction at both corners, section 7).
+
+Release 1.2 as its README gave it
+=================================
+
+The README of release 1.2 opened with ECO 1 and listed what stayed open; from release 2.0 that history stands here,
+and the README describes the current release alone. Release 1.2 is release 1.1 with ECO 1, a functional ECO on the
+routed release 1.1 layout: after a fabric reset given in test mode with ``fabric_clk`` stopped, ``in_ready`` rises on
+its own once ``fabric_rst_n`` is high, ``test_mode`` is low and both clocks run, within the bound of the interface
+datasheet, section 6, and with ``core_clk`` stopped as well no stale ingress word is executed and no stale response is
+sent (design review, section 1.4, rows M2 and E4). ECO 1 added 108 cells, removed 124 and rerouted 398 nets, with no
+other cell moved or resized and met5 with via4 untouched (ECO 1 on the release 1.1 layout). At release 1.2 these items
+were open:
+
+- ECO 1 was all-layer: the layout held no spare cells, so no metal-only change was possible. Release 2.0 places them.
+- A core reset given with ``fabric_clk`` stopped is not seen by the fabric side (design review, row H1). Still open.
+- When ``test_mode`` falls just after ``fabric_rst_n`` rises, the reset synchronizer gives one more cycle of fabric
+  reset (row H8). Still open; the ``in_ready`` bound holds.
+- In function mode ``in_ready`` rises three ``fabric_clk`` edges later after a fabric reset than in release 1.1 (row
+  H7). Still so; the datasheet bounds only the falls.
+- Mutants: 28 of 30 caught; the survivors were ``u_ingress_fifo.write_gray`` never reset and the term
+  ``!core_ready_seen`` of the response read clear. Both still survive on the locked bench.
+- The fast corner's 200 worst hold paths missed the project's own 5 % bound on 5 paths in release 1.1 (recorded in
+  every run).
+- The flow's hold repair did not see shift mode's scan input paths, which held sign-off's worst hold path
+  (+0.076 ns, ``scan_in[5]``, shift mode, ``ff_n40C_1v95``). Release 2.0 repairs both modes.
+- The core insertion delay (3.358 ns, 3.457 ns with sign-off's extraction) met its 3.5 ns limit but not the plan's
+  3.2 ns budget. Release 2.0 still misses the budget.
+- The SRAM macros have a typical view only, so timing through them, their power and the drop are estimates. Density
+  decks were not run.
+
+The picture of release 1.2's layout, drawn from the ECO's final DEF of its record run by ``make picture``, is
+``doc/images/saentis_adb_eco1.png``.

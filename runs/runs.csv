@@ -22,3 +22,8 @@ release_1_1,2026-12-21,cd4bfbd,full sign-off with the release bars and own check
 eco1_record,2026-12-21,e754368,full sign-off of ECO 1 and own checks,0.908,0.000,0.076,1,0,781806,53.0
 release_1_2,2026-12-21,6f76a41,release run of ECO 1: full sign-off with the release bars and own checks,0.908,0.000,0.076,1,0,781806,53.0
 r20_baseline,2026-12-21,beb89b0,full sign-off and own checks,1.074,0.000,0.124,4,0,789437,
+r21_release_tree,2026-12-21,d9bded0,sign-off groups before the fault runs,0.934,0.000,0.122,2,0,,
+r22_routed_trims,2026-12-21,459b143,full sign-off and own checks,0.934,0.000,0.122,2,0,736060,
+r23_trim_removal,2026-12-21,459b143+wt,sign-off power and slack,1.004,0.000,0.069,2,0,,
+r24_far_taps_downsized,2026-12-21,459b143+wt,sign-off power slack electrical,0.970,0.000,0.062,2,0,,
+r25_release_layout,2026-12-21,1beb0d7,full sign-off and own checks,1.004,0.000,0.063,2,0,732526,
