@@ -216,9 +216,15 @@ T8     The workload holds ``pix_ready`` at 1, so ``u_cg_held``,            moder
        stay open, and their 103 copies cost 1.189 mW with no saving. The             allowance of 1.0 mW covers the spares' 0.67 mW.                 ``power_mw``
        spare cells take 0.669 mW (0.490 mW in 124 free-running flops),
        not the 0.3 mW that r20's mean flop power gave.
-T9     Run E has 1,453 ``clkbuf_1`` trims (3.33 mW) against r20's 1,211    minor     The plan no longer claims fewer trims. The balancing report     Tree-stage report FLW-0975
-       (3.08 mW), and each macro branch carries one to three.                        gives their count, and the run record their power.
+T9     Run E has 1,453 ``clkbuf_1`` trims (3.33 mW) against r20's 1,211    minor     The plan no longer claims fewer trims at the tree stage. The    Tree-stage report FLW-0975,
+       (3.08 mW), and each macro branch carries one to three.                        balancing report gives their count. After routing, the routed   routed balancing report
+                                                                                     balancing takes out those that the routes made needless (569    FLW-0993 and sign-off
+                                                                                     of 1,490 in r25).                                               ``clock_power_mw`` in r25
 =====  ==================================================================  ========  ==============================================================  ===============================
 
 Rows T1, T3 and T4 changed the tree script before the release layout was built. Row T2 holds for the release tree as
-well, so its budgets are judged on the release layout and not on screening offsets.
+well, so its budgets are judged on the release layout and not on screening offsets. The routed balancing stage
+(Saentis-ADB layout, section 3.2) was added after this review, once the first routing of the release tree (r21) showed
+the spread of row T2, and it had no review of its own. The cases it raises are covered by sign-off of run r25 alone:
+hold at the fast corner after trims are taken out (+0.063 ns in both modes, against +0.122 ns in r21), the slew of the
+inputs that it routes again, and the clock checks.

@@ -12,7 +12,8 @@ Saentis-ADB integration notes
 
 ``saentis_adb`` is one flat hard block with eight SRAM macros inside. It is placed once on the chip. Its ports,
 packets and registers are given in the Saentis-ADB interface datasheet, and its function in the Saentis-ADB
-specification. These notes describe release 1.2, which is release 1.1 with ECO 1 (section 8).
+specification. These notes describe release 2.0, a new layout of release 1.2's function with a new core clock tree,
+spare cells and hold repaired in both modes (section 8).
 
 2 Assumptions to confirm at chip level
 ======================================
@@ -46,23 +47,25 @@ relation between them.
 
 The chip balances the clocks of the DMD formatter and the vision interface to the mean insertion delay of the block's
 clock at the corner it times. The block's constraints count the port budgets from the same mean. The insertion delays
-of run r19 are given below, measured on its final layout with the parasitics that sign-off extracted at each corner and
-without derates (``make clock-latency``). The mean is taken over every flop of the clock, and the last column gives the
-port register farthest from it.
+of layout run r25, the layout of release 2.0, are given below, measured on its final layout with the parasitics that
+sign-off extracted at each corner and without derates (``make clock-latency``). The mean is taken over every flop of
+the clock, and the last column gives the port register farthest from it.
 
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 Clock           Corner          Sinks   Min (ns)   Mean (ns)  Max (ns)   Skew (ns)  Port regs (ns)
 ==============  ==============  ======  =========  =========  =========  =========  ==============
-``core_clk``    ss_100C_1v60    10550   3.070      3.277      3.457      0.386      0.115
-``core_clk``    ff_n40C_1v95    10550   1.125      1.204      1.283      0.158      0.046
-``fabric_clk``  ss_100C_1v60    668     1.327      1.395      1.408      0.081      0.068
-``fabric_clk``  ff_n40C_1v95    668     0.510      0.545      0.553      0.043      0.035
+``core_clk``    ss_100C_1v60    10664   3.006      3.165      3.400      0.394      0.104
+``core_clk``    ff_n40C_1v95    10664   1.067      1.152      1.236      0.169      0.057
+``fabric_clk``  ss_100C_1v60    678     1.422      1.433      1.443      0.021      0.011
+``fabric_clk``  ff_n40C_1v95    678     0.550      0.557      0.562      0.012      0.007
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 
-The ``core_clk`` sinks include the 16 clock pins of the macros. The means equal sign-off's clock arrival figures of
-run r19, which also gives 1.817 ns (``core_clk``) and 0.798 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest
-``core_clk`` sink lies 43 ps inside the 3.5 ns limit with sign-off's extraction, against 142 ps with the flow's own
-(3.358 ns, ``make check_clock``).
+The ``core_clk`` sinks include the 16 clock pins of the macros and 114 spare flops, and the ``fabric_clk`` sinks 10
+spare flops. The means equal sign-off's clock arrival figures of run r25, which also gives 1.747 ns (``core_clk``)
+and 0.817 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest ``core_clk`` sink lies 100 ps inside the 3.5 ns limit
+with sign-off's extraction, against 211 ps with the flow's own (3.289 ns, ``make check_clock``). Against release 1.2
+the mean latency of ``core_clk`` at the slow corner is 0.112 ns earlier and that of ``fabric_clk`` 0.038 ns later,
+so the chip must balance its side of the port paths to the figures above again.
 
 3.2 Resets
 ----------
@@ -95,7 +98,7 @@ core reset must still be given with ``fabric_clk`` running (interface datasheet,
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain crosses a clock domain, so the
 chip may shift them on separate clocks, and no chain needs a lockup latch. In test mode both chip selects of every
 macro are held inactive, and the reset synchronizers pass the reset pins through. The macros are not tested by scan.
-The chains of run r19, as the flow stitched them, are given below.
+The chains of run r25, as the flow stitched them, are given below. They are those of release 1.2.
 
 =======  ===================================  ==============  ===============
 Chains   Ports                                Domain          Flops per chain
@@ -108,10 +111,14 @@ Chains   Ports                                Domain          Flops per chain
 The chains hold 11,202 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1505 cycles
 (75.25 us).
 
-The scan inputs' hold paths are timed in shift mode only, and the flow's hold repair, which times function mode,
-does not see them (Technology set-up for sky130hd, section 4.1). At sign-off they hold the block's smallest hold
-slack, +0.076 ns from ``scan_in[5]`` at ``ff_n40C_1v95`` in the release 1.1 run, against the shift SDC's minimum
-input delay of 0 ns from the reference register. The chip should not bring a scan input earlier than that budget.
+The scan inputs' hold paths are timed in shift mode only. From release 2.0 the flow repairs them too, since its own
+constraints leave the scan enable free and give the scan inputs shift mode's minimum input delays (Saentis-ADB layout,
+section 4). Release 1.2 repaired function mode alone, and its smallest hold slack, +0.076 ns from ``scan_in[5]`` at
+``ff_n40C_1v95``, was positive by chance. The shift SDC's minimum input delay on the scan inputs is 0 ns from the
+reference register, and the chip should not bring a scan input earlier than that budget.
+
+The 124 spare flops are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one leaves it unscanned
+unless the fix also wires it into a chain.
 
 5 Hand-off views
 ================
@@ -187,15 +194,15 @@ arrival at every corner. The SDC is meant for timing the block alone with the ha
 its instance at the chip. With the Liberty models the chip's own SDC constrains the ports and the block's SDC is not
 read.
 
-The reference pins and the clock's arrival there (midway between early and late, with the SDC's derates) are given
-below for the layout of run r19.
+The reference pins and the clock's arrival there (midway between early and late, with the SDC's derates, on the final
+layout with sign-off's SPEF of each corner, read in OpenROAD) are given below for the layout of run r25.
 
-============  ==================================================  ============  ============  ============
-Clock         Reference pin                                       ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-============  ==================================================  ============  ============  ============
-core_clk      ``u_decoder.address[12]$_DFFE_PP_/CLK``             3.305 ns      1.818 ns      1.201 ns
-fabric_clk    ``u_ingress_fifo.storage[1][26]$_DFFE_PP_/CLK``     1.404 ns      0.795 ns      0.542 ns
-============  ==================================================  ============  ============  ============
+==========  ========================================================================  ============  ============  ============
+Clock       Reference pin                                                             ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==========  ========================================================================  ============  ============  ============
+core_clk    ``u_pixel_pipe.u_glare_mask.g_box[4].g_unit.u_box.below[0]$_DFF_P_/CLK``  3.158 ns      1.737 ns      1.147 ns
+fabric_clk  ``u_ingress_fifo.storage[15][2]$_DFFE_PP_/CLK``                           1.433 ns      0.816 ns      0.557 ns
+==========  ========================================================================  ============  ============  ============
 
 In plain OpenSTA, ``check_setup`` lists ``core_rst_n`` and ``fabric_rst_n`` without an input delay, and the first
 stages of the reset synchronizers without a clocked check (two in func, four in shift). Each of them is bounded by
@@ -219,19 +226,19 @@ at the middle to I R / 2 at the far end.
 ---------------
 
 The block's share of the static budget is 2% of the 1.8 V supply on each rail (36 mV), counted inside the block from
-the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r19, as
+the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r25, as
 sign-off measured it with ideal supplies at the 156 points of each rail, is given below.
 
 ======  ========  ==========  ===============  =====================================
 Rail    Drop      Drop (mV)   Share of budget  Worst place (x, y in um)
 ======  ========  ==========  ===============  =====================================
-VDD     0.356%    6.41        18%              ``ctree_hub_7`` (1374.02, 1030.88)
-VSS     0.352%    6.33        18%              a tap cell at (1362.75, 1038.75)
+VDD     0.340%    6.12        17%              ``ctree_node_43`` (1342.28, 922.08)
+VSS     0.343%    6.18        17%              ``ctree_node_102`` (1331.70, 924.80)
 ======  ========  ==========  ===============  =====================================
 
-Sign-off put the block at 159.1 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.1 mW is in the eight
-macros (10.3 mW each, above the 8 mW a macro assumed in section 2) and 46.6 mW in the clock network. The worst drop lies near the middle of
-the core, as far from both strap ends as any point.
+Sign-off put the block at 147.1 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.1 mW is in the eight
+macros (10.3 mW each, above the 8 mW a macro assumed in section 2) and 34.0 mW in the clock network. The worst drop lies
+near the middle of the core, among the top-level clock buffers, as far from both strap ends as any point.
 
 7 Estimates
 ===========
@@ -249,38 +256,29 @@ Latency at the macro clock pins    The typical view's pin capacitance at both co
 Timing views' arcs through macros  The same typical view (section 5)
 =================================  ======================================================================
 
-8 Changes from release 1.1
+8 Changes from release 1.2
 ==========================
 
-Release 1.2 is ECO 1 on the release 1.1 layout: the ports, pins, outline, placement of every other cell, the clock tree
-(one fabric sink replaced in its place) and met5 are unchanged. The changes seen at the ports are listed below.
-
-=========================================  ===================================  ===================================
-Behaviour                                  Release 1.1                          Release 1.2
-=========================================  ===================================  ===================================
-``in_ready`` after a fabric reset in test  Low until a fabric reset with the    Rises on its own, within the bound
-mode with ``fabric_clk`` stopped           clock running                        of the datasheet, section 6
-The same with ``core_clk`` stopped too     Stale ingress words could execute,   Both FIFOs flushed, nothing stale
-                                           stale responses could leave
-``in_ready`` after a fabric reset in       Sixth ``fabric_clk`` edge after the  Ninth edge, the round trip of the
-function mode                              release                              handshake added
-=========================================  ===================================  ===================================
-
-The timing figures of the two releases are compared below.
+Release 2.0 has release 1.2's function, ports, pins, outline, macro places and supply straps; the RTL holds ECO 1
+instead of applying it as a patch. Every standard cell was placed and routed again, the core clock tree is new, 118
+clusters of spare cells stand in the layout, and the flow repairs hold in shift mode too (Saentis-ADB layout, sections
+2.1, 3 and 4). Nothing changes at the ports' behaviour. The figures that the chip reads are compared below.
 
 =================================  =====================  =====================
-Figure                             Release 1.1            Release 1.2
+Figure                             Release 1.2            Release 2.0
 =================================  =====================  =====================
-Setup slack, ss_100C_1v60          +0.908 ns              +0.908 ns
-Hold slack, ff_n40C_1v95           +0.076 ns (shift)      +0.076 ns (shift)
-``core_clk`` mean latency, ss      3.277 ns               3.277 ns
-``fabric_clk`` mean latency, ss    1.397 ns               1.397 ns
-Core clock skew (sign-off)         0.386 ns               0.386 ns
-Power, typical                     159.1 mW               159.4 mW
-Static drop, worst rail            0.356 %                0.357 %
-Hand-off models against timing     within 4.1 ps          within 4.1 ps
+Setup slack, ss_100C_1v60          +0.908 ns              +1.004 ns
+Hold slack, ff_n40C_1v95           +0.076 ns (shift)      +0.063 ns (both modes)
+``core_clk`` mean latency, ss      3.277 ns               3.165 ns
+``core_clk`` mean latency, ff      1.204 ns               1.152 ns
+``fabric_clk`` mean latency, ss    1.395 ns               1.433 ns
+``fabric_clk`` mean latency, ff    0.545 ns               0.557 ns
+Core clock skew (sign-off)         0.386 ns               0.394 ns
+Power, typical                     159.4 mW               147.1 mW
+Clock network, typical             46.6 mW                34.0 mW
+Static drop, worst rail            0.357 %                0.343 %
 =================================  =====================  =====================
 
-The release 1.2 figures come from its record run (run record ECO 1 on the release 1.1 layout, section 4); its release
-run from commit 6f76a41 gave the same figures (section 7 of that record). The ports' budgets, the pins and the
-hand-off views' interfaces are unchanged.
+The release 2.0 figures come from its record run, layout run r25 (run record Release 2.0 against release 1.2). The
+hand-off views keep their interfaces; the clock latencies, the reference pins and the timing models' arcs are new, so
+the chip reads the views of release 2.0 and balances its clocks to section 3.1 again.
