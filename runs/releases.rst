@@ -26,6 +26,8 @@ Release  Commit    Run                                   Sign-off command       
 1.2      6f76a41   release run of ECO 1 on the layout    SIGNOFF PASS, 32 passed      8 passed, 0 failed  yes
                    of r19 (ECO 1 on the release 1.1
                    layout, section 7)
+2.0      7b5ba04   release run of layout r25 (Release    SIGNOFF PASS, 31 passed      8 passed, 2 failed  no
+                   2.0 against release 1.2)
 =======  ========  ====================================  ===========================  ==================  ==========
 
 Release 1.2 is ECO 1 on the release 1.1 layout, judged by the configuration ``saentis_adb_eco1``. Its record run
@@ -34,6 +36,15 @@ passing. Its release run, ``make release`` from a clean clone of 6f76a41 on 2026
 layout to r19's final DEF, ran ECO 1, and compared the figures with those rows (record, 22 of 22 items passed). It
 gave ``SIGNOFF PASS saentis_adb_eco1: 32 passed; not applicable: rebuilt, levels`` and ``own checks: 8 passed, 0
 failed``. The tag v1.2 is on 6f76a41. Release 1.1 keeps its verdict and stays buildable from cd4bfbd.
+
+Release 2.0 is a new layout of release 1.2's function, laid out as run r25. Its record run (commit 1beb0d7) wrote the
+rows of ``saentis_adb`` in ``runs/signoff.csv`` and gave ``SIGNOFF PASS saentis_adb: 30 passed`` with both power goals
+met. Its release run, ``make release`` from a clean clone of 7b5ba04 with an empty build folder on eight threads on
+2026-12-21 (57 minutes), built a final DEF equal byte for byte to the record run's and gave ``SIGNOFF PASS
+saentis_adb: 31 passed; not applicable: frozen, rebuilt, levels``, its record check passing 22 of 22 items, and ``own
+checks: 8 passed, 2 failed``. The two failures are the own checks ``insertion-budget`` (3.400 ns against the plan's
+3.2 ns) and ``rc-correlation`` (199 of the fast corner's 200 worst setup paths within 5 %), both listed in
+``signoff/pending``, so release 2.0 is not signed off on them. The tag v2.0 is on 7b5ba04.
 
 From release 2.0 the RTL and the bench hold ECO 1, and the checked-in lock holds that folded design. Release 1.2
 keeps its verdict and stays buildable: ``make release`` from a clean clone of 6f76a41 (tag v1.2) builds it as before.

@@ -27,3 +27,4 @@ r22_routed_trims,2026-12-21,459b143,full sign-off and own checks,0.934,0.000,0.1
 r23_trim_removal,2026-12-21,459b143+wt,sign-off power and slack,1.004,0.000,0.069,2,0,,
 r24_far_taps_downsized,2026-12-21,459b143+wt,sign-off power slack electrical,0.970,0.000,0.062,2,0,,
 r25_release_layout,2026-12-21,1beb0d7,full sign-off and own checks,1.004,0.000,0.063,2,0,732526,
+release_2_0,2026-12-21,7b5ba04,release run: full sign-off with the release bars and own checks,1.004,0.000,0.063,2,0,732526,

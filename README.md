@@ -11,10 +11,12 @@ macros, closed at 80 MHz.
 
 ## Targets and results
 
-The table below sets the targets against the record run of release 2.0, layout run r25: `make signoff
-SIGNOFF_FLAGS=--record` from commit 1beb0d7 with an empty build folder, on eight threads, which gave `SIGNOFF PASS
-saentis_adb: 30 passed` and wrote the rows of `saentis_adb` in runs/signoff.csv. Figures marked CI come from `make ci`.
-Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are estimates.
+The table below sets the targets against the release run of release 2.0: `make release` from a clean clone of the
+release commit 7b5ba04 (tag v2.0) with an empty build folder, on eight threads, which rebuilt layout run r25 byte for
+byte, gave `SIGNOFF PASS saentis_adb: 31 passed` with the release bars against the rows of `saentis_adb` in
+runs/signoff.csv (written by the record run of 1beb0d7), and ran the own checks on the same layout. Figures marked CI
+come from `make ci`. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are
+estimates.
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
@@ -51,19 +53,18 @@ mode's paths as well as function mode's. The layout document gives the tree's pl
 and the run record Core clock tree of release 2.0 the runs that decided them. Earlier releases and what they left
 open are in the run record Releases.
 
-Release 2.0 is **not signed off**. Its record run gave SIGNOFF PASS on `saentis_adb`, with both power goals met, and
-8 of its 10 own checks passed. Two own checks fail, and both stand in signoff/pending, so the release run's bars, which
-allow nothing open, fail on them alone:
+Release 2.0 is **not signed off**. Its release run gave SIGNOFF PASS on `saentis_adb` with the release bars, both
+power goals met, and `own checks: 8 passed, 2 failed`. The two own checks that fail stand in signoff/pending, and the
+release is not signed off on them alone:
 
 - `insertion-budget`: the core's latest sink comes at 3.400 ns against the plan's 3.2 ns budget (the 3.5 ns limit
   holds). The tree's median sink is at 3.17 ns, so no balancing brings the latest near 3.2 ns; ten screening runs and
   five routed runs are recorded in the run record Core clock tree of release 2.0.
 - `rc-correlation`: at the fast corner one of the 200 worst setup paths, an SRAM read path of 0.669 ns, differs by
   +5.23 % (35 ps) between the technology set-up's layer RC and sign-off's extraction. The set-up stays unchanged in
-  release 2.0, as the next block adopts it.
+  release 2.0, as the next block adopts it. The cause was not traced to the path's nets.
 
-The release run from a clean clone of the release commit has not been run yet; its result will be recorded here and
-in the run record Releases.
+The run is recorded in the run records Releases and Release 2.0 against release 1.2.
 
 Closed in release 2.0: the clock network's power (46.64 mW in release 1.2, goal 35.0 mW), the plan's skew budget
 (0.45 ns), spare cells for metal-only fixes (none in release 1.2), and hold repair in shift mode (release 1.2's worst
