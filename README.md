@@ -88,6 +88,8 @@ Open:
   the routed clock balancing runs after global routing and its effect on hold was not traced path by path.
 - The routed clock balancing stage was added after the tree's review and has had no review of its own; sign-off of
   r25 covers its hold, slew and clock checks.
+- The fast corner's 200 worst hold paths, which the RC correlation records beyond the specification's measure, have
+  199 within the project's own 5 % bound (worst -5.11 %, 14 ps on a 0.274 ns chain path).
 - The SRAM macros have a typical view only, so timing through them, their power and the drop are estimates. Density
   decks were not run. The fault commands run without CPU pinning.
 
