@@ -67,6 +67,7 @@ export POST_FLOORPLAN_TCL  = $(REPO_DIR)/flow/scan_swap.tcl
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/spare_cells.tcl
+export SPARE_SITES         = $(REPO_DIR)/flow/spare_sites.tsv
 export PRE_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/supplies.tcl
 export SCAN_CHAINS_FILE    = $(BLOCK_DIR)/scan_chains.tsv

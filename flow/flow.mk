@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SRAM_RUN_LEF) $(LAYOUT_INPUTS) \
                    scan_swap.tcl write_def.tcl)
 
 PLACE_INPUTS  := $(BLOCK_DIR)/floorplan.odb $(LAYOUT_INPUTS) $(REPO_DIR)/constraints/shift.sdc \
-                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl spare_cells.tcl buffer_tree.tcl \
+                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl capture_place.tcl spare_cells.tcl spare_sites.tsv buffer_tree.tcl \
                    repair_place.tcl padding.tcl supplies.tcl check_placed.tcl)
 
 CTS_INPUTS    := $(BLOCK_DIR)/place.odb $(LAYOUT_INPUTS) \
@@ -287,8 +287,10 @@ equivalence: $(BLOCK_DIR)/place.def
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
-# The placed block against the floorplan, scan and spare cell targets, and
-# the kept bad cases, which the same check must refuse.
+# The placed block against the floorplan, scan, read data capture and spare
+# cell targets, and the kept bad cases, which the same check must refuse. The
+# floorplan case must be refused on a capture flop far from its pin, among
+# its other faults.
 CHECK_FLOORPLAN = openroad -exit $(REPO_DIR)/scripts/check_floorplan.tcl
 
 # The spares case holds one cluster of two flops and three gates beside the
@@ -304,12 +306,22 @@ SPARE_CASE_FAULTS := 'registers over 150 um from a spare cluster: 1 of 3' \
                      'spare flop spare_0_flop_1 is in 1 chains' \
                      'spare gate spare_0_inv_0 has A not tied low'
 
+# The spare cluster sites that placement keeps (flow/spare_sites.tsv), from
+# a placed layout: SPARE_SITES_DEF, named in the file as SPARE_SITES_SOURCE.
+SPARE_SITES_DEF    ?= $(BLOCK_DIR)/place.def
+SPARE_SITES_SOURCE ?= $(notdir $(SPARE_SITES_DEF))
+
+.PHONY: spare-sites
+spare-sites:
+	$(PYTHON) $(REPO_DIR)/scripts/spare_sites.py --def $(SPARE_SITES_DEF) --lef $(STD_LEF) \
+	  --source "$(SPARE_SITES_SOURCE)" --out $(REPO_DIR)/flow/spare_sites.tsv
+
 .PHONY: check_floorplan check_floorplan_case
 check_floorplan: $(BLOCK_DIR)/place.def
 	PLACED_DEF=$(BLOCK_DIR)/place.def SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.tsv \
 	SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt FLOW_CONFIG=$(REPO_DIR)/flow/config.mk \
 	$(CHECK_FLOORPLAN) > $(REPORT_DIR)/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E '^(FAULT|outline|spares|FLOORPLAN)' $(REPORT_DIR)/check_floorplan.txt; exit $$status
+	  status=$$?; grep -E '^(FAULT|outline|capture|spares|FLOORPLAN)' $(REPORT_DIR)/check_floorplan.txt; exit $$status
 
 check_floorplan_case:
 	@case=$(REPO_DIR)/tests/cases/floorplan_bad; \
@@ -317,7 +329,9 @@ check_floorplan_case:
 	SYNTH_AREA=$$case/synth_area.txt FLOW_CONFIG=$$case/config.mk \
 	$(CHECK_FLOORPLAN) > $(BLOCK_DIR)/check_floorplan_case.txt 2>&1; \
 	  status=$$?; grep -c '^FAULT' $(BLOCK_DIR)/check_floorplan_case.txt; \
-	  if [ $$status -eq 1 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_floorplan_case.txt; then \
+	  grep '^FAULT read data capture' $(BLOCK_DIR)/check_floorplan_case.txt || echo "missing: FAULT read data capture"; \
+	  if [ $$status -eq 1 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_floorplan_case.txt \
+	     && grep -q '^FAULT read data capture flops over 30 um from their pins: 1, ' $(BLOCK_DIR)/check_floorplan_case.txt; then \
 	    echo "bad floorplan case refused, as it must be"; else echo "bad floorplan case passed"; exit 1; fi
 	@case=$(REPO_DIR)/tests/cases/spares_bad; \
 	PLACED_DEF=$$case/place.def SCAN_CHAINS=$$case/scan_chains.tsv \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# macro_place.tcl  Bank placement, channel blockages and capture bands
+# macro_place.tcl  Bank placement and channel blockages
 # ----------------------------------------------------------------------------
 source $::env(REPO_DIR)/flow/plan.tcl
 
@@ -70,84 +70,3 @@ foreach {soft gap} $mouths {
 # bank along the channel and overflowed its vertical tracks.
 add_blockage $block $dbu 0 $core_left $core_bottom $west_left $core_top
 add_blockage $block $dbu 0 $east_right $core_bottom $core_right $core_top
-
-# ----------------------------------------------------------------------------
-# Read data capture next to the pins
-# ----------------------------------------------------------------------------
-# The read data pins drive at most 27.6 fF, so the flops that capture them,
-# with the enable multiplexers before them, are held in a band along the
-# bank edge that carries the pins: in a P1 gap for port 1, and in a P0 gap
-# or end channel for port 0. Each band takes at most half of its gap.
-set halo       2.0
-set band_depth 24.0
-set row_height 2.72
-set margin     10.0
-
-# The space from a macro edge to the next macro or the core edge, upwards or
-# downwards, across the macro's width.
-proc free_space {block dbu box upward core} {
-  set space [expr {$upward ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
-    set other [$inst getBBox]
-    if {[$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax]} continue
-    set gap [expr {$upward ? [$other yMin] - [$box yMax] : [$box yMin] - [$other yMax]}]
-    if {$gap >= 0 && $gap < $space} { set space $gap }
-  }
-  expr {$space / double($dbu)}
-}
-
-dict for {index inst} $banks {
-  set box [$inst getBBox]
-  foreach port {0 1} {
-    set pins {}
-    set xs {}
-    foreach iterm [$inst getITerms] {
-      if {![string match "dout${port}\\\[*" [[$iterm getMTerm] getName]]} continue
-      lappend pins $iterm
-      set pin_box [$iterm getBBox]
-      lappend xs [$pin_box xMin] [$pin_box xMax]
-      set upward [expr {[$pin_box yMax] >= [$box yMax]}]
-    }
-
-    # Capture cells: the loads of the pins, and the flops behind any gate there
-    set members {}
-    foreach iterm $pins {
-      if {[$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} continue
-        set cell [$load getInst]
-        dict set members [$cell getName] $cell
-        if {[string match *__sdf* [[$cell getMaster] getName]]} continue
-        foreach output [$cell getITerms] {
-          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-          foreach next [[$output getNet] getITerms] {
-            if {[$next isInputSignal] && [string match *__sdf* [[[$next getInst] getMaster] getName]]} {
-              dict set members [[$next getInst] getName] [$next getInst]
-            }
-          }
-        }
-      }
-    }
-    if {![dict size $members]} continue
-
-    set depth [expr {min($band_depth, [free_space $block $dbu $box $upward $core] / 2.0 - $halo)}]
-    set x1 [expr {[tcl::mathfunc::min {*}$xs] / $dbu - $margin}]
-    set x2 [expr {[tcl::mathfunc::max {*}$xs] / $dbu + $margin}]
-    if {$upward} {
-      set y1 [expr {[$box yMax] / $dbu + $halo}]
-      set y2 [expr {$y1 + $depth}]
-    } else {
-      set y2 [expr {[$box yMin] / $dbu - $halo}]
-      set y1 [expr {$y2 - $depth}]
-    }
-    set region [odb::dbRegion_create $block "bank${index}_port${port}_capture"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-    set group [odb::dbGroup_create $region "bank${index}_port${port}_capture"]
-    foreach cell [dict values $members] { $group addInst $cell }
-    puts [format "bank %d port %d  %3d capture cells in %.1f %.1f %.1f %.1f" \
-      $index $port [dict size $members] $x1 $y1 $x2 $y2]
-  }
-}

@@ -19,7 +19,9 @@ proc rebuild_port_tree {port leaf_cell upper_cell leaf_limit upper_limit span_um
   set root  [[$block findBTerm $port] getNet]
   set stem  [tree_stem $port]
 
-  # The loads below the old tree, and the tree's own cells and nets
+  # The loads below the old tree, and the tree's own cells and nets. A
+  # buffer that placement repair put on the port's own net, which the tree
+  # does not keep from repair, counts as a cell of the old tree.
   set loads {}
   set old_cells {}
   set nets [list $root]
@@ -29,7 +31,8 @@ proc rebuild_port_tree {port leaf_cell upper_cell leaf_limit upper_limit span_um
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match ${stem}_tree_* [$inst getName]]} {
+      if {[string match ${stem}_tree_* [$inst getName]]
+          || ($net eq $root && [regexp {__(clk)?buf(buf)?_\d+$} [[$inst getMaster] getName]])} {
         lappend old_cells $inst
         lappend nets [[$inst findITerm X] getNet]
       } else {

@@ -8,6 +8,12 @@
 
 source $::env(REPO_DIR)/flow/buffer_tree.tcl
 
+# The read data capture cells go beside their macro pins first, held there
+# through global placement, so that the chains are stitched over their
+# final places (flow/capture_place.tcl).
+source $::env(REPO_DIR)/flow/capture_place.tcl
+capture_place FIRM
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

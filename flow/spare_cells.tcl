@@ -5,6 +5,11 @@
 # the stitching never sees the spare flops and legalization places the
 # spares with everything else.
 
+# The read data capture cells, held through global placement, are handed
+# to legalization with the rest (flow/capture_place.tcl).
+source $::env(REPO_DIR)/flow/capture_place.tcl
+capture_release
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -94,35 +99,52 @@ proc nearest_register {registers x y} {
   list {*}$best $best_distance
 }
 
-# Sites are {x y kind flop_domains}.
+# Sites are {x y kind flop_domains}. SPARE_SITES names the sites of the
+# layout before, written by scripts/spare_sites.py, so that a new layout
+# revision keeps its spares; the filling below adds clusters where its
+# registers have moved out of their reach.
 set reach [expr {$reach_um * $dbu}]
 set sites {}
-foreach unit $units {
-  set points [dict get $unit_cells $unit]
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
-  lappend sites [list {*}[lrange [nearest_register $registers $x $y] 0 1] unit {core core fabric fabric}]
-}
-
-# A grid over the core, each point moved to its nearest register and
-# dropped where none lies within half a pitch. The flop takes the clock of
-# most registers within reach.
-set pitch [expr {$grid_pitch_um * $dbu}]
-set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / $pitch))}]
-set rows    [expr {int(ceil(([$core yMax] - [$core yMin]) / $pitch))}]
-set step_x  [expr {([$core xMax] - [$core xMin]) / double($columns)}]
-set step_y  [expr {([$core yMax] - [$core yMin]) / double($rows)}]
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {[$core xMin] + ($column + 0.5) * $step_x}]
-    set y [expr {[$core yMin] + ($row + 0.5) * $step_y}]
-    lassign [nearest_register $registers $x $y] site_x site_y distance
-    if {$distance > $pitch / 2} continue
-    set votes {core 0 fabric 0}
-    foreach {register_x register_y domain} $registers {
-      if {hypot($site_x - $register_x, $site_y - $register_y) <= $reach} { dict incr votes $domain }
+if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
+  set stream [open $::env(SPARE_SITES)]
+  while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || [string match cluster* $line] || [string trim $line] eq ""} continue
+    lassign [split $line "\t"] cluster x_um y_um kind flops
+    if {$kind ni {unit grid} || ![string is double -strict $x_um] || ![string is double -strict $y_um]} {
+      utl::error FLW 945 "Unreadable line in $::env(SPARE_SITES): $line"
     }
-    lappend sites [list $site_x $site_y grid [expr {[dict get $votes fabric] > [dict get $votes core] ? "fabric" : "core"}]]
+    lappend sites [list [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}] $kind [split $flops ,]]
+  }
+  close $stream
+  if {![llength $sites]} { utl::error FLW 945 "$::env(SPARE_SITES) holds no site." }
+} else {
+  foreach unit $units {
+    set points [dict get $unit_cells $unit]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+    lappend sites [list {*}[lrange [nearest_register $registers $x $y] 0 1] unit {core core fabric fabric}]
+  }
+
+  # A grid over the core, each point moved to its nearest register and
+  # dropped where none lies within half a pitch. The flop takes the clock of
+  # most registers within reach.
+  set pitch [expr {$grid_pitch_um * $dbu}]
+  set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / $pitch))}]
+  set rows    [expr {int(ceil(([$core yMax] - [$core yMin]) / $pitch))}]
+  set step_x  [expr {([$core xMax] - [$core xMin]) / double($columns)}]
+  set step_y  [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x [expr {[$core xMin] + ($column + 0.5) * $step_x}]
+      set y [expr {[$core yMin] + ($row + 0.5) * $step_y}]
+      lassign [nearest_register $registers $x $y] site_x site_y distance
+      if {$distance > $pitch / 2} continue
+      set votes {core 0 fabric 0}
+      foreach {register_x register_y domain} $registers {
+        if {hypot($site_x - $register_x, $site_y - $register_y) <= $reach} { dict incr votes $domain }
+      }
+      lappend sites [list $site_x $site_y grid [expr {[dict get $votes fabric] > [dict get $votes core] ? "fabric" : "core"}]]
+    }
   }
 }
 

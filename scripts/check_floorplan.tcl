@@ -31,6 +31,7 @@ set spare_unit_flops   4
 set spare_unit_gates   8
 set spare_reach        150.0
 set spare_area_share   0.02
+set capture_reach      30.0
 
 set pin_sides {
   north {in_* rsp_* fabric_clk fabric_rst_n}
@@ -208,6 +209,69 @@ foreach row [$block getRows] {
 }
 if {[llength $covered_rows]} {
   fault "[lindex $covered_rows 0] and [expr {[llength $covered_rows] - 1}] more rows run under hard blockages"
+}
+
+# ----------------------------------------------------------------------------
+# Read data capture
+# ----------------------------------------------------------------------------
+# The specification registers macro read data at once, and the read data
+# pins drive at most 27.6 fF, so the flop that captures each pin must stand
+# within capture_reach um of it, from the pin's centre to the flop's centre
+# along x and y. The flop is found through the pin's net: its loads, and
+# through at most three buffers or gates to a flop's D pin. The flow sets
+# the capture cells in the two rows past the macro halo, centred on the pin
+# (9 um across and 7 um along the edge at most), and legalization around
+# the taps, 14 um apart, may move them by up to one tap pitch.
+proc capture_flops {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(s|e|se)?df} $master]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { lappend flops $inst }
+      continue
+    }
+    if {$depth == 0 || [[$inst getMaster] getType] ne "CORE"} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend flops {*}[capture_flops [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  lsort -unique $flops
+}
+
+set capture_pins 0
+set capture_far {}
+set capture_worst 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^dout\d+\[\d+\]$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    incr capture_pins
+    set flops [capture_flops [$iterm getNet] 3]
+    if {![llength $flops]} {
+      fault "read data pin $pin drives no capture flop"
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $pin_x)
+                        + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $pin_y)}]
+      set capture_worst [expr {max($capture_worst, $distance)}]
+      if {$distance > $capture_reach} { lappend capture_far [list $distance [$flop getName] $pin] }
+    }
+  }
+}
+if {[llength $capture_far]} {
+  lassign [lindex [lsort -real -decreasing -index 0 $capture_far] 0] distance name pin
+  fault [format "read data capture flops over %.0f um from their pins: %d, worst %.1f um (%s from %s)" \
+    $capture_reach [llength $capture_far] $distance $name $pin]
 }
 
 # ----------------------------------------------------------------------------
@@ -545,6 +609,7 @@ if {$spare_share > $spare_area_share} {
 foreach text $faults { puts "FAULT $text" }
 puts [format "outline %.2f x %.2f um, aspect %.4f, starting utilization %.2f %%, chains %s" \
   $core_width $core_height $aspect [expr {100 * $utilization}] [lmap {chain members} $chains { llength $members }]]
+puts [format "capture %d read data pins, farthest capture flop %.1f um" $capture_pins $capture_worst]
 puts [format "spares %d clusters, %d flops, %d gates, %.0f of %.0f um2 (%.2f %%), farthest register %.1f um (%.1f um to a flop of its clock), within %.0f um: %s" \
   [dict size $clusters] [llength $spare_flops] [llength $spare_gates] $spare_area $cell_area [expr {100 * $spare_share}] \
   [dict get $farthest any] [dict get $farthest own] $spare_unit_reach [join $beside ", "]]
