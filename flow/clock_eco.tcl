@@ -1,25 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_eco.tcl  Core clock balancing on the routed layout
 # ----------------------------------------------------------------------------
-# The tree stage balances the core tree on the placement estimate, which is
-# right on average but puts single branches up to 0.28 ns away from where
-# their routes come out. This stage measures the routed tree with the final
-# report's extraction at the slow corner, without derates, and sets a floor
-# SKEW_TARGET below the latest sink. It then
-# - takes out a trim buffer of the tree stage wherever every sink below it
-#   stays on or above the floor without it, since the routes have given that
-#   branch the delay that the trim was to add, and
-# - puts a trim buffer ahead of each leaf whose earliest sink lies under the
-#   floor, as long as the leaf's latest sink stays a trim step before the
-#   tree's latest.
-# Each round routes the changed nets, extracts again and measures again.
-# Taking trims out never makes the latest sink later, so the floor can only
-# come down from round to round, and a sink once above it stays above it.
-# Only new cells move; every other net's route stays.
-#
-# Environment: INPUT_DB, OUTPUT_DB, OUTPUT_DEF, SDC_FILE, RCX_RULES,
-# FILL_CELLS, STD_LIB, SRAM_LIB, REPO_DIR, and SKEW_TARGET (ns).
-
 set skew_target [expr {double($::env(SKEW_TARGET))}]
 set trim_cell   sky130_fd_sc_hd__clkbuf_1
 # The slowest trim step, a clkbuf_1 ahead of a leaf at the slow corner

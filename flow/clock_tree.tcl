@@ -39,6 +39,7 @@ set raised_limit    5
 set raised_span_um  120.0
 set far_um          1000.0
 set far_pair_um     150.0
+set far_repeat_um   1800.0
 set halo_um         3.0
 
 # ----------------------------------------------------------------------------
@@ -449,8 +450,20 @@ proc build_node {items level name} {
         lappend near $pin
       }
     }
+    # A far group past far_repeat_um gets a repeater half way. A single
+    # wire of 2.2 mm to a tap at a die corner came to 0.76 ns of slew at
+    # sign-off, over the 0.75 ns limit.
+    set far_index 0
     foreach group [expr {[llength $far] ? [split_by_location $far 2 [expr {round($::far_pair_um * $dbu)}]] : {}}] {
-      lappend inputs [list {*}[centroid $group] [llength $group] [lmap pin $group { lindex $pin 3 }]]
+      lassign [centroid $group] x y
+      set iterms [lmap pin $group { lindex $pin 3 }]
+      if {abs($x - $tree_x) + abs($y - $tree_y) > $::far_repeat_um * $dbu} {
+        set repeater [new_buffer $tree_cell ${name}_far_$far_index [expr {($x + $tree_x) / 2}] [expr {($y + $tree_y) / 2}]]
+        attach $iterms [output_net $repeater]
+        set iterms [list [$repeater findITerm A]]
+        incr far_index
+      }
+      lappend inputs [list $x $y [llength $group] $iterms]
     }
     set pins $near
     if {![llength $pins]} { return $inputs }
