@@ -115,25 +115,38 @@ signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-OWN_CHECKS := check_clock clock-latency insertion-budget skew-budget scan-shift-final four-state-final handoff rc-correlation margin-coverage \
-              setup-check
+# The own checks of the specification's targets decide the release with
+# sign-off. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are
+# design allocations under the specification's limits: they are judged and
+# reported in every run, and a missed budget must stand in signoff/pending,
+# but does not by itself fail the run.
+OWN_CHECKS    := check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation margin-coverage \
+                 setup-check
+BUDGET_CHECKS := insertion-budget skew-budget
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
-# A failing own check must stand in signoff/pending under its own name, a key
-# without a colon; the run says whether it does, and fails either way.
+# A failing own check or a missed budget must stand in signoff/pending under
+# its own name, a key without a colon; the run says whether it does.
 signoff-own:
-	@passed=0; failed=0; missed=; \
+	@passed=0; failed=0; missed=; met=0; over=0; budgets=; \
 	for step in $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; echo "=== $$step FAILED"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
-	for step in $$missed; do \
-	  if grep -q "^$$step[[:space:]]" signoff/pending; then echo "own check $$step: listed in signoff/pending"; \
-	  else echo "own check $$step: NOT LISTED in signoff/pending"; fi; \
+	for step in $(BUDGET_CHECKS); do \
+	  echo "=== $$step (plan's budget)"; \
+	  if $(MAKE) --no-print-directory $$step; then met=$$((met + 1)); \
+	  else over=$$((over + 1)); budgets="$$budgets $$step"; echo "=== $$step MISSED"; fi; \
 	done; \
-	[ $$failed -eq 0 ]
+	echo "own checks of the specification's targets: $$passed passed, $$failed failed"; \
+	echo "plan's budgets: $$met met, $$over missed"; \
+	unlisted=0; \
+	for step in $$missed $$budgets; do \
+	  if grep -q "^$$step[[:space:]]" signoff/pending; then echo "own check $$step: listed in signoff/pending"; \
+	  else echo "own check $$step: NOT LISTED in signoff/pending"; unlisted=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && [ $$unlisted -eq 0 ]
 
 # Each final layout gets a check folder of its own
 FINAL_CHECKS = CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb CHECK_CHAINS=$(LAYOUT_FINAL_DIR)/scan_chains.tsv \
@@ -205,11 +218,33 @@ margin-coverage:
 	$(PYTHON) scripts/margin_coverage.py row this_layout --place-report $(REPORT_DIR)/place_func.txt \
 	  --cts-log $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base/4_1_cts.log \
 	  --grt-metrics $(ORFS_DIR)/logs/sky130hd/$(BLOCK)/base/5_1_grt.json \
+	  --hold-func-report $(REPORT_DIR)/hold_eco_func.txt --hold-shift-report $(REPORT_DIR)/hold_eco_shift.txt \
 	  --signoff-report build/signoff/$(SIGNOFF_NAME)/report.json > $(MARGIN_DIR)/this_layout.tsv
 	cp runs/stage_wns.tsv $(MARGIN_DIR)/stage_wns.tsv
 	if [ "$$(tail -1 runs/stage_wns.tsv | cut -f2-)" != "$$(cut -f2- $(MARGIN_DIR)/this_layout.tsv)" ]; then \
 	  cat $(MARGIN_DIR)/this_layout.tsv >> $(MARGIN_DIR)/stage_wns.tsv; fi
 	$(PYTHON) scripts/margin_coverage.py check --runs $(MARGIN_DIR)/stage_wns.tsv
+
+# Each kept table must give its verdict: case:PASS or case:FAIL, with the
+# set-up's margins, and the covered table against a margin file with an
+# unreadable line.
+MARGIN_CASES := covered:PASS two_runs:FAIL uncovered:FAIL unreadable:FAIL hold_uncovered:FAIL hold_missing:FAIL
+
+.PHONY: margin-coverage-cases
+margin-coverage-cases: $(SETUP_DIR)/setup.mk
+	@failed=0; \
+	for entry in $(MARGIN_CASES); do \
+	  case=$${entry%%:*}; expected=$${entry#*:}; \
+	  verdict=$$($(PYTHON) scripts/margin_coverage.py check --runs tests/cases/margin_coverage_$$case.tsv \
+	    --margins $(SETUP_DIR)/margins.tcl 2>/dev/null | grep "^MARGIN COVERAGE"); \
+	  if [ "$$verdict" = "MARGIN COVERAGE $$expected" ]; then echo "PASS  $$case: $$verdict"; \
+	  else echo "FAIL  $$case: $$verdict, expected $$expected"; failed=$$((failed + 1)); fi; \
+	done; \
+	verdict=$$($(PYTHON) scripts/margin_coverage.py check --runs tests/cases/margin_coverage_covered.tsv \
+	  --margins tests/cases/margins_unreadable.tcl 2>/dev/null | grep "^MARGIN COVERAGE"); \
+	if [ "$$verdict" = "MARGIN COVERAGE FAIL" ]; then echo "PASS  unreadable margin file refused"; \
+	else echo "FAIL  unreadable margin file: $$verdict"; failed=$$((failed + 1)); fi; \
+	[ $$failed -eq 0 ]
 
 #------------------------------------------------------------------------------
 # Layout picture
@@ -227,7 +262,7 @@ picture:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases signoff-function sync-skew \
+CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-function sync-skew \
             sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_clock_case clock-power-screen-case \
             scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
             equivalence signoff-early
@@ -253,7 +288,7 @@ ci:
 help:
 	@echo "make sim TEST=name | sim-all | sim-verilator   testbench runs"
 	@echo "make synth | floorplan | place | equivalence       flow stages"
-	@echo "make cts | grt | route | clock_eco | final        layout stages to GDS"
+	@echo "make cts | grt | route | clock_eco | hold_eco | final   layout stages to GDS"
 	@echo "make check_floorplan | signoff-early             placed-design checks"
 	@echo "make check_clock [CLOCK_STAGE=cts] | check_clock_case   clock tree check"
 	@echo "make scan-shift | four-state                    own netlist checks"

@@ -73,13 +73,17 @@ ROUTE_INPUTS  := $(BLOCK_DIR)/grt.odb $(BLOCK_DIR)/grt.sdc $(LAYOUT_INPUTS) \
 CLOCK_ECO_INPUTS := $(BLOCK_DIR)/route.odb $(BLOCK_DIR)/route.sdc $(LAYOUT_INPUTS) $(REPO_DIR)/constraints/func.sdc \
                  $(addprefix $(REPO_DIR)/flow/,padding.tcl clock_eco.tcl)
 
-FINAL_INPUTS  := $(BLOCK_DIR)/clock_eco.odb $(BLOCK_DIR)/clock_eco.sdc $(LAYOUT_INPUTS) \
+HOLD_ECO_INPUTS := $(BLOCK_DIR)/clock_eco.odb $(BLOCK_DIR)/clock_eco.sdc $(LAYOUT_INPUTS) \
+                 $(addprefix $(REPO_DIR)/constraints/,func.sdc shift.sdc) \
+                 $(addprefix $(REPO_DIR)/flow/,padding.tcl hold_eco.tcl hold_report.tcl)
+
+FINAL_INPUTS  := $(BLOCK_DIR)/hold_eco.odb $(BLOCK_DIR)/hold_eco.sdc $(LAYOUT_INPUTS) \
                  $(addprefix $(REPO_DIR)/flow/,config_route.mk gds_pins.py)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place cts grt route clock_eco final equivalence content_keys
+.PHONY: synth floorplan place cts grt route clock_eco hold_eco final equivalence content_keys
 synth:     $(SYNTH_NETLIST)
 floorplan: $(BLOCK_DIR)/floorplan.odb
 place:     $(BLOCK_DIR)/place.def
@@ -87,6 +91,7 @@ cts:       $(BLOCK_DIR)/cts.odb
 grt:       $(BLOCK_DIR)/grt.odb
 route:     $(BLOCK_DIR)/route.def
 clock_eco: $(BLOCK_DIR)/clock_eco.def
+hold_eco:  $(BLOCK_DIR)/hold_eco.def
 final:     $(BLOCK_DIR)/final.gds
 
 # A key is rewritten only when the hash of its inputs differs from the one it
@@ -120,7 +125,10 @@ $(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.odb content_keys
 $(BLOCK_DIR)/clock_eco.key: $(BLOCK_DIR)/route.def content_keys
 	$(call write_key,$(CLOCK_ECO_INPUTS),$(LAYOUT_VERSION) $(CLOCK_ECO_SKEW))
 
-$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/clock_eco.def content_keys
+$(BLOCK_DIR)/hold_eco.key: $(BLOCK_DIR)/clock_eco.def content_keys
+	$(call write_key,$(HOLD_ECO_INPUTS),$(LAYOUT_VERSION))
+
+$(BLOCK_DIR)/final.key: $(BLOCK_DIR)/hold_eco.def content_keys
 	$(call write_key,$(FINAL_INPUTS),$(LAYOUT_VERSION))
 
 # ----------------------------------------------------------------------------
@@ -254,6 +262,40 @@ $(BLOCK_DIR)/clock_eco.def: $(BLOCK_DIR)/clock_eco.key
 $(BLOCK_DIR)/clock_eco.odb $(BLOCK_DIR)/clock_eco.sdc: $(BLOCK_DIR)/clock_eco.def
 
 # ----------------------------------------------------------------------------
+# Hold repair on the routed layout
+# ----------------------------------------------------------------------------
+# The last hold repair, after the clock tree's last change (flow/hold_eco.tcl):
+# both corners extracted with the kit's rules for them and the set-up's cut
+# resistances, as sign-off extracts, hold repaired to the set-up's routed
+# hold margin under the flow's constraints, which time the paths of both
+# modes, and the new buffers placed and routed with every other route kept.
+# Its hold report is written for each mode at both corners from the
+# extraction after the repair, which the margin coverage check sets against
+# sign-off.
+HOLD_ECO_SPEF := $(BLOCK_DIR)/hold_eco
+KIT_RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+$(BLOCK_DIR)/hold_eco.def: $(BLOCK_DIR)/hold_eco.key
+	@mkdir -p $(REPORT_DIR) $(HOLD_ECO_SPEF)
+	rm -f $@ $(BLOCK_DIR)/hold_eco.odb
+	$(call run_layout_script,flow/hold_eco.tcl,INPUT_DB=$(BLOCK_DIR)/clock_eco.odb OUTPUT_DB=$(BLOCK_DIR)/hold_eco.odb.new \
+	  OUTPUT_DEF=$@.new SPEF_DIR=$(HOLD_ECO_SPEF) FLOW_SDC=$(REPO_DIR)/constraints/flow.sdc \
+	  RULES_SLOW=$(KIT_RCX_DIR)/rules.openrcx.sky130A.max.calibre RULES_FAST=$(KIT_RCX_DIR)/rules.openrcx.sky130A.min.calibre \
+	  FILL_CELLS="$(FILL_CELLS)") > $(REPORT_DIR)/hold_eco.log 2>&1 || { tail -20 $(REPORT_DIR)/hold_eco.log; exit 1; }
+	grep -E 'FLW-096[01]|RSZ-003[23]' $(REPORT_DIR)/hold_eco.log
+	for mode in func shift; do \
+	  $(call run_layout_script,flow/hold_report.tcl,INPUT_DB=$(BLOCK_DIR)/hold_eco.odb.new MODE=$$mode \
+	    SDC_FILE=$(REPO_DIR)/constraints/$$mode.sdc SPEF_SLOW=$(HOLD_ECO_SPEF)/after_slow.spef \
+	    SPEF_FAST=$(HOLD_ECO_SPEF)/after_fast.spef PATH_COUNT=20) > $(REPORT_DIR)/hold_eco_$$mode.txt 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/hold_eco_$$mode.txt; exit 1; }; \
+	  grep '^routed ' $(REPORT_DIR)/hold_eco_$$mode.txt; \
+	done
+	cp $(BLOCK_DIR)/clock_eco.sdc $(BLOCK_DIR)/hold_eco.sdc
+	mv $(BLOCK_DIR)/hold_eco.odb.new $(BLOCK_DIR)/hold_eco.odb
+	mv $@.new $@
+$(BLOCK_DIR)/hold_eco.odb $(BLOCK_DIR)/hold_eco.sdc: $(BLOCK_DIR)/hold_eco.def
+
+# ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 # Metal fill, the final report with extraction and drop, and the GDS from the
@@ -263,8 +305,8 @@ FILL_LAYER_MAP := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'m
 
 $(BLOCK_DIR)/final.gds: $(BLOCK_DIR)/final.key
 	rm -f $(ORFS_RESULTS)/6_* $@
-	cp $(BLOCK_DIR)/clock_eco.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(BLOCK_DIR)/clock_eco.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(BLOCK_DIR)/hold_eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BLOCK_DIR)/hold_eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	sed "s|layer_map(|layer_map($(FILL_LAYER_MAP)|" $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt > $(SRAM_VIEWS)/sky130hd_fill.lyt
 	$(call run_layout_flow,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	cp $(ORFS_RESULTS)/6_final.odb $(BLOCK_DIR)/final.odb

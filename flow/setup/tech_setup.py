@@ -61,6 +61,12 @@ SETUP_MARGINS = [
     ("grt",   0.20),
 ]
 
+# Hold margin (ns) of the last hold repair, on the routed layout after the
+# clock tree's last change, with each corner extracted as sign-off does
+HOLD_MARGINS = [
+    ("route", 0.05),
+]
+
 
 class SetupError(Exception):
     pass
@@ -462,11 +468,13 @@ def write_outputs(out, setup, command):
     (out / "layer_rc.tcl").write_text(text)
     written.append("layer_rc.tcl")
 
-    text = banner("margins.tcl", "Setup margins held by repair, per stage")
+    text = banner("margins.tcl", "Setup and hold margins held by repair, per stage")
     text += f"# Written by {command}\n"
     text += "# Units: ns. Set in the global namespace because hooks run inside a proc.\n\n"
     for stage, margin in SETUP_MARGINS:
         text += f"set ::setup_margin_ns({stage}){' ' * (6 - len(stage))}{margin:.2f}\n"
+    for stage, margin in HOLD_MARGINS:
+        text += f"set ::hold_margin_ns({stage}){' ' * (7 - len(stage))}{margin:.2f}\n"
     (out / "margins.tcl").write_text(text)
     written.append("margins.tcl")
 
@@ -489,7 +497,7 @@ def readme(setup, command, written):
                     "                 TIEHI_CELL_AND_PORT, TIELO_CELL_AND_PORT, FILL_CELLS, LAYER_PARASITICS_FILE",
         "layer_rc.tcl": "sources the stock setRC.tcl, then rc_CORNER.tcl for each of slow, typical\n"
                         "                 and fast that the session defines",
-        "margins.tcl": "::setup_margin_ns(place), (cts) and (grt), in ns",
+        "margins.tcl": "::setup_margin_ns(place), (cts) and (grt), and ::hold_margin_ns(route), in ns",
     }
     for corner in setup["corners"]:
         descriptions[f"rc_{corner['name']}.tcl"] = (f"set_layer_rc and set_wire_rc for corner {corner['name']} "
@@ -529,6 +537,8 @@ def readme(setup, command, written):
 
     lines += ["", "Setup margins (ns)", ""]
     lines += [f"  {stage:<6}{margin:>6.2f}" for stage, margin in SETUP_MARGINS]
+    lines += ["", "Hold margin (ns)", ""]
+    lines += [f"  {stage:<6}{margin:>6.2f}" for stage, margin in HOLD_MARGINS]
     return "\n".join(lines) + "\n"
 
 
