@@ -452,7 +452,7 @@ define clock_budget_run
 	LIB_FILES="$(STD_LIB) $(SRAM_LIB)" SDC_FILE=$(REPO_DIR)/constraints/func.sdc \
 	PARASITICS=spef:$(LATENCY_PARASITICS)/ss_100C_1v60.spef \
 	$(PINNED) $(CHECK_CLOCK) > $(REPORT_DIR)/$(1).txt 2>&1; \
-	  status=$$?; grep -E '^(insertion|skew|FAULT|CLOCK)' $(REPORT_DIR)/$(1).txt; \
+	  status=$$?; grep -E '^(insertion|skew|stage|FAULT|CLOCK)' $(REPORT_DIR)/$(1).txt; \
 	  [ $$status -eq 0 ]
 endef
 

@@ -136,6 +136,46 @@ proc port_registers {patterns} {
   return $registers
 }
 
+# The latest sink's path back to the clock port, a line a stage: the wire
+# into each cell's input and the cell's own delay, at the rising edge
+proc print_path {pin} {
+  set current [get_pins $pin]
+  set stages {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [get_nets -of_objects $current]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set port [get_ports -quiet -of_objects $net]
+    set arrival [get_property $current arrival_max_rise]
+    if {[llength $port]} {
+      lappend stages [list [get_full_name $port] port $arrival 0.0]
+      break
+    }
+    if {[llength $driver] != 1} { error "no single driver of [get_full_name $net] on the path to $pin" }
+    set cell [get_cells -of_objects $driver]
+    set input ""
+    foreach name {A CLK} {
+      set candidate [get_pins -quiet [get_full_name $cell]/$name]
+      if {[llength $candidate]} { set input $candidate; break }
+    }
+    if {$input eq ""} { error "[get_full_name $cell] on the path to $pin has no clock input" }
+    set output_arrival [get_property $driver arrival_max_rise]
+    lappend stages [list [get_full_name $cell] [get_property [get_lib_cells -of_objects $cell] name] \
+      [expr {$arrival - $output_arrival}] [expr {$output_arrival - [get_property $input arrival_max_rise]}]]
+    set current $input
+  }
+  set wire_total 0.0
+  set cell_total 0.0
+  set index 0
+  foreach stage [lreverse $stages] {
+    lassign $stage name cell_name wire delay
+    puts [format "stage %2d  %-34s %-28s wire %6.3f  cell %6.3f ns" $index $name $cell_name $wire $delay]
+    set wire_total [expr {$wire_total + $wire}]
+    set cell_total [expr {$cell_total + $delay}]
+    incr index
+  }
+  puts [format "stage sum %-63s wire %6.3f  cell %6.3f ns" "to $pin" $wire_total $cell_total]
+}
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
@@ -158,6 +198,7 @@ proc judge_clock {name members registers} {
   puts [format "insertion  %-10s min %6.3f  mean %6.3f  max %6.3f ns  (limit %.2f)  latest %s" \
     $name $first_time $mean $last_time $insertion_limit $last_pin]
   puts [format "skew       %-10s %6.3f ns  (limit %.2f)  earliest %s" $name $skew $skew_limit $first_pin]
+  print_path $last_pin
   if {$last_time > $insertion_limit} {
     fault [format "clock %s: insertion delay %.3f ns at %s, over %.2f ns" $name $last_time $last_pin $insertion_limit]
   }
