@@ -184,6 +184,29 @@ rc-correlation:
 	echo "rc-correlation: $$failed of 3 comparisons failed (slow setup, fast setup, fast hold recorded)"; \
 	[ $$failed -eq 0 ]
 
+# Each bank's worst port 1 read path at the fast corner, net by net, under
+# sign-off's extraction and the set-up's layer RC, from the last run of
+# rc-correlation on the same layout, and the kept case that must be refused
+# (an extraction without one of the path's nets).
+TRACE_OUT   := build/read-path-trace
+TRACE_BANKS := 0 1 2 3 4 5 6 7 '5:dout1[5]'
+
+.PHONY: read-path-trace read-path-trace-case
+read-path-trace:
+	$(PINNED) $(PYTHON) scripts/read_path_trace.py --threads $(THREADS) --def $(LAYOUT_FINAL_DIR)/final.def \
+	  --lef $(TECH_LEF) $(STD_LEF) $(SRAM_VIEWS)/$(SRAM_NAME).lef --liberty $(FAST_STD_LIB) $(SRAM_LIB) \
+	  --sdc constraints/func.sdc --spef $(RC_EXTRACTED)/ff_n40C_1v95.spef $(RC_OUT)/fast/layer_rc.spef \
+	  --banks $(TRACE_BANKS) --out $(TRACE_OUT)
+
+read-path-trace-case:
+	@case=tests/cases/read_path_trace_bad; \
+	$(PYTHON) scripts/read_path_trace.py --def $$case/final.def --lef $(TECH_LEF) --liberty $(SRAM_LIB) \
+	  --sdc constraints/func.sdc --spef $$case/extracted.spef $$case/layer_rc.spef --banks '5:dout1[5]' \
+	  --out $$case --reports > $(BLOCK_DIR)/read_path_trace_case.txt 2>&1; status=$$?; \
+	cat $(BLOCK_DIR)/read_path_trace_case.txt; \
+	if [ $$status -eq 1 ] && grep -q 'no net net18183' $(BLOCK_DIR)/read_path_trace_case.txt; then \
+	  echo "PASS  extraction without the path's net refused"; else echo "FAIL  bad trace case not refused"; exit 1; fi
+
 # Each kept bad input must be refused. At the slow corner: a path 8% slow
 # with 12% more capacitance, and a path to another endpoint. At the fast
 # corner: a setup path 8% slow, capacitance 12% high, and a hold path where
@@ -263,7 +286,8 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-function sync-skew \
-            sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_clock_case clock-power-screen-case \
+            sim-cases eco-patch-cases place check_floorplan check_floorplan_case read-path-trace-case check_clock_case \
+            clock-power-screen-case \
             scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
             equivalence signoff-early
 
