@@ -25,6 +25,10 @@ cts        ``make cts``     Clock trees, then repair against the port       ``ct
                             budgets of the built trees                      ``cts.sdc``
 grt        ``make grt``     Global routing, repair, antenna repair          ``grt.odb``, ``grt.sdc``
 route      ``make route``   Detailed routing, filler cells                  ``route.odb``, ``route.def``
+clock_eco  ``make           Balancing of the routed core tree               ``clock_eco.odb``,
+           clock_eco``      (section 3.2)                                   ``clock_eco.def``
+hold_eco   ``make           Last hold repair, on the routed layout          ``hold_eco.odb``,
+           hold_eco``       (section 4)                                     ``hold_eco.def``
 final      ``make final``   Metal fill, extraction and drop, GDS            ``final.odb``, ``final.def``,
                                                                             ``final.gds``, ``final.v``,
                                                                             ``final.spef``
@@ -76,6 +80,13 @@ gates and four flops, two on each clock, for the fix of review finding H1
 (Saentis-ADB design review, section 1.4), which needs a register and a
 two-stage synchronizer into the fabric domain.
 
+Release 2.1 keeps release 2.0's 118 clusters where they stood, since the
+fix of H1 is planned on them. ``flow/spare_sites.tsv`` gives each cluster's
+centre, kind and flop clocks, written by ``scripts/spare_sites.py`` (``make
+spare-sites``) from release 2.0's placed layout (r25), and placement reads it
+in place of the grid. The filling rule above still applies, and it adds a
+cluster wherever the new placement left a register out of reach.
+
 Spare flops are kept off the scan chains, with ``SCE`` and ``SCD`` tied low.
 The chains and their list then do not depend on the spares, and a spare that
 a fix takes as a synchronizer's first stage can never end a chain, which
@@ -118,6 +129,49 @@ the centroid of ``u_ingress_control``'s cells, and 5 flops and 23 gates of
 ``u_response_control``'s. The floorplan check fails above 150 um, below 4
 flops or 8 gates beside either unit, and above 2 % of the cell area.
 
+2.2 Macro data registers
+------------------------
+
+The SRAM's read data is valid after the falling edge of its clock and is
+registered at the next rising edge, so the capture flop sits at the pin. Its
+read data pins drive at most 27.6 fF. Before global placement,
+``flow/capture_place.tcl`` therefore sets every ``dout0`` and ``dout1`` pin's
+capture flop, with the enable multiplexer before it, in the two whole rows
+past the macro's 2 um halo, centred on its pin, the pins of an edge taking the
+two rows in turn. Every ``din0`` pin's register, with its multiplexer, goes
+in the three rows beyond. The cells are set FIRM, the scan chains are
+stitched over these places, global placement places the rest around them,
+and they are released to legalization with the spare cells, which moves
+them a few sites around the taps. The table below gives the cells by port.
+
+==========  ==========================================  ======  ============
+Pins        Cells                                       Rows    Cells a bank
+==========  ==========================================  ======  ============
+``dout1``   ``fetch_data`` flop and its ``a22o_1``       1, 2    64
+``dout0``   ``host_read_data`` flop and its ``a22o_1``   1, 2    64
+``din0``    ``host_data_q`` flop and its ``a22o_1``      3 to 5  64
+==========  ==========================================  ======  ============
+
+Release 2.0 held each port's capture cells in one band along the pin edge,
+24 um deep and as long as the pins. The timing-driven placer pulled the
+flops along it toward the lanes, up to 400 um from their pins, and repair
+put a buffer on the pin's net. That wire, alone in a lightly used part of
+the gap, read 35 % above extraction under the set-up's layer RC, and bank
+5's read path failed the fast corner's correlation bound by 0.23 % (run
+record Layer RC of release 2.1, sections 1 to 3). Held at its pin, the same
+path is 0.14 ns shorter. On the release layout every capture flop lies
+within 23.7 um of its pin, and the floorplan check fails above 30 um.
+
+The write data registers of the four end banks had stood in the P0 gaps,
+which their host bus passes, and their ``din0`` wires left through the gap
+mouths toward the end channels. With the capture flops at the pins as
+well, those mouths overflowed during global routing, and nets detoured by
+up to 2.5 mm around the banks, with slews of up to 2.9 ns at the slow
+corner. Placed at their own pins, the registers leave the P0 gaps to the
+two banks that face them. The global route ends with one or two tracks over
+beside the port 0 pins of banks 5 and 6, at the east P0 gap's inner end
+(section 5), where the port 0 wires of both banks converge on the mouth.
+
 3 Clock trees
 =============
 
@@ -144,7 +198,8 @@ Stage  Cell            Role
                        the sinks
 2      clkbuf_16       Hubs at the middle, at most 12 inputs each
 3      clkbuf_16       Top level, at the middle, one child each, or two far
-                       taps within 150 um
+                       taps within 150 um, with a repeater half way to far
+                       taps over 1,800 um away
 4      clkbuf_16       Second level, at most two taps within 500 um, for taps
                        within 1,000 um of the middle only
 5      clkbuf_16       Taps, at most eight loads within 300 um
@@ -181,7 +236,13 @@ between. Two taps 450 um apart on one such wire put 0.864 ns of slew on
 the farther tap's input at the slow corner, over the 0.75 ns limit. On r20 the second-level buffer behind a top-level wire of
 1.2 to 2.4 mm took that wire's slew and put its taps up to 0.9 ns after the
 taps near the middle. A repeater half way along those wires was tried and
-made them later (section 3.8).
+made them later (section 3.8), so far taps get one only where the wire would
+break the slew limit. Release 2.1 places the port 0 registers of the end
+banks at their pins (section 2.2), so taps come to stand at the die's
+corners. On layout r26 before the repeaters, two such taps 2.2 and 2.4 mm
+from the middle read 0.756 and 0.763 ns of input slew at sign-off. A tap or
+pair past 1,800 um therefore gets a ``clkbuf_16`` repeater half way, and
+those branches come later: the latest core sink of r27 lies behind one.
 
 3.2 Balancing
 -------------
@@ -490,8 +551,11 @@ slow corner, so that no balancing brings the latest sink near 3.2 ns. The
 
 Repair runs at the slow and fast corners, with the SRAM's typical view at
 both. It holds the set-up's stage margins for setup (0.60 ns at placement,
-0.35 ns after the tree, 0.20 ns after global routing) and 0.15 ns for hold.
-With 0.10 ns, hold at the fast corner came out at 9 ps in sign-off.
+0.35 ns after the tree, 0.20 ns after global routing) and 0.15 ns for hold
+after the tree and after global routing. With 0.10 ns there, hold at the
+fast corner came out at 9 ps in sign-off. The last hold repair, on the
+routed layout, holds the set-up's routed hold margin of 0.05 ns
+(section 4.1).
 
 After the tree is built, the constraints are read again with the tree marked
 as built, so that every port delay counts from the register nearest the mean
@@ -511,14 +575,35 @@ corner, stood at +0.076 ns by chance. In layout run r20 the function mode's
 constraints left the chain net behind ``rebuffer20435`` unsized, at 412 fF
 and a slew of 1.88 ns.
 
-On the release layout (r25) the flow held hold at +0.150 ns at global
-routing with 961 hold buffers (814 after the tree, 147 at global routing,
-against release 1.2's 1,110), and sign-off's worst hold path at
-``ff_n40C_1v95`` is the same in both modes, at +0.063 ns. Both modes lost
-0.087 ns from global routing to sign-off, more than release 1.2's 34 to
-41 ps in function mode. The routed clock balancing (section 3.2) runs after
-global routing and took 569 trims out; its share of that loss was not
-traced path by path.
+4.1 Hold after the clock tree's last change
+-------------------------------------------
+
+The routed balancing (section 3.2) changes the core tree after the last
+repair of global routing, and in release 2.0 it took 569 trims out. That
+layout (r25) held +0.150 ns of hold at global routing and +0.063 ns at
+sign-off in both modes. Traced with ``scripts/hold_trace.tcl`` (run record
+Layout runs of release 2.1, section 2), 20 ps of the 0.087 ns came from
+detailed routes and extraction against the global routes (+0.130 ns on the
+routed layout before balancing) and 67 ps from the balancing. The worst
+paths were chain connections and row registers whose launch clocks came
+65 ps earlier once the trims ahead of their leaves were out, with their
+capture clocks unchanged. No hold repair ran after that.
+
+The last hold repair therefore runs on the routed layout after the
+balancing, as the stage ``hold_eco`` (``flow/hold_eco.tcl``). It extracts
+both corners as sign-off does, with the kit's maximum and minimum rules and
+the set-up's cut resistances, and repairs hold to the set-up's routed hold
+margin of 0.05 ns (Technology set-up for sky130hd, section 4.1) under
+``constraints/flow.sdc``, which times both modes' paths. The new buffers
+are placed with every other cell locked, only their nets are routed again,
+with every other route kept, and the layout is extracted again. The stage
+then writes the hold and setup of each mode at both corners from that
+extraction (``reports/hold_eco_func.txt`` and ``hold_eco_shift.txt``), which
+the margin coverage check sets against sign-off. Repair also pads endpoints
+that meet the margin with little to spare. On r27 it added 457 buffers and
+took hold from +0.060 to +0.113 ns at the fast corner in both modes, with
+setup at the slow corner unchanged at +0.794 ns, and sign-off's slack run
+gave +0.105 ns.
 
 5 Routing
 =========

@@ -320,86 +320,62 @@ sign-off run and the two before it.
 4.1 Hold margin
 ---------------
 
-Repair holds a hold margin of 0.15 ns (``HOLD_SLACK_MARGIN`` of the flow's
-configuration) at the fast corner, after the clock tree and again after
-global routing, which is the last stage that repairs hold. The margin must
-cover the hold slack lost from global routing to extracted sign-off at
-``ff_n40C_1v95``. The flow times one set of constraints,
-``constraints/func.sdc``, so its global-route slack stands against sign-off's
-slack in each mode. The figures below were measured on three runs. The
-estimate error is that of the fast corner's 200 worst hold paths in
-``make rc-correlation`` (layer RC on the routed wires less extraction; a
-positive error makes hold look better than it is). The global-route slack is
-``globalroute__timing__hold__ws`` of the stage's metrics, after repair.
+Hold is repaired at the fast corner three times: after the clock tree and
+after global routing to 0.15 ns (``HOLD_SLACK_MARGIN`` of the flow's
+configuration), and last on the routed layout, after the routed clock
+balancing, which is the last change to the clock tree. That last repair is
+the stage ``hold_eco`` of the layout flow, and its margin is
+``::hold_margin_ns(route)`` of ``margins.tcl``, 0.05 ns. The stage extracts
+each corner with the kit's rules for it and this set-up's cut resistances,
+as sign-off does, so the loss from the stage to sign-off is left to the
+metal fill and the final report, and the margin takes ten times the largest
+loss recorded below. The stage repairs under the flow's constraints, which
+leave the scan enable and scan inputs free so that both modes' paths are
+timed, and reports each mode at both corners after its own routing.
+
+The loss of each mode is the stage's hold slack at ``ff_n40C_1v95`` less
+sign-off's, recorded on every sign-off run that has the stage
+(``runs/stage_wns.tsv``). The margin coverage check (section 5.2) fails
+where a loss exceeds the margin or where the last three runs lack the
+figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 14 14 12 14 10
+   :widths: 16 14 14 12 14 14 12
 
    * - Run
-     - Hold-path estimate error (ps)
-     - Global route (ns)
+     - Stage, func (ns)
      - Sign-off, func (ns)
      - Loss, func (ps)
+     - Stage, shift (ns)
      - Sign-off, shift (ns)
      - Loss, shift (ps)
-   * - r16
-     - -13.0 to +14.0
-     - +0.150
-     - +0.109
-     - 41
-     - +0.081
-     - 69
-   * - r19
-     - -10.0 to +32.5
-     - +0.150
-     - +0.116
-     - 34
-     - +0.076
-     - 74
-   * - release 1.1
-     - -10.0 to +32.5
-     - +0.150
-     - +0.116
-     - 34
-     - +0.076
-     - 74
+   * - r26b
+     - +0.111
+     - +0.107
+     - 4
+     - +0.111
+     - +0.107
+     - 4
+   * - r27
+     - +0.113
+     - +0.105
+     - 8
+     - +0.113
+     - +0.105
+     - 8
 
-The release 1.1 run built r19's final DEF again, so its figures equal
-r19's. In function mode the loss is 34 to 41 ps, and the margin covers it with 109
-to 116 ps to spare. Of the loss, the layer RC's error on the routed wires
-gives up to 14 ps (r16) and 32.5 ps (r19, the port net ``in_data[6]``; run
-record Layer RC against sign-off extraction at both corners, section 6). The
-rest comes from detailed routes against global routes and from the clock
-tree's wires, estimated on global routes in the flow and extracted at
-sign-off; these two parts were not measured apart. On r19 the worst path at
-global route, after repair, held the margin's 0.150 ns (a row register of
-``u_coord_gen``), and the worst at sign-off, 0.116 ns, is a scan-chain
-connection (``atten_odd[7]`` of glare box 8 to the ``SCD`` pin of
-``rise_even[0]`` of box 9), whose capture clock arrives 162 ps after the
-launch clock.
+Before the routed stage, the margin at global routing had to cover the
+whole way to sign-off. It lost 34 to 41 ps in function mode and 69 to 74 ps
+in shift mode on the layouts of release 1.x, and 87 ps in both modes on
+release 2.0's, of which 67 ps came from the routed balancing taking trims
+out ahead of launching flops. An adopting block with a step that changes
+its clock tree after routing repairs hold after that step.
 
-In shift mode the margin does not apply. The worst hold path of shift mode is
-a scan input port on both layouts (``scan_in[1]`` on r16, ``scan_in[5]`` on
-r19), into the first flop of its chain. ``func.sdc`` holds ``scan_en`` and
-``scan_in`` at 0, so the flow never times these paths and hold repair never
-sees them; their slack is what the port's buffer tree gives. On r19 the
-port's minimum input delay of 0 ns counts from a reference register clocked
-at 1.144 ns, the clock's mean arrival, while the chain's first flop is clocked
-at 1.273 ns behind a clock gate. The path of 0.19 ns from the port keeps
-76 ps after that skew of 129 ps, the 50 ps uncertainty and the flop's hold
-time (-64 ps). The chain connections between flops are
-timed in function mode too, since the timer keeps the hold check of ``SCD``
-whatever the scan enable, so they are repaired with the margin; in shift mode
-they give the same slack as in function mode (0.116 ns on r19). The shift
-mode's loss therefore has no cause in the margin: it is the scan inputs' want
-of repair, listed in section 8.
-
-An adopting block measures again, on its own runs: the global-route hold
-slack against sign-off's at the fast corner in every mode, the fast corner's
-hold-path estimate error (``make rc-correlation`` records it), and which
-paths of each mode its flow's constraints leave untimed, such as test inputs
-held constant in the flow.
+An adopting block measures again, on its own runs: the routed stage's hold
+slack against sign-off's at the fast corner in every mode, and which paths
+of each mode its flow's constraints leave untimed, such as test inputs held
+constant in the flow.
 
 5 Checks
 ========
