@@ -46,19 +46,21 @@ that reached sign-off, which the margin coverage check reads.
 The records below give the cause, the fix and the figures of the runs that
 decided something.
 
-=============================  ===========================================
-Record                         Runs
-=============================  ===========================================
-``global_route_overflow.rst``  r01 to r07: P0 gaps, density, edge channels
-``clock_tree_builder.rst``     r08: first complete pass, tree builder
-``clock_tree_designed.rst``    r09 to r16: designed core clock tree
-``signoff_full.rst``           r16: the full sign-off run of layout r16
-``rc_correlation_fast.rst``    r16, r19, release 1.1: layer RC against extraction, both corners
-``handoff_views_r16.rst``      r16: hand-off SDC, models and abstract
-``signoff_r19.rst``            r17 to r19: clean sign-off and release of layout r19
-``eco1.rst``                   ECO 1 on the release 1.1 layout: trial, record and release runs
-``baseline_r20.rst``           r20: release 1.1's flow on the folded RTL
-``clock_tree_release2.rst``    A to J, r21 to r25: core clock tree of release 2.0
-``release2.rst``               r25 against release 1.2: power, clock cells, timing, area
-``releases.rst``               Releases, their commits, runs and verdicts
-=============================  ===========================================
+==================================  ==================================================================
+Record                              Runs
+==================================  ==================================================================
+``global_route_overflow.rst``       r01 to r07: P0 gaps, density, edge channels
+``clock_tree_builder.rst``          r08: first complete pass, tree builder
+``clock_tree_designed.rst``         r09 to r16: designed core clock tree
+``signoff_full.rst``                r16: the full sign-off run of layout r16
+``rc_correlation_fast.rst``         r16, r19, release 1.1: layer RC against extraction, both corners
+``handoff_views_r16.rst``           r16: hand-off SDC, models and abstract
+``signoff_r19.rst``                 r17 to r19: clean sign-off and release of layout r19
+``eco1.rst``                        ECO 1 on the release 1.1 layout: trial, record and release runs
+``baseline_r20.rst``                r20: release 1.1's flow on the folded RTL
+``clock_tree_release2.rst``         A to J, r21 to r25: core clock tree of release 2.0
+``release2.rst``                    r25 against release 1.2: power, clock cells, timing, area
+``releases.rst``                    Releases, their commits, runs and verdicts
+``rc_correlation_release21.rst``    r19, r25, r27: SRAM read paths under the layer RC
+``layout_release21.rst``            P1 to P5, r26 to r27: macro data registers at their pins, release 2.0's hold loss, routed hold stage
+==================================  ==================================================================

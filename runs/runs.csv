@@ -28,3 +28,11 @@ r23_trim_removal,2026-12-21,459b143+wt,sign-off power and slack,1.004,0.000,0.06
 r24_far_taps_downsized,2026-12-21,459b143+wt,sign-off power slack electrical,0.970,0.000,0.062,2,0,,
 r25_release_layout,2026-12-21,1beb0d7,full sign-off and own checks,1.004,0.000,0.063,2,0,732526,
 release_2_0,2026-12-21,7b5ba04,release run: full sign-off with the release bars and own checks,1.004,0.000,0.063,2,0,732526,
+P1_region_a_pin_4_rows,2026-12-21,9fcc68e+wt,global route trial (stopped in legalization),,,,,,,
+P2_region_a_pin_6_rows,2026-12-21,9fcc68e+wt,global route trial,0.722,0.000,0.150,5,,,
+P3_port0_band,2026-12-21,9fcc68e+wt,global route trial,0.840,0.000,0.150,,,,
+P4_firm_capture,2026-12-21,9fcc68e+wt,global route trial,0.548,0.000,0.150,3,,,
+P5_firm_capture_and_write,2026-12-21,9fcc68e+wt,global route trial,0.432,0.000,0.150,3,,,
+r26_registers_at_pins,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.908,0.000,0.109,3,0,,
+r26b_far_repeaters,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.908,0.000,0.107,3,0,,
+r27_spare_sites_kept,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.895,0.000,0.105,2,0,,
