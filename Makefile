@@ -120,8 +120,8 @@ release:
 # design allocations under the specification's limits: they are judged and
 # reported in every run, and a missed budget must stand in signoff/pending,
 # but does not by itself fail the run.
-OWN_CHECKS    := check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation margin-coverage \
-                 setup-check
+OWN_CHECKS    := signoff-layout check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation \
+                 margin-coverage setup-check
 BUDGET_CHECKS := insertion-budget skew-budget
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
@@ -147,6 +147,18 @@ signoff-own:
 	  else echo "own check $$step: NOT LISTED in signoff/pending"; unlisted=1; fi; \
 	done; \
 	[ $$failed -eq 0 ] && [ $$unlisted -eq 0 ]
+
+# The own checks read the parasitics and report of the last sign-off run, so
+# that run must have judged this final DEF. The kept case names another.
+.PHONY: signoff-layout signoff-layout-case
+signoff-layout:
+	$(PYTHON) scripts/signoff_layout.py --report build/signoff/$(SIGNOFF_NAME)/report.json \
+	  --def $(LAYOUT_FINAL_DIR)/final.def
+
+signoff-layout-case:
+	@if $(PYTHON) scripts/signoff_layout.py --report tests/cases/signoff_report_other_layout.json \
+	     --def tests/cases/floorplan_bad/place.def; then echo "FAIL  report of another layout passed"; exit 1; \
+	else echo "PASS  report of another layout refused"; fi
 
 # Each final layout gets a check folder of its own
 FINAL_CHECKS = CHECK_DB=$(LAYOUT_FINAL_DIR)/final.odb CHECK_CHAINS=$(LAYOUT_FINAL_DIR)/scan_chains.tsv \
@@ -285,7 +297,8 @@ picture:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-function sync-skew \
+CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-layout-case \
+            signoff-function sync-skew \
             sim-cases eco-patch-cases place check_floorplan check_floorplan_case read-path-trace-case check_clock_case \
             clock-power-screen-case \
             scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
