@@ -6,19 +6,19 @@ saentis_adb,bench_host_write_stalls,310
 saentis_adb,bench_nominal_pixels_per_clock,2
 saentis_adb,bench_stress_pixels_per_clock,1.9296
 saentis_adb,bench_stress_stalls,1344
-saentis_adb,cell_area_um2,732526
+saentis_adb,cell_area_um2,720866
 saentis_adb,core_area_um2,5.87716e+06
 saentis_adb,die_area_um2,6.09821e+06
 saentis_adb,excepted_endpoints,5372
 saentis_adb,exceptions,17
-saentis_adb,hold_slack_ns,0.062552
+saentis_adb,hold_slack_ns,0.105437
 saentis_adb,max_delays_ns,12.5
 saentis_adb,period_ns,12.5
-saentis_adb,power_mw,147.082
-saentis_adb,setup_slack_ns,1.00447
+saentis_adb,power_mw,145.056
+saentis_adb,setup_slack_ns,0.895174
 saentis_adb,synth_cells,37159
-saentis_adb,timed_endpoints,52180
-saentis_adb,wire_length_um,5.8073e+06
+saentis_adb,timed_endpoints,51780
+saentis_adb,wire_length_um,5.77956e+06
 saentis_adb_eco1,bench_band_pixels_per_clock,2
 saentis_adb_eco1,bench_band_stalls,0
 saentis_adb_eco1,bench_cycles,36864

@@ -283,7 +283,13 @@ says    = "the record needs the sign-off run and the two before it"
 name    = "margin_coverage_unreadable"
 build   = "cp tests/cases/margin_coverage_unreadable.tsv runs/stage_wns.tsv"
 command = "make -s setup && python3 scripts/margin_coverage.py check"
-says    = "a WNS that is not a number"
+says    = "a slack that is not a number"
+
+[[fault]]
+name    = "margin_coverage_hold_uncovered"
+build   = "cp tests/cases/margin_coverage_hold_uncovered.tsv runs/stage_wns.tsv"
+command = "make -s setup && python3 scripts/margin_coverage.py check"
+says    = "the routed hold margin of 0.05 ns misses a shift loss of 0.080 ns"
 
 [[fault]]
 name    = "margins_unreadable"
