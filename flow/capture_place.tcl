@@ -114,26 +114,41 @@ proc capture_slots {} {
   return $slots
 }
 
+# The cells set are listed in the results folder, so that the release after
+# global placement, in a session of its own, takes exactly those.
 proc capture_place {status} {
-  set count 0
+  set names {}
   foreach slot [capture_slots] {
     lassign $slot inst x y
     $inst setLocation $x $y
     $inst setPlacementStatus $status
-    incr count
+    lappend names [$inst getName]
   }
-  utl::info FLW 946 "$count read data capture and write data cells set beside their macro pins, $status."
+  set stream [open [file join $::env(RESULTS_DIR) capture_cells.txt] w]
+  puts $stream [join $names \n]
+  close $stream
+  utl::info FLW 946 "[llength $names] read data capture and write data cells set beside their macro pins, $status."
 }
 
-# Global placement may resize or buffer the nets that found these cells.
-# Every FIRM standard cell is released instead, as no other is FIRM here.
 proc capture_release {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set stream [open [file join $::env(RESULTS_DIR) capture_cells.txt]]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set listed {}
+  foreach name $names {
+    if {[dict exists $listed $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "FIRM"} {
+      utl::error FLW 948 "Capture cell $name is gone or no longer FIRM before legalization."
+    }
+    $inst setPlacementStatus PLACED
+    dict set listed $name 1
+  }
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-      incr count
+      utl::error FLW 948 "Cell [$inst getName] is FIRM before legalization but was not set by the capture step."
     }
   }
-  utl::info FLW 947 "$count read data capture and write data cells released to legalization."
+  utl::info FLW 947 "[dict size $listed] read data capture and write data cells released to legalization."
 }
