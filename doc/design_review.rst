@@ -228,3 +228,191 @@ well, so its budgets are judged on the release layout and not on screening offse
 the spread of row T2, and it had no review of its own. The cases it raises are covered by sign-off of run r25 alone:
 hold at the fast corner after trims are taken out (+0.063 ns in both modes, against +0.122 ns in r21), the slew of the
 inputs that it routes again, and the clock checks.
+
+1.6 Review of the routed balancing, the routed hold repair and the read data placement
+--------------------------------------------------------------------------------------
+
+The cases below were worked through the routed clock balancing (``flow/clock_eco.tcl``, Saentis-ADB layout, section
+3.2), the routed hold repair (``flow/hold_eco.tcl`` and ``flow/hold_report.tcl``) and the placement of the macro
+data registers (``flow/capture_place.tcl``, with the kept spare sites and the far tap repeaters), on layout r27, the
+candidate release layout, with release 2.0's layout r25 for comparison. Timing was read in one-corner sessions on
+each stage's database, on the route stage extracted as the hold stage extracts, on the balancing and hold stages
+with that stage's own parasitics, and on the final layout with the parasitics of sign-off's partial run on r27. Fast
+corner clock arrivals are early arrivals with the constraints' derates, and slow corner arrivals are taken without
+derates, as the budget checks take them. Runs are named as in the run record Layout runs of release 2.1.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+R1     A trim taken out ahead of a launching flop shortens every hold      moderate  No change to the balancing in this release. The routed hold     Hold stage report, sign-off
+       path that the flop starts. The balancing took out 641 of the 1,502            stage after it is the repair for what it takes, and it holds    hold at ``ff_n40C_1v95`` in
+       trims of the tree stage and took 108 taps and clusters a size                 the flow's margin: sign-off gives +0.105 ns in both modes, 8    both modes, ``make
+       down, with no look at hold. On the extraction of the hold stage at            ps under the stage (run record Layout runs of release 2.1,      margin-coverage``
+       the fast corner it took the worst hold from +0.117 to +0.060 ns,              section 3). A balancing that keeps trims for hold keeps their
+       and the endpoints under 0.15 ns from 95 to 519. The hold stage                clock power against the 35.0 mW goal and was not screened.
+       catches such losses in both modes, since the flow's constraints               Listed as open.
+       time the D and SCD pins alike. ``storage[12][26]/SCD``, the worst
+       after the balancing (+0.134 ns before it, +0.060 ns after), got
+       buffers and reads +0.160 ns at sign-off. It catches them only down
+       to its 0.05 ns margin, though. All twelve worst hold paths at
+       sign-off (+0.105 to +0.120 ns, eleven of them chain paths) launch
+       from a flop whose trim was taken out, its clock 38 to 67 ps
+       earlier, and eight of them end below a tap taken from
+       ``clkbuf_16`` to ``clkbuf_8``, up to 12 ps later. The worst,
+       ``entry[101]`` to ``write_data_q[19]/SCD``, went from +0.175 to
+       +0.112 ns in the balancing and was left by the hold stage.
+R2     The hold stage found no path under its 0.05 ns margin (worst        minor     No change to the repair. The layout document states that the    Hold stage log, ``make
+       +0.060 ns), yet inserted 457 buffers and resized 85 cells, because            routed margin is a floor that the padding exceeds (Saentis-ADB  margin-coverage``
+       repair also pads endpoints that it judges to meet hold too                    layout, section 4.1), and the tool notes describe the padding.
+       narrowly for coupling and variation (475 endpoints). It picks them            The margin coverage check judges the loss against 0.05 ns.
+       by a rule of its own. The 415 endpoints that got a buffer stood at
+       +0.060 to +0.160 ns, 365 of them above 0.10 ns, while four near
+       +0.112 ns were left, and one of those is the stage's worst
+       afterwards (+0.113 ns). 322 of the buffers feed SCD pins. Setup
+       stayed at +0.794 ns, no buffer lies on an SRAM read or write data
+       path, and the buffers add 1,787 um2. The summary of the stage
+       gives the buffer count and reports no violation found, but says
+       nothing of the padding, so the result reads as if the margin had
+       set it.
+R3     Shift mode (``scan_en`` = 1, ``test_mode`` = 1). The balancing      minor     No change. The scan outputs hold +0.395 ns or more at sign-off  Sign-off hold in shift mode at
+       times no data path in either mode. It reads the function mode's               in shift mode, where they are timed, and a change of the        ``ff_n40C_1v95``
+       constraints and measures clock arrivals at the slow corner, and               flow's constraints would move every stage's repair. Listed as
+       the tree is the same in both modes. The hold stage times the                  open.
+       flow's constraints, with ``scan_en`` and ``scan_in`` free and
+       ``test_mode`` low. Every hold check of shift mode at the fast
+       corner is among them with no lower slack, except the eight
+       ``scan_out`` ports. ``test_mode`` gates those, so the flow never
+       times or repairs them, and they read +0.33 ns at worst
+       (``scan_out[4]``, one-corner session) and +0.395 ns or more at
+       sign-off. The paths that only ``test_mode`` opens, from the reset
+       ports to the asynchronous pins, carry no hold check, and their
+       setup against the 12.5 ns bound (+4.12 ns) is reported but not
+       repaired. The stage's function mode report times the SCD checks as
+       well, so its worst (+0.113 ns) is a chain path. Function mode's
+       own worst, on a D pin, reads +0.113 ns at sign-off
+       (``g_slot[2].u_row_y.entry[273]``).
+R4     Hold buffers on the SRAM read paths. Read data is launched at the   minor     No fix is needed. A buffer that a later fix of the feedback     Sign-off setup at
+       falling edge and captured at the next rising edge, so its hold                path put on the shared D net would cost about 0.3 ns at the     ``ss_100C_1v60``
+       check runs against the rising edge half a cycle before the launch,            slow corner, well within the 4.47 ns. The SRAM has a typical
+       +6.583 ns at the fast corner (bank 7 ``dout0[26]``). Neither the              view only, so these margins stay estimates.
+       repair nor the padding can pick these paths. A capture flop's D
+       pin is held instead by its enable feedback (Q through the
+       ``a22o_1``), +0.260 ns, above both. On r27 each of the 512 read
+       data pins drives its ``a22o_1`` directly, and no hold buffer lies
+       on a read data net or a capture flop's D net. Setup left at the
+       slow corner is +4.472 ns on port 1 (bank 6 ``dout1[1]``) and
+       +4.525 ns on port 0 (bank 7 ``dout0[26]``) of the 6.25 ns half
+       cycle, with the SRAM's typical arc of 0.44 ns under its 1.10
+       derate. Hold into ``din0`` is +0.182 ns.
+R5     The fast corner's shortest branches. The balancing measures the     moderate  No change, with row R1 above. The fast corner's spread has no   ``make clock-latency`` at the
+       slow corner alone. At the fast corner the core sinks spread 0.163             limit of its own, the chip takes each corner's latencies from   fast corner, sign-off hold
+       ns on the routed layout, 0.180 ns after the balancing and 0.195 ns            the integration notes, and the earliest sinks' hold is +0.124
+       at sign-off (0.993 to 1.188 ns). The earliest fast corner sinks               ns or more. Listed as open with row R1.
+       are now gate copy leaves (all 15 earliest, from ``ctree_gate_61``,
+       ``69``, ``70``, ``73`` and others), each of which lost one or two
+       trims ahead of its copy, seven of them below a tap taken a size
+       down as well. ``g_box[2]...before_even[0]`` moved from 1.095 to
+       0.983 ns in the balancing. At the slow corner they lie at about
+       2.88 to 2.93 ns, above the last floor (2.857 ns), so no guard
+       looked at them. Their worst hold is +0.124 to +0.276 ns as launch
+       flops and +0.177 to +0.339 ns as capture flops. In the balancing
+       the 6,580 core flops below a trim taken out moved by -0.114
+       to -0.008 ns at the fast corner (median -0.052 ns), and the other
+       4,080 by -0.005 to +0.076 ns.
+R6     The read and write data registers against the P0 gaps. Each P0 gap  minor     No change to the rows. The east mouth's last track, and the     Floorplan check (mouths, read
+       (banks 1 and 2 west, 5 and 6 east) is 80.26 um high, and each bank            slew faults on detoured global routes that the run record       data capture), global routing
+       sets five rows in it past its 2 um halo, two of capture cells and             gives for the east P0 gap, are judged at global routing on      overflow report
+       three of write registers, about 16 um a side. That leaves 49 um               each layout (row R7 below names the spare cluster in that
+       between them for the rest and for the port 0 wires. Along the gap             gap).
+       the rows run from the first ``din0`` slot to the last ``dout0``
+       slot, x = 154 to 581 um in the west and 2268 to 2695 um in the
+       east, so they stop 67 um short of the hard-blocked mouths (647.72
+       to 727.72 um and 2121.06 to 2201.06 um), and no capture or write
+       cell stands in a mouth. Legalization moved the cells by about 5 um
+       (median), 20.6 um at most. One track of overflow is left after
+       global routing, at the east mouth's inner end (x = 2194 to 2201
+       um, y = 1076 to 1083 um), and detailed routing ends without
+       violations.
+R7     Spare clusters in the capture rows. Capture rows and spare          minor     No change in this release. Every capture flop of the release    Floorplan check (read data
+       clusters do share rows, in four places. A fill-in cluster stands              layout lies within 23.7 um of its pin, the floorplan check      capture, spares)
+       at the place of the register that lay farthest from every cluster,            holds them to 30 um, and the spare cells on those slots were
+       and on r27 two of those registers were capture flops in their                 legalized beside them.
+       rows, so clusters 121 and 129 stand on the ``dout1`` rows of banks
+       4 and 0. The kept release 2.0 sites 111 and 105 lie on the
+       ``din0`` rows of banks 7 and 4. After legalization 14 spare cells
+       stand on capture or write slots, and the cells of those slots
+       moved up to 12.4 um. Kept site 96 stands in bank 6's capture rows
+       in the east P0 gap, 57 um from the mouth. The capture flops still
+       lie within 23.7 um of their pins.
+R8     Kept sites against the registers they serve. Every register still   minor     No change. Release 2.1 keeps release 2.0's sites because the    Floorplan check (spares)
+       has a cluster with a flop of its clock within 138.0 um, over the              next change is planned on them, unused ones included, and the
+       site rule's 135 um and under the check's 150 um. Two of release               fill rule covers the registers that moved. The site file is
+       2.0's sites (clusters 35 and 56) have no register within 150 um on            written again only when a later release moves the spares.
+       r27, and 12 clusters are the nearest cluster of no register. The
+       fill rule raised the clusters from 118 to 133 and the spare flops
+       from 124 to 139, 11,941 um2 or 1.70 % of the cell area (release
+       2.0, 1.52 %), and each added flop runs free on a leaf of the tree,
+       about 0.06 mW at release 2.0's mean spare flop power.
+R9     ``capture_release`` releases every standard cell that is FIRM, not  minor     Fixed. The cells set are listed in the results folder, the      Placement log, FLW-0946 against
+       the cells that ``capture_place`` set. On r27 the counts agree                 release takes exactly those, and placement stops (FLW-0948)     FLW-0947
+       (1,536 set, FLW-0946, and 1,536 released, FLW-0947), but nothing              where one of them is no longer FIRM or another standard cell
+       compares them, and a cell that another step made FIRM before                  is.
+       global placement would be released with them without notice.
+R10    The floorplan check bounds the capture flop alone, and on the       minor     No change. The specification's rule is on read data, and the    Floorplan check on the placed
+       placed layout alone. Neither the pin's own load, the ``a22o_1``,              check holds the capture flop, which its ``a22o_1`` drives. The  layout, run record of the
+       nor the ``din0`` registers are bounded, and no check looks after              write registers reach ``din0`` through the hold and repair      release layout
+       placement. On the final layout the farthest capture flop lies 23.7            buffers that the SRAM's input timing needs.
+       um from its pin against the 30 um bound, the farthest write
+       register 30.9 um (bank 4 ``host_data_q[7]``), and 148 of the 256
+       ``din0`` pins are driven by a repair buffer rather than by their
+       register (49 hold buffers, 77 setup repair buffers, 22 slew
+       buffers), against 84 on the placed layout. The 30 um bound itself
+       holds a flop to one tap pitch beyond its slot, which is sound.
+R11    The far tap repeaters now hold both ends of the core sink range at  moderate  No change in this release, which makes no further attempt at    ``make skew-budget`` and ``make
+       sign-off. Thirteen ``clkbuf_16`` repeaters feed the four die                  the insertion budget (3.302 ns on r27, against release 2.0's    insertion-budget`` on the
+       corners, and their taps' input slews are 0.25 to 0.39 ns against              3.400 ns). The skew budget holds, 0.438 ns against 0.45 ns,     release layout
+       the 0.75 ns limit. The latest sink, ``spare_2_flop_0`` at 3.302               and is judged on every layout with its own sign-off
+       ns, lies behind ``ctree_node_0_far_0`` with bank 0's 27 write                 parasitics. Listed as open with the insertion budget.
+       registers and 8 capture flops (3.192 to 3.302 ns). The earliest,
+       bank 7's ``host_read_data[26]`` at 2.864 ns, lies behind
+       ``ctree_node_3_far_0``. The skew is 0.438 ns against the 0.45 ns
+       budget. The balancing can speed a branch only by taking out its
+       trims, and the south-west branch has none, so the latest sink
+       stays where the repeater put it. The far groups behind the
+       repeaters at the north-west and south-east corners come at 3.159
+       to 3.246 ns and 3.100 to 3.239 ns, late as well.
+R12    The balancing's 0.40 ns target allows for the spread between its    minor     No change while the skew budget holds. The spread between the   Balancing log (FLW-0993)
+       extraction and sign-off's, 24 ps of skew on r21. On r27 its own               balancing's extraction and sign-off's, 48 ps on r27, is         against ``make skew-budget``
+       extraction gave 0.390 ns (2.866 to 3.257 ns), the hold stage's,               recorded for the next attempt.
+       with the cut resistances, 0.391 ns, and sign-off 0.438 ns. Single
+       sinks moved by -0.033 to +0.086 ns from the hold stage to
+       sign-off, the latest sink by +0.039 ns. The last round also left
+       the earliest sink at 2.866 ns, 11 ps under its floor and guard
+       (2.857 and 0.020 ns), and no round followed to measure it.
+R13    The hold stage routes again only the nets of its new buffers. The   minor     No change. Sign-off's routing, design rule, LVS and parasitics  Sign-off routing, drc, lvs and
+       cells that repair resized (85, among them 27 existing hold buffers            checks judge every net of the final layout, the resized cells'  parasitics checks of the record
+       given another master, such as ``clkbuf_1`` to ``buf_2`` and                   among them.                                                     run
+       ``clkbuf_4`` to ``dlygate4sd3_1``) keep their old wires unless
+       repair itself removes them, and they are locked at their old
+       origin with a wider master. On r27 repair did remove them, the
+       placement check passed, and sign-off found no net with partial
+       parasitics.
+R14    Reports of other layouts stand in r27's report folder.              moderate  Fixed in part. The own checks now begin with                    ``make signoff-layout``,
+       ``check_floorplan.txt`` read a placed DEF of 104,156 components               ``signoff-layout``, which fails where the sign-off report       ``signoff-layout-case`` in CI,
+       (r27 has 104,346) and gives r26b's 116 spare clusters and 25.8 um.            judged another final DEF than the one under check, with a kept  the record run
+       ``insertion_budget.txt``, ``skew_budget.txt``,                                case in CI. The checks were run again on the release layout in
+       ``clock_latency_*.txt`` and ``clock_insertion_final.txt`` read a              its record run. Reports are not stamped with a key.
+       final DEF of 482,621 components, release 2.0's (r27 has 482,201),
+       and give release 2.0's 3.400 ns and 0.394 ns. The clock checks
+       take sign-off's parasitics from the last sign-off folder, and
+       nothing ties them to the DEF that they are read with. On r27's own
+       files the core sinks lie at 2.864 to 3.302 ns (0.438 ns), and the
+       floorplan check gives 133 clusters and 23.4 um.
+=====  ==================================================================  ========  ==============================================================  ===============================
+
+Of these rows, R9 and R14 were fixed before the release layout was built, and the others stand as the table gives.
+Rows R1, R3, R5 and R11 are listed as open items of release 2.1. Not measured in the review: the SRAM's own arcs at the
+slow and fast corners, since its view is typical only, the padding's rule for choosing endpoints, which the stage's log
+does not give, the power of the added buffers, repeaters and spare flops, since the partial sign-off run holds no power
+figure, the effect of each balancing round on its own, and the design rules and connectivity of the nets that the
+hold stage routed again, which the record run's sign-off judges.
