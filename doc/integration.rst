@@ -12,8 +12,8 @@ Saentis-ADB integration notes
 
 ``saentis_adb`` is one flat hard block with eight SRAM macros inside. It is placed once on the chip. Its ports,
 packets and registers are given in the Saentis-ADB interface datasheet, and its function in the Saentis-ADB
-specification. These notes describe release 2.0, a new layout of release 1.2's function with a new core clock tree,
-spare cells and hold repaired in both modes (section 8).
+specification. These notes describe release 2.1, a new layout of release 2.0's function with the SRAM data registers
+at their pins and the last hold repair on the routed layout (section 8).
 
 2 Assumptions to confirm at chip level
 ======================================
@@ -47,25 +47,25 @@ relation between them.
 
 The chip balances the clocks of the DMD formatter and the vision interface to the mean insertion delay of the block's
 clock at the corner it times. The block's constraints count the port budgets from the same mean. The insertion delays
-of layout run r25, the layout of release 2.0, are given below, measured on its final layout with the parasitics that
+of layout run r27, the layout of release 2.1, are given below, measured on its final layout with the parasitics that
 sign-off extracted at each corner and without derates (``make clock-latency``). The mean is taken over every flop of
 the clock, and the last column gives the port register farthest from it.
 
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 Clock           Corner          Sinks   Min (ns)   Mean (ns)  Max (ns)   Skew (ns)  Port regs (ns)
 ==============  ==============  ======  =========  =========  =========  =========  ==============
-``core_clk``    ss_100C_1v60    10664   3.006      3.165      3.400      0.394      0.104
-``core_clk``    ff_n40C_1v95    10664   1.067      1.152      1.236      0.169      0.057
-``fabric_clk``  ss_100C_1v60    678     1.422      1.433      1.443      0.021      0.011
-``fabric_clk``  ff_n40C_1v95    678     0.550      0.557      0.562      0.012      0.007
+``core_clk``    ss_100C_1v60    10676   2.863      3.040      3.302      0.439      0.139
+``core_clk``    ff_n40C_1v95    10676   1.045      1.120      1.250      0.205      0.080
+``fabric_clk``  ss_100C_1v60    681     1.345      1.387      1.455      0.110      0.068
+``fabric_clk``  ff_n40C_1v95    681     0.505      0.534      0.555      0.050      0.029
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 
-The ``core_clk`` sinks include the 16 clock pins of the macros and 114 spare flops, and the ``fabric_clk`` sinks 10
-spare flops. The means equal sign-off's clock arrival figures of run r25, which also gives 1.747 ns (``core_clk``)
-and 0.817 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest ``core_clk`` sink lies 100 ps inside the 3.5 ns limit
-with sign-off's extraction, against 211 ps with the flow's own (3.289 ns, ``make check_clock``). Against release 1.2
-the mean latency of ``core_clk`` at the slow corner is 0.112 ns earlier and that of ``fabric_clk`` 0.038 ns later,
-so the chip must balance its side of the port paths to the figures above again.
+The ``core_clk`` sinks include the 16 clock pins of the macros and 126 spare flops, and the ``fabric_clk`` sinks 13
+spare flops. The means equal sign-off's clock arrival figures of run r27, which also gives 1.687 ns (``core_clk``)
+and 0.786 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest ``core_clk`` sink lies 198 ps inside the 3.5 ns limit
+with sign-off's extraction. Against release 2.0 the mean latency of ``core_clk`` at the slow corner is 0.125 ns
+earlier and that of ``fabric_clk`` 0.046 ns earlier, so the chip must balance its side of the port paths to the
+figures above again.
 
 3.2 Resets
 ----------
@@ -98,7 +98,8 @@ core reset must still be given with ``fabric_clk`` running (interface datasheet,
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain crosses a clock domain, so the
 chip may shift them on separate clocks, and no chain needs a lockup latch. In test mode both chip selects of every
 macro are held inactive, and the reset synchronizers pass the reset pins through. The macros are not tested by scan.
-The chains of run r25, as the flow stitched them, are given below. They are those of release 1.2.
+The chains of run r27, as the flow stitched them, are given below. Their lengths are those of release 1.2, and their
+order follows r27's placement.
 
 =======  ===================================  ==============  ===============
 Chains   Ports                                Domain          Flops per chain
@@ -117,7 +118,7 @@ section 4). Release 1.2 repaired function mode alone, and its smallest hold slac
 ``ff_n40C_1v95``, was positive by chance. The shift SDC's minimum input delay on the scan inputs is 0 ns from the
 reference register, and the chip should not bring a scan input earlier than that budget.
 
-The 124 spare flops are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one leaves it unscanned
+The 139 spare flops are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one leaves it unscanned
 unless the fix also wires it into a chain.
 
 5 Hand-off views
@@ -195,13 +196,13 @@ its instance at the chip. With the Liberty models the chip's own SDC constrains 
 read.
 
 The reference pins and the clock's arrival there (midway between early and late, with the SDC's derates, on the final
-layout with sign-off's SPEF of each corner, read in OpenROAD) are given below for the layout of run r25.
+layout with sign-off's SPEF of each corner, read in OpenROAD) are given below for the layout of run r27.
 
 ==========  ========================================================================  ============  ============  ============
 Clock       Reference pin                                                             ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ==========  ========================================================================  ============  ============  ============
-core_clk    ``u_pixel_pipe.u_glare_mask.g_box[4].g_unit.u_box.below[0]$_DFF_P_/CLK``  3.158 ns      1.737 ns      1.147 ns
-fabric_clk  ``u_ingress_fifo.storage[15][2]$_DFFE_PP_/CLK``                           1.433 ns      0.816 ns      0.557 ns
+core_clk    ``u_pixel_pipe.u_read_return.bank_word[238]$_DFF_P_/CLK``                 3.029 ns      1.686 ns      1.122 ns
+fabric_clk  ``u_ingress_fifo.storage[8][29]$_DFFE_PP_/CLK``                           1.386 ns      0.785 ns      0.533 ns
 ==========  ========================================================================  ============  ============  ============
 
 In plain OpenSTA, ``check_setup`` lists ``core_rst_n`` and ``fabric_rst_n`` without an input delay, and the first
@@ -226,18 +227,18 @@ at the middle to I R / 2 at the far end.
 ---------------
 
 The block's share of the static budget is 2% of the 1.8 V supply on each rail (36 mV), counted inside the block from
-the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r25, as
+the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r27, as
 sign-off measured it with ideal supplies at the 156 points of each rail, is given below.
 
 ======  ========  ==========  ===============  =====================================
 Rail    Drop      Drop (mV)   Share of budget  Worst place (x, y in um)
 ======  ========  ==========  ===============  =====================================
-VDD     0.340%    6.12        17%              ``ctree_node_43`` (1342.28, 922.08)
-VSS     0.343%    6.18        17%              ``ctree_node_102`` (1331.70, 924.80)
+VDD     0.308%    5.54        15%              ``ctree_node_75`` (1450.38, 1052.64)
+VSS     0.309%    5.57        15%              ``ctree_node_95`` (1440.72, 1044.48)
 ======  ========  ==========  ===============  =====================================
 
-Sign-off put the block at 147.1 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.1 mW is in the eight
-macros (10.3 mW each, above the 8 mW a macro assumed in section 2) and 34.0 mW in the clock network. The worst drop lies
+Sign-off put the block at 145.1 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.0 mW is in the eight
+macros (10.3 mW each, above the 8 mW a macro assumed in section 2) and 32.0 mW in the clock network. The worst drop lies
 near the middle of the core, among the top-level clock buffers, as far from both strap ends as any point.
 
 7 Estimates
@@ -256,29 +257,31 @@ Latency at the macro clock pins    The typical view's pin capacitance at both co
 Timing views' arcs through macros  The same typical view (section 5)
 =================================  ======================================================================
 
-8 Changes from release 1.2
+8 Changes from release 2.0
 ==========================
 
-Release 2.0 has release 1.2's function, ports, pins, outline, macro places and supply straps; the RTL holds ECO 1
-instead of applying it as a patch. Every standard cell was placed and routed again, the core clock tree is new, 118
-clusters of spare cells stand in the layout, and the flow repairs hold in shift mode too (Saentis-ADB layout, sections
-2.1, 3 and 4). Nothing changes at the ports' behaviour. The figures that the chip reads are compared below.
+Release 2.1 has release 2.0's function, RTL, ports, pins, outline, macro places, supply straps and spare cluster
+sites. Every SRAM read data capture flop and port 0 write data register now stands beside its macro pin, far clock
+taps have a repeater, 15 spare clusters are added where registers moved, and the last hold repair runs on the routed
+layout (Saentis-ADB layout, sections 2 and 4). Nothing changes at the ports' behaviour. The figures that the chip
+reads are compared below.
 
 =================================  =====================  =====================
-Figure                             Release 1.2            Release 2.0
+Figure                             Release 2.0            Release 2.1
 =================================  =====================  =====================
-Setup slack, ss_100C_1v60          +0.908 ns              +1.004 ns
-Hold slack, ff_n40C_1v95           +0.076 ns (shift)      +0.063 ns (both modes)
-``core_clk`` mean latency, ss      3.277 ns               3.165 ns
-``core_clk`` mean latency, ff      1.204 ns               1.152 ns
-``fabric_clk`` mean latency, ss    1.395 ns               1.433 ns
-``fabric_clk`` mean latency, ff    0.545 ns               0.557 ns
-Core clock skew (sign-off)         0.386 ns               0.394 ns
-Power, typical                     159.4 mW               147.1 mW
-Clock network, typical             46.6 mW                34.0 mW
-Static drop, worst rail            0.357 %                0.343 %
+Setup slack, ss_100C_1v60          +1.004 ns              +0.895 ns
+Hold slack, ff_n40C_1v95           +0.063 ns (both modes) +0.105 ns (both modes)
+``core_clk`` mean latency, ss      3.165 ns               3.040 ns
+``core_clk`` mean latency, ff      1.152 ns               1.120 ns
+``fabric_clk`` mean latency, ss    1.433 ns               1.387 ns
+``fabric_clk`` mean latency, ff    0.557 ns               0.534 ns
+Core clock skew (sign-off)         0.394 ns               0.439 ns
+Power, typical                     147.1 mW               145.1 mW
+Clock network, typical             34.0 mW                32.0 mW
+Static drop, worst rail            0.343 %                0.309 %
 =================================  =====================  =====================
 
-The release 2.0 figures come from its record run, layout run r25 (run record Release 2.0 against release 1.2). The
+The release 2.1 figures come from its record run, layout run r27 (run record Release 2.1 against release 2.0). The
 hand-off views keep their interfaces; the clock latencies, the reference pins and the timing models' arcs are new, so
-the chip reads the views of release 2.0 and balances its clocks to section 3.1 again.
+the chip reads the views of release 2.1 and balances its clocks to section 3.1 again. Release 2.0's changes from
+release 1.2 are in the run record Releases.

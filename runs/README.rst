@@ -63,4 +63,5 @@ Record                              Runs
 ``releases.rst``                    Releases, their commits, runs and verdicts
 ``rc_correlation_release21.rst``    r19, r25, r27: SRAM read paths under the layer RC
 ``layout_release21.rst``            P1 to P5, r26 to r27: macro data registers at their pins, release 2.0's hold loss, routed hold stage
+``release21.rst``                   r27 against release 2.0: hold by stage, timing, correlation, clocks, power, area
 ==================================  ==================================================================

@@ -149,3 +149,26 @@ section 4.1).
 Not checked on these runs: the full sign-off (power, DRC, LVS and the
 function checks), the hand-off views and the own checks other than the RC
 correlation, which the record run below covers.
+
+4 Record run
+============
+
+The record run of r27, ``make signoff SIGNOFF_FLAGS=--record THREADS=8 PIN_CPUS=0-7`` at commit 0641c44, built
+nothing again and wrote the rows of ``saentis_adb`` in ``runs/signoff.csv``. Its sign-off ended as follows::
+
+    ERROR faults       17 of 21 items passed, 159 s
+            error margin_coverage_uncovered: the command fails without the fault: MARGIN COVERAGE FAIL
+    SIGNOFF FAIL saentis_adb (not signed off): 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+
+Every other group passed, power, DRC, LVS, routing and antennas among them. The four margin coverage faults judge
+the committed ``runs/stage_wns.tsv``, whose last three runs then included release 2.0's r25 without routed hold
+figures, so their clean runs failed; one of them also expected the script's earlier message for an unreadable
+value. The own checks gave ``8 passed, 1 failed`` of the specification's targets, margin coverage for the same
+table, and the plan's budgets ``1 met, 1 missed`` (insertion 3.302 ns, listed). The table now ends with the record
+run's own row, since the margin coverage check adds no row for a run equal to the last, the fault's message was
+corrected and a fault for an uncovered routed hold loss added (commit 15603e2); ``signoff run ... --only faults``
+on the same layout then passed. The record run's figures are those of release 2.1 in the run record Release 2.1
+against release 2.0.
+
+After the record run the capture cells' release was made exact (design review, row R9, commit 64eedd9). Rebuilt from
+placement on eight threads, the final DEF came out byte for byte as r27's.
