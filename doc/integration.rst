@@ -266,20 +266,20 @@ taps have a repeater, 15 spare clusters are added where registers moved, and the
 layout (Saentis-ADB layout, sections 2 and 4). Nothing changes at the ports' behaviour. The figures that the chip
 reads are compared below.
 
-=================================  =====================  =====================
-Figure                             Release 2.0            Release 2.1
-=================================  =====================  =====================
-Setup slack, ss_100C_1v60          +1.004 ns              +0.895 ns
-Hold slack, ff_n40C_1v95           +0.063 ns (both modes) +0.105 ns (both modes)
-``core_clk`` mean latency, ss      3.165 ns               3.040 ns
-``core_clk`` mean latency, ff      1.152 ns               1.120 ns
-``fabric_clk`` mean latency, ss    1.433 ns               1.387 ns
-``fabric_clk`` mean latency, ff    0.557 ns               0.534 ns
-Core clock skew (sign-off)         0.394 ns               0.439 ns
-Power, typical                     147.1 mW               145.1 mW
-Clock network, typical             34.0 mW                32.0 mW
-Static drop, worst rail            0.343 %                0.309 %
-=================================  =====================  =====================
+=================================  ========================  ========================
+Figure                             Release 2.0               Release 2.1
+=================================  ========================  ========================
+Setup slack, ss_100C_1v60          +1.004 ns                 +0.895 ns
+Hold slack, ff_n40C_1v95           +0.063 ns (both modes)    +0.105 ns (both modes)
+``core_clk`` mean latency, ss      3.165 ns                  3.040 ns
+``core_clk`` mean latency, ff      1.152 ns                  1.120 ns
+``fabric_clk`` mean latency, ss    1.433 ns                  1.387 ns
+``fabric_clk`` mean latency, ff    0.557 ns                  0.534 ns
+Core clock skew (sign-off)         0.394 ns                  0.439 ns
+Power, typical                     147.1 mW                  145.1 mW
+Clock network, typical             34.0 mW                   32.0 mW
+Static drop, worst rail            0.343 %                   0.309 %
+=================================  ========================  ========================
 
 The release 2.1 figures come from its record run, layout run r27 (run record Release 2.1 against release 2.0). The
 hand-off views keep their interfaces; the clock latencies, the reference pins and the timing models' arcs are new, so

@@ -146,13 +146,13 @@ stitched over these places, global placement places the rest around them,
 and they are released to legalization with the spare cells, which moves
 them a few sites around the taps. The table below gives the cells by port.
 
-==========  ==========================================  ======  ============
-Pins        Cells                                       Rows    Cells a bank
-==========  ==========================================  ======  ============
-``dout1``   ``fetch_data`` flop and its ``a22o_1``       1, 2    64
-``dout0``   ``host_read_data`` flop and its ``a22o_1``   1, 2    64
-``din0``    ``host_data_q`` flop and its ``a22o_1``      3 to 5  64
-==========  ==========================================  ======  ============
+==========  ============================================  ======  ============
+Pins        Cells                                         Rows    Cells a bank
+==========  ============================================  ======  ============
+``dout1``   ``fetch_data`` flop and its ``a22o_1``        1, 2    64
+``dout0``   ``host_read_data`` flop and its ``a22o_1``    1, 2    64
+``din0``    ``host_data_q`` flop and its ``a22o_1``       3 to 5  64
+==========  ============================================  ======  ============
 
 Release 2.0 held each port's capture cells in one band along the pin edge,
 24 um deep and as long as the pins. The timing-driven placer pulled the
