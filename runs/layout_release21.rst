@@ -172,3 +172,20 @@ against release 2.0.
 
 After the record run the capture cells' release was made exact (design review, row R9, commit 64eedd9). Rebuilt from
 placement on eight threads, the final DEF came out byte for byte as r27's.
+
+5 Release run
+=============
+
+The release run, ``make release THREADS=8 PIN_CPUS=0-7`` from a clean clone of 185670a (tag v2.1) with an empty
+build folder, took 43 minutes. It built a final DEF equal byte for byte to r27's and ended as follows::
+
+    PASS  faults       22 of 22 items passed, 154 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS saentis_adb: 31 passed; not applicable: frozen, rebuilt, levels
+    own checks of the specification's targets: 9 passed, 0 failed
+    plan's budgets: 1 met, 1 missed
+    own check insertion-budget: listed in signoff/pending
+
+The RC correlation passed at both corners with the figures of r27, the margin coverage check passed on the routed
+hold stage's loss of 8 ps in each mode, and the hand-off models agreed with the block's timing within 9.1 ps. The
+fast corner's 200 worst hold paths, recorded without a verdict, had 199 within 5 % (worst +6.67 %, 20 ps).

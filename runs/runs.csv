@@ -36,3 +36,5 @@ P5_firm_capture_and_write,2026-12-21,9fcc68e+wt,global route trial,0.432,0.000,0
 r26_registers_at_pins,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.908,0.000,0.109,3,0,,
 r26b_far_repeaters,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.908,0.000,0.107,3,0,,
 r27_spare_sites_kept,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.895,0.000,0.105,2,0,,
+r27_record,2026-12-21,0641c44,full sign-off and own checks (faults group failed),0.895,0.000,0.105,2,0,720866,
+release_2_1,2026-12-21,185670a,release run: full sign-off with the release bars and own checks,0.895,0.000,0.105,2,0,720866,

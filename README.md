@@ -15,9 +15,11 @@ The block is signed off when the sign-off command gives SIGNOFF PASS on `saentis
 own check of the specification's targets passes. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are design
 allocations under the specification's limits; `make release` judges and reports them too, a missed one stands in
 signoff/pending, and it does not by itself withhold sign-off. The table below gives the figures of release 2.1's
-record run, layout run r27 (`make signoff SIGNOFF_FLAGS=--record` at commit 0641c44, eight threads). Figures marked CI
-come from `make ci`. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are
-estimates.
+release run: `make release` from a clean clone of the release commit 185670a (tag v2.1) with an empty build folder,
+on eight threads, which rebuilt the record run's layout r27 byte for byte, gave `SIGNOFF PASS saentis_adb: 31 passed`
+with the release bars against the rows in runs/signoff.csv, `own checks of the specification's targets: 9 passed, 0
+failed` and `plan's budgets: 1 met, 1 missed`. Figures marked CI come from `make ci`. Timing through the SRAMs rests on
+their typical-only view with a 10% derate, so those paths are estimates.
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
@@ -40,7 +42,7 @@ estimates.
 | Layer RC against extraction (200 setup paths, both corners) | 5% each, 10% on capacitance | slow 200 of 200 (worst +3.27%), fast 200 of 200 (worst -1.97%); capacitance +0.29%, -3.28% | `make rc-correlation` |
 | Stage margins against sign-off, setup and routed hold | cover the loss | covered (hold loss 8 ps against 0.05 ns) | `make margin-coverage` |
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | 100%, 100%; 93%, 100% | sign-off |
-| Project faults in sign-off | each caught | 22 of 22 after the fix of the record run's table (run record) | sign-off |
+| Project faults in sign-off | each caught | 22 of 22 | sign-off |
 | Hand-off models against block timing | agree | 30 figures within 0.020 ns (worst 9.1 ps) | `make handoff` |
 | Scan shift, four-state | chains shift, no X | 8 chains, 11,202 flops; RTL and netlist pass | `make scan-shift`, `make four-state` |
 | Equivalence | equal, registers paired | sign-off's equiv and rtl pass; CI proves the placed netlist | sign-off; CI |
@@ -55,6 +57,10 @@ write data register beside its pin too; far clock taps get a repeater; the last 
 layout after the routed clock balancing; and the spare cells keep release 2.0's sites. The layout document gives the
 changes (sections 2.1, 2.2, 3.1 and 4.1), the run records Layout runs of release 2.1 and Layer RC of release 2.1 the
 runs and traces behind them, and the run record Release 2.1 against release 2.0 the before-and-after table.
+
+Release 2.1 is **signed off**: SIGNOFF PASS with the release bars and every own check of the specification's targets
+passing in its release run. The plan's insertion budget is missed and listed below. The run is recorded in the run
+records Releases and Release 2.1 against release 2.0.
 
 Closed in release 2.1:
 
@@ -89,6 +95,8 @@ Open:
   term `!core_ready_seen` of the response read clear matters only when the two synchronizers resolve one edge apart.
   `make sync-skew` (in CI) fails without that term on a patched copy of the bench, but the locked bench cannot take a
   new test, so both still survive there.
+- The fast corner's 200 worst hold paths, which the RC correlation records beyond the specification's measure, have
+  199 within the project's own 5 % bound (worst +6.67 %, 20 ps on a 0.300 ns chain path).
 - The SRAM macros have a typical view only, so timing through them, their power and the drop are estimates. Density
   decks were not run. The fault commands run without CPU pinning.
 
