@@ -410,6 +410,35 @@ R14    Reports of other layouts stand in r27's report folder.              moder
        floorplan check gives 133 clusters and 23.4 um.
 =====  ==================================================================  ========  ==============================================================  ===============================
 
+The findings of the plan's own review (W1 to W5), read before the work began, are carried below with the run that
+covers each.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+W1     Wider clock wires cannot be judged as planned: the tree-stage       serious   The routing-rule attempt was withdrawn, and the core tree       None needed
+       estimate takes one resistance and capacitance per layer for clock             routes with the default rules as in release 2.0.
+       wires, and the kit's extraction rules hold met3 and met4 tables
+       for one width only.
+W2     The hold target of +0.10 ns rested on a loss of 41 ps from global   moderate  The last hold repair runs on the routed layout after the        Hold stage reports, sign-off
+       routing, while release 1.2 lost 74 ps in shift mode and release               balancing (Saentis-ADB layout, section 4.1). Its loss to        hold, make margin-coverage on
+       2.0 87 ps, none of it measured from a repair after the routed                 sign-off in each mode is recorded on every sign-off run with    r26b, r27 and the release run
+       balancing.                                                                    the stage and judged against the set-up's routed hold margin
+                                                                                     (Technology set-up for sky130hd, section 4.1).
+W3     Every run from r21 to r25 ended global routing with 2 overflowed    moderate  The gate was withdrawn. The overflow of r25 lies across bank    Run record Layer RC of release
+       tracks in the east P0 gap, which the kept floorplan causes, so a              6's port 0 edge and has no bearing on the failing path; r27     2.1, sections 4 and 5; global
+       gate of no overflow before detailed routing cannot pass.                      ends with one or two tracks at the gap's inner end, where both  route report of r27
+                                                                                     banks' port 0 wires converge on the mouth. The cause is
+                                                                                     recorded, the 80 um gap is kept.
+W4     Routing rules would act on the far taps' wires, while the latest    serious   No further attempt at the insertion budget. The pending row     make insertion-budget on the
+       sinks lay behind a near tap, and the median sink at 3.17 ns was               gives the latest path of the release layout stage by stage,     release layout, signoff/pending
+       set by the cell delay of seven stages.                                        wire and cell (3.302 ns, 0.229 ns of it wire).
+W5     A change of the set-up's layer RC cannot fix the failing read path  moderate  The path was traced first. The cause was the capture flop's     RC correlation at both corners
+       at its cause and keep both bounds; 0.09 to 0.14 ns of the path lay            place, 146 um from its pin behind a repair buffer, on lone      on r27 and the release run,
+       after the SRAM pin.                                                           wires. Every capture flop now stands at its pin, the floorplan  floorplan check, run record
+                                                                                     check bounds it to 30 um, and the set-up is unchanged.          Layer RC of release 2.1
+=====  ==================================================================  ========  ==============================================================  ===============================
+
 Of these rows, R9 and R14 were fixed before the release layout was built, and the others stand as the table gives.
 Rows R1, R3, R5 and R11 are listed as open items of release 2.1. Not measured in the review: the SRAM's own arcs at the
 slow and fast corners, since its view is typical only, the padding's rule for choosing endpoints, which the stage's log

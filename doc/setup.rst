@@ -364,6 +364,18 @@ figures.
      - +0.113
      - +0.105
      - 8
+   * - r27, record run
+     - +0.113
+     - +0.105
+     - 8
+     - +0.113
+     - +0.105
+     - 8
+
+The figures of r26b and r27 come from the sign-off command's parasitics,
+slack, electrical and clocks groups, those of the record run from its full
+sign-off on the same layout as r27. The release run of release 2.1 built
+r27's layout again and gave the same figures.
 
 Before the routed stage, the margin at global routing had to cover the
 whole way to sign-off. It lost 34 to 41 ps in function mode and 69 to 74 ps
