@@ -1,11 +1,11 @@
 ..
    ---------------------------------------------------------------------------
-   rc_correlation_release21.rst  SRAM read paths under the layer RC, r19 to r27
+   rc_correlation_release21.rst  Layer RC of release 2.1, SRAM read paths
    ---------------------------------------------------------------------------
 
-======================================================
-SRAM read paths under the layer RC at the fast corner
-======================================================
+=======================
+Layer RC of release 2.1
+=======================
 
 1 The failing path on r25
 =========================
