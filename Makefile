@@ -77,6 +77,7 @@ include flow/handoff.mk
 include tools/checks.mk
 include tb/tb.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 #------------------------------------------------------------------------------
 # Sign-off
@@ -339,7 +340,7 @@ help:
 	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"
 	@echo "make signoff-function | signoff-slack | signoff  sign-off runs on the block's layout"
 	@echo "make release                                     sign-off with the release bars"
-	@echo "make eco-synth | eco-patch | eco-route | eco-final ECO=name ECO_RTL=folder [ECO_BASE=folder]"
+	@echo "make functional-eco-final ECO=name ECO_RTL=folder [ECO_BASE=folder]"
 	@echo "                                                 a functional ECO on a routed layout"
 	@echo "make eco-patch-cases                             the ECO patch generator's bad inputs"
 	@echo "make ci                                          what CI runs"

@@ -9,8 +9,8 @@
 # with every RTL file of the block as changed, or the netlist already
 # synthesized from it:
 #
-#   make eco-final ECO=eco2 ECO_RTL=build/eco2-rtl
-#   make eco-patch ECO=eco2 ECO_NETLIST=build/eco2-rtl/synth.v
+#   make functional-eco-final ECO=eco3 ECO_RTL=build/eco3-rtl
+#   make functional-eco-patch ECO=eco3 ECO_NETLIST=build/eco3-rtl/synth.v
 #
 # ECO names the ECO: its folder build/ECO, the prefix of its new cells and
 # nets, and its flow variant. Its default in flow/flow.mk is ECO 1's name, so
@@ -29,10 +29,10 @@ ECO_PATCH         := $(ECO_DIR)/patch/patch.tsv
 ECO_FILL_RULES     = $(ECO_DIR)/fill_met1_met4.json
 ECO_RESULTS       := $(ORFS_DIR)/results/sky130hd/$(BLOCK)/$(ECO)
 
-.PHONY: eco-synth eco-patch eco-route eco-final eco-patch-cases
+.PHONY: functional-eco-synth functional-eco-patch functional-eco-route functional-eco-final eco-patch-cases
 
 ifeq ($(ECO_RTL)$(ECO_NETLIST),)
-eco-synth eco-patch eco-route eco-final:
+functional-eco-synth functional-eco-patch functional-eco-route functional-eco-final:
 	@echo "eco: no ECO is pending; name one with ECO=NAME and its changed RTL, ECO_RTL=FOLDER or ECO_NETLIST=FILE"
 	@exit 1
 else
@@ -57,7 +57,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth.key
 	$(run_synthesis)
 endif
 
-eco-synth: $(ECO_SYNTH_NETLIST)
+functional-eco-synth: $(ECO_SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Patch and layout
@@ -93,8 +93,8 @@ $(ECO_DIR)/route.odb: $(ECO_DIR)/route.key $(ECO_FILL_RULES)
 	grep '^eco:' $(ECO_DIR)/layout.log
 	mv $@.new $@
 
-eco-patch: $(ECO_PATCH)
-eco-route: $(ECO_DIR)/route.odb
+functional-eco-patch: $(ECO_PATCH)
+functional-eco-route: $(ECO_DIR)/route.odb
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -115,7 +115,7 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.key
 	  -r $(REPO_DIR)/flow/gds_pins.py
 	mv $@.new $@
 
-eco-final: $(ECO_DIR)/final.gds
+functional-eco-final: $(ECO_DIR)/final.gds
 endif
 
 # ----------------------------------------------------------------------------

@@ -38,12 +38,14 @@ ORFS_RESULTS  := $(ORFS_DIR)/results/sky130hd/$(BLOCK)/base
 REPORT_DIR    := $(BLOCK_DIR)/reports
 
 # The layout that the checks after routing judge, and the sign-off run whose
-# parasitics they read: release 1.2, which is ECO 1 on this block's layout.
-# Release 1.1's checks name the block's own folder and run.
+# parasitics they read: release 2.2, which is ECO 2 on this block's layout.
+# Release 2.1's checks name the block's own folder and run (make
+# signoff-base). ECO names a functional ECO of eco/eco.mk, ECO 1's by default.
 ECO              := eco1
 ECO_DIR          := $(REPO_DIR)/build/$(ECO)
-LAYOUT_FINAL_DIR ?= $(BLOCK_DIR)
-SIGNOFF_NAME     ?= $(BLOCK)
+ECO2_DIR         ?= $(REPO_DIR)/build/eco2
+LAYOUT_FINAL_DIR ?= $(ECO2_DIR)
+SIGNOFF_NAME     ?= $(BLOCK)_eco2
 
 SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
                  $(SETUP_DIR)/setup.mk $(STD_LIB) $(SRAM_KIT_LIB) $(TECH_LEF) $(STD_LEF) $(SRAM_LEF)

@@ -161,7 +161,8 @@ sim-cases: $(TB_DIR)/collision.f $(TB_DIR)/stuck_bit.f
 # which the sign-off bench must not, so it is a copy of the locked bench and
 # model with one more patch. It must pass on rtl/, and fail on a copy of rtl/
 # whose response read clear ignores the core's ready status.
-SKEW_DIR        := build/sync-skew
+SKEW_DIR        ?= build/sync-skew
+SKEW_FROM       ?= .
 SKEW_PATCH      := tests/cases/sync_skew_tb.patch
 SKEW_MUTANT     := tests/cases/eco_read_clear_mutant.patch
 SKEW_SOURCES     = $(SKEW_DIR)/model/adb_model_pkg.sv $(SKEW_DIR)/tb/adb_tb_pkg.sv $(SKEW_DIR)/tb/adb_tb.sv
@@ -179,9 +180,9 @@ endef
 sync-skew:
 	@rm -rf $(SKEW_DIR)
 	@mkdir -p $(SKEW_DIR)/mutant
-	@cp -r tb model $(SKEW_DIR)/
+	@cp -r $(SKEW_FROM)/tb $(SKEW_FROM)/model $(SKEW_DIR)/
 	@$(call skew_patch,$(SKEW_DIR),$(SKEW_PATCH))
-	@cp -r rtl $(SKEW_DIR)/mutant/
+	@cp -r $(SKEW_FROM)/rtl $(SKEW_DIR)/mutant/
 	@$(call skew_patch,$(SKEW_DIR)/mutant,$(SKEW_MUTANT))
 	@$(MAKE) --no-print-directory sim TEST=stopped_clock_reset TB_DIR=$(SKEW_DIR)/run \
 	  TB_SOURCES="$(SKEW_SOURCES)" || exit 1; \
