@@ -350,6 +350,13 @@ SPARE_CASE_FAULTS := 'registers over 150 um from a spare cluster: 1 of 3' \
                      'spare flop spare_0_flop_1 is in 1 chains' \
                      'spare gate spare_0_inv_0 has A not tied low'
 
+# The ECO spares case lists three flops and a gate of one cluster. One flop
+# keeps D on the cluster's tie, one is on no chain, and the other two share
+# core chain 0. Exactly these faults must be found among the used spares.
+ECO_SPARE_CASE_FAULTS := 'used spare spare_0_flop_0 has D on the tie net spare_0_low' \
+                         'used spare flop spare_0_flop_1 is in 0 chains' \
+                         'core chain 0 holds 2 used spares, spare_0_flop_0 and spare_0_flop_2'
+
 # The spare cluster sites that placement keeps (flow/spare_sites.tsv), from
 # a placed layout: SPARE_SITES_DEF, named in the file as SPARE_SITES_SOURCE.
 SPARE_SITES_DEF    ?= $(BLOCK_DIR)/place.def
@@ -387,6 +394,32 @@ check_floorplan_case:
 	  done; \
 	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_spares_case.txt; then \
 	    echo "bad spares case refused, as it must be"; else echo "bad spares case passed"; exit 1; fi
+
+# ECO 2's final layout with the spares that it uses. The used spares take
+# functional nets and their chains, and the free ones keep the tie rules.
+.PHONY: check_floorplan_eco check_floorplan_eco_case
+check_floorplan_eco: $(ECO2_DIR)/final.def
+	PLACED_DEF=$(ECO2_DIR)/final.def SCAN_CHAINS=$(ECO2_DIR)/scan_chains.tsv USED_SPARES=$(ECO2_DIR)/spares.tsv \
+	SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt FLOW_CONFIG=$(REPO_DIR)/flow/config.mk \
+	$(CHECK_FLOORPLAN) > $(ECO2_DIR)/check_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(FAULT|outline|capture|spares|used spares|free spares|FLOORPLAN)' $(ECO2_DIR)/check_floorplan.txt; \
+	  exit $$status
+
+check_floorplan_eco_case:
+	@case=$(REPO_DIR)/tests/cases/spares_eco_bad; report=$(BLOCK_DIR)/check_spares_eco_case.txt; mkdir -p $(BLOCK_DIR); \
+	PLACED_DEF=$$case/place.def SCAN_CHAINS=$$case/scan_chains.tsv USED_SPARES=$$case/spares.tsv \
+	SYNTH_AREA=$$case/synth_area.txt FLOW_CONFIG=$$case/config.mk \
+	$(CHECK_FLOORPLAN) > $$report 2>&1; \
+	  status=$$?; missing=0; expected=0; \
+	  for fault in $(ECO_SPARE_CASE_FAULTS); do \
+	    expected=$$((expected + 1)); \
+	    grep -x "FAULT $$fault" $$report || { echo "missing: FAULT $$fault"; missing=1; }; \
+	  done; \
+	  found=$$(grep -cE '^FAULT (used spare|core chain [0-9]+ holds)' $$report); \
+	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ] && [ $$found -eq $$expected ] \
+	     && grep -q 'FLOORPLAN CHECK FAILED' $$report; then \
+	    echo "bad ECO spares case refused, as it must be"; \
+	  else echo "bad ECO spares case passed, with $$found used spare faults for $$expected"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew

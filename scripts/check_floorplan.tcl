@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl  Placed block against floorplan, scan and spare targets
+# check_floorplan.tcl  Block layout against floorplan, scan and spare targets
 # ----------------------------------------------------------------------------
 # Run as: openroad -exit scripts/check_floorplan.tcl, with PLACED_DEF,
-# SCAN_CHAINS, SYNTH_AREA and FLOW_CONFIG in the environment. Prints each
-# fault and exits with 1 if there is any.
+# SCAN_CHAINS, SYNTH_AREA and FLOW_CONFIG in the environment, and with
+# USED_SPARES for the layout of a metal-only ECO. PLACED_DEF can also be a
+# routed and filled DEF. Prints each fault and exits with 1 if there is any.
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -71,6 +72,45 @@ lassign [lmap value [list $core_x1 $core_y1 $core_x2 $core_y2] { expr {$value / 
   core_left core_bottom core_right core_top
 set core_width  [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
+
+# ----------------------------------------------------------------------------
+# Used spares list
+# ----------------------------------------------------------------------------
+set eco [expr {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""}]
+set used_spares {}
+if {$eco && [catch {open $::env(USED_SPARES)} channel]} {
+  fault "used spares list $::env(USED_SPARES) cannot be read"
+} elseif {$eco} {
+  set header {instance master x_um y_um clock chain function}
+  set number 0
+  set header_seen 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trimright $line \r]
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    set fields [split $line \t]
+    if {!$header_seen} {
+      if {$fields ne $header} {
+        fault "used spares list line $number is not the header '[join $header]'"
+        break
+      }
+      set header_seen 1
+      continue
+    }
+    lassign $fields name master x y clock chain
+    if {[llength $fields] != [llength $header] || $name eq "" || $master eq "" || $clock eq ""
+        || ![string is double -strict $x] || ![string is double -strict $y]
+        || ($chain ne "-" && ![string is integer -strict $chain])} {
+      fault "used spares list line $number cannot be read"
+    } elseif {[dict exists $used_spares $name]} {
+      fault "used spares list names $name twice"
+    } else {
+      dict set used_spares $name [list $master $x $y $clock $chain]
+    }
+  }
+  close $channel
+  if {![dict size $used_spares]} { fault "used spares list names no cell" }
+}
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -426,8 +466,16 @@ if {[lsort -integer [dict keys $chains]] ne {0 1 2 3 4 5 6 7}} {
 }
 set chained {}
 set core_lengths {}
+set free_lengths {}
+set used_chains {}
 dict for {chain members} $chains {
-  if {$chain < 7} { lappend core_lengths [llength $members] }
+  set used [lmap member $members { expr {[dict exists $used_spares [lindex $member 1]] ? [lindex $member 1] : [continue]} }]
+  foreach name $used { dict lappend used_chains $name $chain }
+  lappend free_lengths [expr {[llength $members] - [llength $used]}]
+  if {$chain < 7} {
+    lappend core_lengths [llength $members]
+    if {[llength $used] > 1} { fault "core chain $chain holds [llength $used] used spares, [join $used { and }]" }
+  }
   set previous "scan_in\[$chain\]"
   foreach member $members {
     lassign $member domain name
@@ -436,6 +484,11 @@ dict for {chain members} $chains {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       fault "chain $chain names $name, which the design lacks"
+      set previous ""
+      continue
+    }
+    if {[$inst findITerm SCD] eq "NULL"} {
+      fault "chain $chain names $name, which is not a scan flop"
       set previous ""
       continue
     }
@@ -453,17 +506,25 @@ dict for {chain members} $chains {
     fault "chain $chain does not end on scan_out\[$chain\]"
   }
   set last [$block findInst [lindex $members end 1]]
-  if {$last ne "NULL" && [foreign_source [[$last findITerm D] getNet] [flop_clock $last] 0]} {
+  if {$last ne "NULL" && [$last findITerm D] ne "NULL"
+      && [foreign_source [[$last findITerm D] getNet] [flop_clock $last] 0]} {
     fault "chain $chain ends on [$last getName], which samples another domain or a port"
   }
 }
-if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-  fault "core chains of [lsort -integer $core_lengths] flops are not balanced within one"
+
+# The used spares are left out of the balance, since the ECO adds each to a
+# chain that was already balanced.
+set core_free_lengths [lmap {chain members} $chains length $free_lengths { expr {$chain < 7 ? $length : [continue]} }]
+if {[llength $core_free_lengths]
+    && [tcl::mathfunc::max {*}$core_free_lengths] - [tcl::mathfunc::min {*}$core_free_lengths] > 1} {
+  fault "core chains of [lsort -integer $core_free_lengths] flops[expr {$eco ? " without the used spares" : ""}] are not balanced within one"
 }
 foreach inst [$block getInsts] {
   if {![string match *__sdf* [[$inst getMaster] getName]]} continue
   set count [expr {[dict exists $chained [$inst getName]] ? [dict get $chained [$inst getName]] : 0}]
-  if {[string match spare_* [$inst getName]]} {
+  if {[dict exists $used_spares [$inst getName]]} {
+    if {$count != 1} { fault "used spare flop [$inst getName] is in $count chains" }
+  } elseif {[string match spare_* [$inst getName]]} {
     if {$count} { fault "spare flop [$inst getName] is in $count chains" }
   } elseif {$count != 1} {
     fault "scan flop [$inst getName] is in $count chains"
@@ -482,6 +543,12 @@ proc tied {net level} {
         && [[$driver getMTerm] getName] eq $level}
 }
 
+# Fill and decap cells of a routed layout are left out of the cell area, so
+# that the spare share is taken of the same cells as on the placed layout.
+proc filler {master} {
+  expr {[$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap|lpflow_decapkapwr)_\d+$} [$master getName]]}
+}
+
 set cell_area  0.0
 set spare_area 0.0
 set clusters   {}
@@ -493,6 +560,7 @@ set unit_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} continue
+  if {[filler $master]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
@@ -509,11 +577,11 @@ foreach inst [$block getInsts] {
   dict lappend clusters $cluster $center
   switch -glob [$master getName] {
     *__sdf*  {
-      lappend spare_flops [list $name {*}$center]
+      lappend spare_flops [list $name {*}$center [flop_clock $inst]]
       dict lappend cluster_clocks $cluster [flop_clock $inst]
     }
     *__conb* { continue }
-    default  { lappend spare_gates [list $name {*}$center] }
+    default  { lappend spare_gates [list $name {*}$center [regsub {^sky130_fd_sc_hd__} [$master getName] ""]] }
   }
 
   # Inputs tied, flops on a block clock and off the scan path
@@ -521,15 +589,74 @@ foreach inst [$block getInsts] {
     if {![dict exists $clock_domains [flop_clock $inst]]} {
       fault "spare flop $name is clocked by '[flop_clock $inst]'"
     }
+    if {[dict exists $used_spares $name]} continue
     foreach {pin level} {D LO SCD LO SCE LO RESET_B HI} {
       if {![tied [[$inst findITerm $pin] getNet] $level]} { fault "spare flop $name has $pin not tied to $level" }
     }
-  } else {
+  } elseif {![dict exists $used_spares $name]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ![tied [$iterm getNet] LO]} {
         fault "spare gate $name has [[$iterm getMTerm] getName] not tied low"
       }
     }
+  }
+}
+
+# Used spares on nets of the design, where the list puts them
+proc spare_tie {net} {
+  set driver [net_driver $net]
+  expr {[regexp {^spare_\d+_(low|high)$} [$net getName]] || ($driver ne ""
+        && [regexp {^spare_\d+_} [[$driver getInst] getName]] && [string match *__conb_* [[[$driver getInst] getMaster] getName]])}
+}
+proc driven {net} {
+  foreach bterm [$net getBTerms] { if {[$bterm getIoType] in {INPUT INOUT}} { return 1 } }
+  expr {[net_driver $net] ne ""}
+}
+
+dict for {name listed} $used_spares {
+  lassign $listed listed_master listed_x listed_y listed_clock listed_chain
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fault "used spare $name is not in the design"
+    continue
+  }
+  set master [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""]
+  if {![regexp {^spare_\d+_} $name]} {
+    fault "used spare $name is not a spare cell"
+    continue
+  }
+  if {[string match conb_* $master]} {
+    fault "used spare $name is a tie cell"
+    continue
+  }
+  if {$master ne $listed_master} { fault "used spare $name is $master, listed as $listed_master" }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {abs($x - $listed_x) > 0.01 || abs($y - $listed_y) > 0.01} {
+    fault [format "used spare %s stands at %.3f %.3f um, listed at %.3f %.3f um" $name $x $y $listed_x $listed_y]
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fault "used spare $name has $pin unconnected"
+    } elseif {[spare_tie $net]} {
+      fault "used spare $name has $pin on the tie net [$net getName]"
+    } elseif {![driven $net]} {
+      fault "used spare $name has $pin on [$net getName], which nothing drives"
+    }
+  }
+  set in_chains [expr {[dict exists $used_chains $name] ? [dict get $used_chains $name] : {}}]
+  if {[string match sdf* $master]} {
+    set clock [flop_clock $inst]
+    if {$clock ne $listed_clock} { fault "used spare flop $name is clocked by '$clock', listed on $listed_clock" }
+    if {[llength $in_chains] == 1 && $in_chains ne $listed_chain} {
+      fault "used spare flop $name is in chain $in_chains, listed in chain $listed_chain"
+    }
+  } elseif {[llength $in_chains]} {
+    fault "used spare gate $name is in [llength $in_chains] chains"
   }
 }
 
@@ -575,6 +702,7 @@ foreach kind {any own} text {"a spare cluster" "a spare cluster with a flop of t
 
 # Flops and gates beside the fabric reset units
 set beside {}
+set free_beside {}
 foreach unit $spare_units {
   if {![dict exists $unit_cells $unit]} {
     fault "the block holds no cell of $unit, so the spares beside it cannot be counted"
@@ -595,9 +723,29 @@ foreach unit $spare_units {
     fault [format "spares within %.0f um of %s: %d flops and %d gates, not %d and %d" $spare_unit_reach $unit \
       [dict get $counts flops] [dict get $counts gates] $spare_unit_flops $spare_unit_gates]
   }
+
+  # Free spares, flops by clock and gates by cell
+  set free_flops {}
+  foreach clock [dict keys $clock_domains] { dict set free_flops $clock 0 }
+  set free_gates {}
+  foreach cell $spare_flops {
+    lassign $cell name x y clock
+    if {hypot($x - $unit_x, $y - $unit_y) > $spare_unit_reach} continue
+    if {![dict exists $free_flops $clock]} { dict set free_flops $clock 0 }
+    if {![dict exists $used_spares $name]} { dict incr free_flops $clock }
+  }
+  foreach cell [lsort -index 3 $spare_gates] {
+    lassign $cell name x y master
+    if {hypot($x - $unit_x, $y - $unit_y) > $spare_unit_reach} continue
+    if {![dict exists $free_gates $master]} { dict set free_gates $master 0 }
+    if {![dict exists $used_spares $name]} { dict incr free_gates $master }
+  }
+  lappend free_beside [format "free spares within %.0f um of %s: %d flops (%s), %d gates (%s)" $spare_unit_reach $unit \
+    [tcl::mathop::+ {*}[dict values $free_flops]] [join [lmap {clock count} $free_flops { string cat $clock " " $count }] ", "] \
+    [tcl::mathop::+ {*}[dict values $free_gates]] [join [lmap {master count} $free_gates { string cat $master " " $count }] ", "]]
 }
 
-# Share of the cell area, taps and spares included
+# Share of the cell area, taps and spares included, fill and decaps aside
 set spare_share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0.0}]
 if {$spare_share > $spare_area_share} {
   fault [format "spares take %.2f %% of the cell area, over %.0f %%" [expr {100 * $spare_share}] [expr {100 * $spare_area_share}]]
@@ -613,6 +761,12 @@ puts [format "capture %d read data pins, farthest capture flop %.1f um" $capture
 puts [format "spares %d clusters, %d flops, %d gates, %.0f of %.0f um2 (%.2f %%), farthest register %.1f um (%.1f um to a flop of its clock), within %.0f um: %s" \
   [dict size $clusters] [llength $spare_flops] [llength $spare_gates] $spare_area $cell_area [expr {100 * $spare_share}] \
   [dict get $farthest any] [dict get $farthest own] $spare_unit_reach [join $beside ", "]]
+if {$eco} {
+  set used_flops [llength [lmap {name listed} $used_spares { expr {[string match sdf* [lindex $listed 0]] ? $name : [continue]} }]]
+  puts [format "used spares %d, %d flops and %d gates, chains %s with them, %s without" [dict size $used_spares] $used_flops \
+    [expr {[dict size $used_spares] - $used_flops}] [lmap {chain members} $chains { llength $members }] $free_lengths]
+  foreach line $free_beside { puts $line }
+}
 if {[llength $faults]} {
   puts "FLOORPLAN CHECK FAILED: [llength $faults] faults"
   exit 1
