@@ -82,20 +82,26 @@ include eco/eco2.mk
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# The sign-off targets judge the block's own layout in build/saentis_adb, laid
-# out from rtl/, into which release 1.2's ECO 1 is folded. Each partial run
-# gets its own folder, since a run empties its folder first.
-.PHONY: signoff-function signoff-early signoff signoff-slack
+# Release 2.2 is ECO 2 on the release 2.1 layout (build/eco2), and the
+# sign-off targets judge it. Release 2.1 keeps its own targets (signoff-base
+# and the base configuration). Each partial run gets its own folder, since a
+# run empties its folder first.
+
+.PHONY: signoff-function signoff-function-eco signoff-early signoff signoff-base signoff-slack
 
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+signoff-function-eco: eco-copy
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-function-eco
 
 signoff-early: $(BLOCK_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
 
 # Timing and limits alone, between layouts
-signoff-slack: $(BLOCK_DIR)/final.gds
-	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
+signoff-slack: $(ECO2_DIR)/final.gds
+	$(SIGNOFF) run $(ECO2_CONFIG) --only slack,electrical --out build/signoff-slack
 
 # The sign-off command, then the project's own checks of what it does not
 # measure, each run even when an earlier one fails. SIGNOFF_FLAGS=--record
@@ -103,13 +109,21 @@ signoff-slack: $(BLOCK_DIR)/final.gds
 # with the release bars, which compare the figures with that record. The
 # scan shift faults of the sign-off run take the placed netlist. The own
 # checks judge the same layout (LAYOUT_FINAL_DIR) and read that run's
-# parasitics and report (SIGNOFF_NAME).
+# parasitics and report (SIGNOFF_NAME); margin coverage takes the base's
+# stage slacks, which the ECO leaves as they are.
 SIGNOFF_FLAGS ?=
+BASE_LAYOUT    = LAYOUT_FINAL_DIR=$(BLOCK_DIR) SIGNOFF_NAME=$(BLOCK)
 
-signoff: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
+signoff: eco-base-check $(ECO2_DIR)/final.gds $(CHECK_DIR)/place.v
+	@status=0; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-base: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-own $(BASE_LAYOUT) OWN_CHECKS="$(BASE_OWN_CHECKS)" || status=1; \
 	exit $$status
 
 .PHONY: release
@@ -121,8 +135,9 @@ release:
 # design allocations under the specification's limits: they are judged and
 # reported in every run, and a missed budget must stand in signoff/pending,
 # but does not by itself fail the run.
-OWN_CHECKS    := signoff-layout check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation \
-                 margin-coverage setup-check
+BASE_OWN_CHECKS := signoff-layout check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation \
+                   margin-coverage setup-check
+OWN_CHECKS      ?= $(BASE_OWN_CHECKS) check_floorplan_eco
 BUDGET_CHECKS := insertion-budget skew-budget
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
@@ -299,8 +314,9 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-layout-case \
-            signoff-function sync-skew \
-            sim-cases eco-patch-cases place check_floorplan check_floorplan_case read-path-trace-case check_clock_case \
+            signoff-function-eco eco-patch-case eco-frozen-case eco-sync-skew \
+            sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_floorplan_eco_case \
+            read-path-trace-case check_clock_case \
             clock-power-screen-case \
             scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
             equivalence signoff-early
@@ -338,8 +354,13 @@ help:
 	@echo "make check_handoff_sdc | check_handoff_models     hand-off SDC and models in plain OpenSTA"
 	@echo "make check_handoff_case | check_handoff_sdc_case | check_handoff_models_case   their bad inputs"
 	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"
-	@echo "make signoff-function | signoff-slack | signoff  sign-off runs on the block's layout"
+	@echo "make signoff-function-eco | signoff-slack | signoff   sign-off runs on ECO 2's layout"
+	@echo "make signoff-function | signoff-base             release 2.1's sign-off runs"
 	@echo "make release                                     sign-off with the release bars"
+	@echo "make eco-copy | eco-synth | eco-route | eco-final   ECO 2 stages on the release 2.1 layout"
+	@echo "make eco-sim TEST=name | eco-sim-all | eco-sync-skew   bench on the patched copies"
+	@echo "make eco-frozen-case | eco-patch-case            release 2.1 under the patched bench, a stale patch"
+	@echo "make check_floorplan_eco | check_floorplan_eco_case   ECO 2's spares and chains"
 	@echo "make functional-eco-final ECO=name ECO_RTL=folder [ECO_BASE=folder]"
 	@echo "                                                 a functional ECO on a routed layout"
 	@echo "make eco-patch-cases                             the ECO patch generator's bad inputs"

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# def_splice.py  Changed nets and fill into a routed DEF
+# def_splice.py  Changed nets into a routed DEF
 # ----------------------------------------------------------------------------
 """The ECO's DEF is the start DEF with the changed nets' entries taken from
-the routing session's DEF and the fill shapes that their wires displaced
-left out. Every other line stays as it was."""
+the routing session's DEF. Every other line stays as it was."""
 
 import argparse
 import re
@@ -53,7 +52,6 @@ def main():
     parser.add_argument("--start", required=True, help="the routed DEF that the ECO changes")
     parser.add_argument("--routed", required=True, help="the routing session's DEF")
     parser.add_argument("--nets", required=True, help="changed nets, one a line")
-    parser.add_argument("--fills", required=True, help="fill shapes left out: layer, x0, y0, x1, y1")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -83,27 +81,10 @@ def main():
     order += added
     nets = [f"NETS {len(order)} ;"] + [line for name in order for line in entries[name]]
 
-    # Fill shapes on the lines of the FILLS section
-    removed = set()
-    for line in open(args.fills).read().split("\n"):
-        if not line:
-            continue
-        fields = line.split("\t")
-        if len(fields) != 5 or not all(field.isdigit() for field in fields[1:]):
-            fail(f"unreadable line in {args.fills}: {line}")
-        layer, x0, y0, x1, y1 = fields
-        removed.add(f"    - LAYER {layer} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;")
-    fills_start, fills_end = section(start, "FILLS")
-    fills = [line for line in start[fills_start + 1:fills_end] if line not in removed]
-    if len(fills) != fills_end - fills_start - 1 - len(removed):
-        fail(f"{len(removed)} fill shapes to leave out, {fills_end - fills_start - 1 - len(fills)} found in the start DEF")
-    fills = [f"FILLS {len(fills)} ;"] + fills
-
-    out = start[:fills_start] + fills + start[fills_end:nets_start] + nets + start[nets_end:]
+    out = start[:nets_start] + nets + start[nets_end:]
     with open(args.out, "w") as stream:
         stream.write("\n".join(out))
-    print(f"def_splice: {replaced} nets replaced, {len(added)} added, {len(removed)} fill shapes left out, "
-          f"{len(order)} nets")
+    print(f"def_splice: {replaced} nets replaced, {len(added)} added, {len(order)} nets")
 
 
 if __name__ == "__main__":

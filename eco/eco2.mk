@@ -153,23 +153,21 @@ $(ECO2_DIR)/scan_chains.tsv $(ECO2_DIR)/spares.tsv $(ECO2_DIR)/changed_nets.txt:
 # Routing
 # ----------------------------------------------------------------------------
 # The changed nets routed on ECO2_ROUTE_LAYERS in a scratch session, and
-# spliced with the fill they leave into the base's DEF.
+# spliced into the base's DEF.
 ECO2_ROUTE_LAYERS ?= met1-met3
-ECO2_FILL_MARGIN  ?= 3
 
 $(ECO2_DIR)/route.key: $(ECO2_DIR)/patched.def content_keys
 	$(call write_key,$(ECO2_DIR)/patched.def $(ECO2_DIR)/changed_nets.txt $(REPO_DIR)/eco/eco2_route.tcl \
-	  $(REPO_DIR)/eco/def_splice.py $(ECO2_LEFS),$(LAYOUT_VERSION) $(ECO2_ROUTE_LAYERS) $(ECO2_FILL_MARGIN) $(THREADS))
+	  $(REPO_DIR)/eco/def_splice.py $(ECO2_LEFS),$(LAYOUT_VERSION) $(ECO2_ROUTE_LAYERS) $(THREADS))
 
 $(ECO2_DIR)/eco.def: $(ECO2_DIR)/route.key
 	rm -f $@ $(ECO2_DIR)/routed.def
 	$(call run_layout_script,eco/eco2_route.tcl,LEF_FILES="$(ECO2_LEFS)" INPUT_DEF=$(ECO2_DIR)/patched.def \
-	  CHANGED_NETS=$(ECO2_DIR)/changed_nets.txt ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS) FILL_MARGIN_UM=$(ECO2_FILL_MARGIN) \
-	  REPORT_PREFIX=$(ECO2_DIR)/route OUTPUT_FILLS=$(ECO2_DIR)/fills_removed.tsv \
+	  CHANGED_NETS=$(ECO2_DIR)/changed_nets.txt ROUTE_LAYERS=$(ECO2_ROUTE_LAYERS) REPORT_PREFIX=$(ECO2_DIR)/route \
 	  OUTPUT_DEF=$(ECO2_DIR)/routed.def) > $(ECO2_DIR)/route.log 2>&1 || { tail -20 $(ECO2_DIR)/route.log; exit 1; }
 	grep -E 'ECO 2:|Total wire length|ANT-000[12]' $(ECO2_DIR)/route.log
 	$(PYTHON) eco/def_splice.py --start $(BLOCK_DIR)/final.def --routed $(ECO2_DIR)/routed.def \
-	  --nets $(ECO2_DIR)/changed_nets.txt --fills $(ECO2_DIR)/fills_removed.tsv --out $@.new
+	  --nets $(ECO2_DIR)/changed_nets.txt --out $@.new
 	mv $@.new $@
 
 .PHONY: eco-route

@@ -55,7 +55,8 @@ HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(BLOCK).v
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(BLOCK)_$(corner).spef)
 HANDOFF_LIBS     := $(foreach set,$(HANDOFF_VIEW_SETS),$(HANDOFF_DIR)/$(BLOCK)_$(set).lib)
 HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
-HANDOFF_VIEWS    := $(HANDOFF_GDS_VIEW) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIBS) \
+HANDOFF_CHAINS   := $(HANDOFF_DIR)/$(BLOCK)_scan_chains.tsv
+HANDOFF_VIEWS    := $(HANDOFF_GDS_VIEW) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_CHAINS) $(HANDOFF_LIBS) \
                     $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 
 .PHONY: handoff handoff_keys check_handoff check_handoff_case check_handoff_sdc check_handoff_sdc_case \
@@ -127,6 +128,11 @@ $(HANDOFF_NETLIST): $(HANDOFF_WORK)/netlist.key
 	$(call run_handoff_script,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist.log,\
 	  HANDOFF_DB=$(HANDOFF_DB) PHYSICAL_CELLS="$(TAP_CELL_NAME) $(FILL_CELLS)" OUTPUT_FILE=$@.new)
 	mv $@.new $@
+
+# The scan chains of the layout, flop by flop from scan_in to scan_out
+$(HANDOFF_CHAINS): $(LAYOUT_FINAL_DIR)/scan_chains.tsv
+	mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF_LEF): $(HANDOFF_WORK)/lef.key
 	$(call run_handoff_script,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log,\
