@@ -69,9 +69,13 @@ eco-sim: $(ECO2_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim TB_DIR=build/$(ECO2)/tb-run TB_RTL="$(ECO2_RTL_FILES)" \
 	  TB_SOURCES="$(ECO2_TB_SOURCES)"
 
+# The patched bench adds one test, core_reset_stopped, the core reset given
+# with fabric_clk stopped.
+ECO2_TB_TESTS = $(TB_TESTS) core_reset_stopped
+
 eco-sim-all: $(ECO2_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim-all TB_DIR=build/$(ECO2)/tb-run TB_RTL="$(ECO2_RTL_FILES)" \
-	  TB_SOURCES="$(ECO2_TB_SOURCES)"
+	  TB_SOURCES="$(ECO2_TB_SOURCES)" TB_TESTS="$(ECO2_TB_TESTS)"
 
 eco-sim-verilator: $(ECO2_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim-verilator TB_DIR=build/$(ECO2)/tb-run TB_RTL="$(ECO2_RTL_FILES)" \
@@ -81,7 +85,27 @@ eco-sim-frozen: $(ECO2_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim TB_DIR=build/$(ECO2)/tb-frozen TB_SOURCES="$(ECO2_TB_SOURCES)"
 
 eco-sim-frozen-all: $(ECO2_DIR)/copy.done
-	@$(MAKE) --no-print-directory sim-all TB_DIR=build/$(ECO2)/tb-frozen TB_SOURCES="$(ECO2_TB_SOURCES)"
+	@$(MAKE) --no-print-directory sim-all TB_DIR=build/$(ECO2)/tb-frozen TB_SOURCES="$(ECO2_TB_SOURCES)" \
+	  TB_TESTS="$(ECO2_TB_TESTS)"
+
+# Release 2.1 under the patched bench: the core reset with fabric_clk stopped
+# must fail on the replayed register writes, the answers sent twice and the
+# answers with no request.
+ECO2_FROZEN_LOG    = build/$(ECO2)/tb-frozen/core_reset_stopped.log
+ECO2_FROZEN_ERRORS = 'register write executed again after the core reset' 'answer sent twice' \
+                     'response words with no read outstanding'
+
+.PHONY: eco-frozen-case
+eco-frozen-case: $(ECO2_DIR)/copy.done
+	@if $(MAKE) --no-print-directory eco-sim-frozen TEST=core_reset_stopped > /dev/null 2>&1; then \
+	  echo "FAIL  release 2.1 passed the core reset with fabric_clk stopped"; exit 1; \
+	fi; \
+	missing=0; \
+	for text in $(ECO2_FROZEN_ERRORS); do \
+	  if grep -q "ERROR .*$$text" $(ECO2_FROZEN_LOG); then echo "PASS  release 2.1 fails: $$(grep -m 1 "ERROR .*$$text" $(ECO2_FROZEN_LOG) | cut -c 1-120)"; \
+	  else echo "FAIL  release 2.1 did not print '$$text', see $(ECO2_FROZEN_LOG)"; missing=1; fi; \
+	done; \
+	[ $$missing -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Synchronizer skew on the patched copies
