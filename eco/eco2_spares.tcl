@@ -174,6 +174,7 @@ proc new_net {name} {
 # Cells of the frozen layout that the fix joins
 # ----------------------------------------------------------------------------
 set core_sync_first  [find_one {u_sync_core_reset.stage\\\[0\\\]*}]
+set ready_flop       [find_one {u_ingress_control.in_ready$*}]
 set core_sync_last   [find_one {u_sync_core_reset.stage\\\[1\\\]*}]
 set fabric_sync_last [find_one {u_sync_fabric_reset.stage\\\[1\\\]*}]
 set core_reset       [pin_net $core_sync_first D]
@@ -204,6 +205,8 @@ for {set stage 0} {$stage < 2} {incr stage} {
 }
 set settled_next [free_spare or2_1 "" $settled]
 set seen_gate    [free_spare and2_1 "" $fabric_sync_last]
+set ready_gate   [free_spare and2_1 "" $ready_flop]
+set ready_invert [free_spare inv_2 "" $ready_flop]
 
 # ----------------------------------------------------------------------------
 # Function
@@ -256,6 +259,16 @@ attach $seen_gate X $seen_net
 foreach inst $scan_loads {
   attach $inst SCD $fabric_seen_low
 }
+
+# in_ready takes no word while the acknowledgement is high
+set acknowledge_low [new_net u_ingress_control.acknowledge_low]
+set ready_next      [new_net u_ingress_control.ready_next]
+attach $ready_invert A $cleared_net
+attach $ready_invert Y $acknowledge_low
+attach $ready_gate A [pin_net $ready_flop D]
+attach $ready_gate B $acknowledge_low
+attach $ready_gate X $ready_next
+attach $ready_flop D $ready_next
 
 # Resets, from the nearest net of each reset tree
 set core_reset_nets   [tree_nets $core_reset]
@@ -378,7 +391,9 @@ set functions [list \
   [lindex $stages 0] "u_sync_fabric_cleared stage 0" \
   [lindex $stages 1] "u_sync_fabric_cleared stage 1" \
   $settled_next "core_settled_next, the flag's set term" \
-  $seen_gate    "fabric_seen, the core side's clear held on the flag"]
+  $seen_gate    "fabric_seen, the core side's clear held on the flag" \
+  $ready_invert "u_ingress_control.acknowledge_low, the acknowledgement inverted" \
+  $ready_gate   "u_ingress_control.ready_next, in_ready held while the acknowledgement is high"]
 foreach {buffer chain} $link_buffers {
   lappend functions $buffer "scan_link_$chain, the scan link of chain $chain"
 }

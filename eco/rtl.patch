@@ -1,3 +1,27 @@
+--- a/rtl/adb_ingress_control.sv
++++ b/rtl/adb_ingress_control.sv
+@@ -6,6 +6,7 @@
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        core_clear,
++  input  logic        core_acknowledge,
+   input  logic        core_ready,
+ 
+   // Ingress port
+@@ -65,9 +66,12 @@
+   assign push_data = {in_last, in_data};
+ 
+   // Ready for the next cycle
++  // No word is taken while the acknowledgement of a core reset can still be
++  // seen by the core. A core reset given while fabric_clk then stops, and
++  // acknowledged by that stale level, finds the pointers still at zero.
+   assign level_next = write_pointer + {4'd0, push} - write_read_pointer;
+   assign space_next = (level_next < 5'd16);
+-  assign ready_next = !core_clear && core_ready && settled_next && (discard_next || space_next);
++  assign ready_next = !core_clear && !core_acknowledge && core_ready && settled_next && (discard_next || space_next);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
 --- a/rtl/saentis_adb.sv
 +++ b/rtl/saentis_adb.sv
 @@ -81,15 +81,58 @@
@@ -81,3 +105,11 @@
      end
    end
  
+@@ -140,6 +186,7 @@
+     .clk                (fabric_clk),
+     .rst_n              (fabric_reset_n),
+     .core_clear         (core_clear),
++    .core_acknowledge   (fabric_cleared),
+     .core_ready         (core_ready_seen),
+     .in_valid           (in_valid),
+     .in_data            (in_data),

@@ -49,7 +49,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 27
+max    = 30
 
 # -----------------------------------------------------------------------------
 # Modes
