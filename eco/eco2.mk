@@ -79,7 +79,7 @@ eco-sim-all: $(ECO2_DIR)/copy.done
 
 eco-sim-verilator: $(ECO2_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim-verilator TB_DIR=build/$(ECO2)/tb-run TB_RTL="$(ECO2_RTL_FILES)" \
-	  TB_SOURCES="$(ECO2_TB_SOURCES)"
+	  TB_SOURCES="$(ECO2_TB_SOURCES)" TB_TESTS="$(ECO2_TB_TESTS)"
 
 eco-sim-frozen: $(ECO2_DIR)/copy.done
 	@$(MAKE) --no-print-directory sim TB_DIR=build/$(ECO2)/tb-frozen TB_SOURCES="$(ECO2_TB_SOURCES)"

@@ -68,7 +68,7 @@
        default:               ;
      endcase
    endtask
-@@ -3019,4 +3039,718 @@
+@@ -3019,4 +3039,1009 @@
      expect_status('0, FLAG_BITS);
    endtask
  
@@ -81,7 +81,7 @@
 +  // running or stopped. Once fabric_clk runs, the fabric side must act as
 +  // after a core reset of interface section 6.2. in_ready may stay high for
 +  // 3 fabric edges, and a word taken at one of them counts as taken before
-+  // the reset. It must rise again within 4 fabric, 8 core and 4 fabric
++  // the reset. It must rise again within 4 fabric, 8 core and 6 fabric
 +  // edges of the last of core_rst_n high, test_mode low and both clocks
 +  // running.
 +  localparam int FALL_EDGES      = 3;
@@ -209,14 +209,14 @@
 +  // Called at the last event. The first edge after it is edge 1.
 +  task automatic check_rise_bound(input string what);
 +    realtime start;
-+    realtime step_time [16];
++    realtime step_time [18];
 +    longint  fabric_start;
 +    longint  core_start;
 +    int      step;
 +    start        = $realtime;
 +    fabric_start = fabric_cycle;
 +    core_start   = core_cycle;
-+    for (int n = 0; n < 16; n++) begin
++    for (int n = 0; n < 18; n++) begin
 +      if (n >= 4 && n < 12)
 +        @(posedge core_clk);
 +      else
@@ -228,12 +228,12 @@
 +      fail($sformatf("%s: in_ready still low %0d fabric and %0d core edges after %s (bound: %s)",
 +                     what, fabric_cycle - fabric_start, core_cycle - core_start,
 +                     "the last of core_rst_n high, test_mode low and both clocks running",
-+                     "4 fabric, 8 core and 4 fabric edges"));
++                     "4 fabric, 8 core and 6 fabric edges"));
 +    end else if (ready_rise_time < start) begin
 +      $display("[%0t] %s: in_ready already high at the last event", $realtime, what);
 +    end else begin
 +      step = 0;
-+      while (step < 15 && step_time[step] < ready_rise_time)
++      while (step < 17 && step_time[step] < ready_rise_time)
 +        step++;
 +      $display("[%0t] %s: in_ready rose %0d fabric and %0d core edges after the last event, %s %0d",
 +               $realtime, what, rise_fabric_cycle - fabric_start, rise_core_cycle - core_start,
@@ -740,6 +740,273 @@
 +    pending_reads.delete();
 +  endtask
 +
++  // -------------------------------------------------------------------------
++  // Second core reset on a stale acknowledgement
++  // -------------------------------------------------------------------------
++
++  // fabric_clk stops at the edge where the fabric side leaves the clear of a
++  // first core reset, while its acknowledgement can still be seen by the
++  // core. A second core reset then ends with fabric_clk stopped, and the
++  // core must not take that old acknowledgement for it. The ingress FIFO
++  // still holds the 16 words written before the first reset, so a core that
++  // leaves its clear too early executes them again.
++  localparam int STALE_RESET_CYCLES = 10;
++
++  // The stop edge is counted from the rise of core_rst_n: the core's reset
++  // synchronizer, the acknowledgement's synchronizer and the core's flag
++  // take 5 core_clk edges, and the fabric side's synchronizer 2 fabric_clk
++  // edges.
++  localparam int STALE_CORE_EDGES   = 5;
++  localparam int STALE_FABRIC_EDGES = 2;
++
++  // Spacing of the core_clk edges against the fabric_clk ticks, at 12.5
++  // and 20 ns
++  localparam real STALE_RESTART_STEP = 2.5;
++
++  typedef struct {
++    string name;
++    bit    test_on;
++    int    phase;
++    real   restart_ns;
++    real   test_low_ns;
++  } stale_case_t;
++
++  stale_case_t stale_cases [$];
++
++  function automatic void add_stale_case(input string name, input bit test_on, input int phase,
++                                         input real restart_ns, input real test_low_ns);
++    stale_case_t trial;
++    trial.name        = name;
++    trial.test_on     = test_on;
++    trial.phase       = phase;
++    trial.restart_ns  = restart_ns;
++    trial.test_low_ns = test_low_ns;
++    stale_cases.push_back(trial);
++  endfunction
++
++  function automatic realtime next_fabric_tick(input realtime grid, input realtime after);
++    realtime tick;
++    tick = grid;
++    while (tick < after)
++      tick += fabric_period / 2.0;
++    return tick;
++  endfunction
++
++  task automatic stale_acknowledge_case(input stale_case_t trial);
++    word_t       values [$];
++    word_t       written [$];
++    word_t       sent [$];
++    word_t       new_h0;
++    word_t       expected [9];
++    word_t       other [9];
++    bit          either [9];
++    bit          executed [9];
++    bit          in_window [3];
++    int          taken [3];
++    int          next_word;
++    realtime     stop_time;
++    realtime     release_time;
++    realtime     restart_time;
++    string       mode;
++    string       replayed;
++    string       wrong;
++    string       not_executed;
++    read_request window_read;
++    read_request registers;
++    read_request reads [$];
++    bit          must_end [$];
++    string       roles [$];
++
++    // Locals cleared by hand, because Verilator keeps them from one call to
++    // the next
++    values.delete();
++    written.delete();
++    sent.delete();
++    reads.delete();
++    must_end.delete();
++    roles.delete();
++    mode = trial.test_on ? "test" : "function";
++    $display("[%0t] %s: second core reset in %s mode with fabric_clk stopped in the first one's %s",
++             $realtime, trial.name, mode, "handshake");
++
++    // Clean start
++    response_journal = 1'b0;
++    restart_watch    = 1'b0;
++    ingress_hold     = 1'b0;
++    test_mode        = 1'b0;
++    flush_host();
++    abandon_frame();
++    reset_expected_registers();
++    error_known   = 1'b1;
++    response_mode = READY_HIGH;
++    reset_all();
++
++    // Ingress FIFO filled from zero: writes of H1 to H6, a read of H5 and
++    // H6, and a write of H7 and H8
++    for (int i = 1; i < 9; i++)
++      written.push_back((rng.word() & 32'hFFFF_FFF0) | word_t'(i));
++    for (int i = 1; i < 7; i++) begin
++      values = '{written[i - 1]};
++      write_registers(REG_H0 + i, values);
++    end
++    void'(read_registers(REG_H0 + 5, 2));
++    values = '{written[6], written[7]};
++    write_registers(REG_H0 + 7, values);
++    wait_reads(2000);
++    sent.push_back(written[4]);
++    sent.push_back(written[5]);
++
++    // First core reset, both clocks running
++    core_rst_n = 1'b0;
++    wait_fabric(STALE_RESET_CYCLES);
++    wait_core(trial.phase + 1);
++    #1.1;
++    core_rst_n = 1'b1;
++    reset_expected_registers();
++
++    // fabric_clk stops
++    wait_core(STALE_CORE_EDGES);
++    wait_fabric(STALE_FABRIC_EDGES);
++    stop_time            = $realtime;
++    fabric_clock_stopped = 1'b1;
++    if (in_ready !== 1'b0)
++      fail($sformatf("%s: in_ready high as fabric_clk stops in the first core reset's handshake",
++                     trial.name));
++    wait_core(16);
++    if (trial.test_on)
++      test_mode = 1'b1;
++    wait_core(2);
++    journal_words.delete();
++    taken_edges.delete();
++    response_journal  = 1'b1;
++    restart_edge      = 0;
++    ready_fall_edge   = 0;
++    rise_fabric_cycle = 0;
++    offered_at_rise   = 1'b0;
++    restart_watch     = 1'b1;
++
++    // Second core reset. In function mode it ends in the core two core_clk
++    // edges after core_rst_n rises, and the rise waits for the core_clk edge
++    // that puts that end restart_ns to restart_ns + 2.5 ns before a
++    // fabric_clk tick.
++    #1.1;
++    core_rst_n = 1'b0;
++    if (trial.test_on) begin
++      #(2.0 * core_period);
++      restart_time = next_fabric_tick(stop_time, $realtime + trial.restart_ns);
++      #(restart_time - trial.restart_ns - $realtime);
++      release_time = $realtime;
++    end else begin
++      wait_core(4);
++      for (int n = 0; n < 8; n++) begin
++        @(posedge core_clk);
++        release_time = $realtime + 2.0 * core_period;
++        restart_time = next_fabric_tick(stop_time, release_time + trial.restart_ns);
++        if (restart_time - release_time < trial.restart_ns + STALE_RESTART_STEP)
++          break;
++      end
++      #1.1;
++    end
++    core_rst_n = 1'b1;
++    reset_expected_registers();
++    error_known = 1'b0;
++
++    // A write of H0 and a read, offered from the first fabric_clk edge
++    new_h0 = (rng.word() & 32'hFFFF_FFF0) | 32'h0000_0009;
++    values = '{new_h0};
++    write_registers(REG_H0, values);
++    window_read = read_registers(REG_ID, 1);
++    in_valid = 1'b1;
++    in_data  = ingress_queue[0].data;
++    in_last  = ingress_queue[0].last;
++
++    // fabric_clk runs again
++    core_flush_cycles = FLUSH_CYCLES;
++    #(restart_time - 0.2 - $realtime);
++    fabric_clock_stopped = 1'b0;
++    $display("[%0t] %s: fabric_clk runs again %0.1f ns after the core reset ends", restart_time,
++             trial.name, restart_time - release_time);
++    if (trial.test_on) begin
++      #(trial.test_low_ns);
++      test_mode = 1'b0;
++    end
++    check_rise_bound(trial.name);
++    wait_ingress_empty(2000);
++    foreach (taken[n]) begin
++      taken[n]     = n < taken_edges.size() ? taken_edges[n] : 0;
++      in_window[n] = taken[n] > 0 && taken[n] <= FALL_EDGES;
++    end
++    if (!in_window[0] && !offered_at_rise)
++      fail($sformatf("%s: no word was offered as in_ready rose after the core reset", trial.name));
++
++    // Answers
++    $display("[%0t] %s: words after the restart taken at fabric_clk edges %0d %0d %0d", $realtime,
++             trial.name, taken[0], taken[1], taken[2]);
++    reads.push_back(window_read);
++    must_end.push_back(in_window[2]);
++    roles.push_back($sformatf("read taken at fabric_clk edge %0d", taken[2]));
++    wait_quiet();
++    next_word = 0;
++    check_journal(trial.name, reads, must_end, roles, 1'b1, next_word, sent);
++
++    // Registers and STATUS after the second reset
++    reads.delete();
++    must_end.delete();
++    roles.delete();
++    status_expected = '0;
++    status_mask     = '0;
++    registers = read_registers(REG_H0, 9);
++    foreach (registers.mask[n])
++      registers.mask[n] = '0;
++    reads.push_back(registers);
++    reads.push_back(read_registers(REG_STATUS, 1));
++    foreach (reads[r]) begin
++      must_end.push_back(1'b0);
++      roles.push_back("");
++    end
++    wait_ingress_empty(2000);
++    wait_quiet();
++    check_journal(trial.name, reads, must_end, roles, 1'b0, next_word, sent);
++
++    foreach (expected[i]) begin
++      expected[i] = '0;
++      other[i]    = '0;
++      either[i]   = 1'b0;
++      executed[i] = 1'b0;
++    end
++    expect_written(0, new_h0, in_window[0], in_window[1], expected, other, either, executed);
++    replayed     = "";
++    wrong        = "";
++    not_executed = "";
++    if (registers.received.size() == 9) begin
++      foreach (expected[i]) begin
++        word_t observed;
++        observed = registers.received[i];
++        if (observed === expected[i] || (either[i] && observed === other[i]))
++          continue;
++        if (already_sent(observed, written))
++          replayed = {replayed, $sformatf(" H%0d=%h", i, observed)};
++        else if (executed[i])
++          not_executed = {not_executed, $sformatf(" H%0d=%h (expected %h)", i, observed,
++                                                  expected[i])};
++        else
++          wrong = {wrong, $sformatf(" H%0d=%h (expected %h)", i, observed, expected[i])};
++      end
++      if (replayed != "")
++        fail($sformatf("%s: register write from before the first core reset executed again %s:%s",
++                       trial.name, "after the second", replayed));
++      if (not_executed != "")
++        fail($sformatf("%s: a packet taken after in_ready rose was not executed:%s", trial.name,
++                       not_executed));
++      if (wrong != "")
++        fail($sformatf("%s: registers after the second core reset:%s", trial.name, wrong));
++    end
++
++    response_journal = 1'b0;
++    restart_watch    = 1'b0;
++    pending_reads.delete();
++  endtask
++
 +  task automatic run_core_reset_stopped();
 +    real c;
 +    real f;
@@ -774,6 +1041,30 @@
 +    add_core_case("S8", 1, 95.0,  29.0,    44.0,     TEST_LOW_RUNNING, 1.1 * f, OFFER_REST_1,    0);
 +    foreach (stopped_core_cases[n])
 +      stopped_core_reset_case(stopped_core_cases[n]);
++
++    // Second core reset on the first one's acknowledgement. The first reset
++    // is released phase + 1 core_clk edges after a fabric_clk edge, which
++    // takes the stop through the 8 alignments of the two clocks in each
++    // mode. The columns are the arguments of add_stale_case.
++    stale_cases.delete();
++    add_stale_case("K1a", 0, 0, 0.8,  0.0);
++    add_stale_case("K1b", 1, 0, 32.3, 1.3 * f);
++    add_stale_case("K1c", 0, 1, 5.3,  0.0);
++    add_stale_case("K1d", 1, 1, 27.3, 9.9 * f);
++    add_stale_case("K1e", 0, 2, 10.3, 0.0);
++    add_stale_case("K1f", 1, 2, 23.3, 2.1 * f);
++    add_stale_case("K1g", 0, 3, 15.3, 0.0);
++    add_stale_case("K1h", 1, 3, 19.3, 0.7 * f);
++    add_stale_case("K1i", 0, 4, 20.3, 0.0);
++    add_stale_case("K1j", 1, 4, 14.3, 3.7 * f);
++    add_stale_case("K1k", 0, 5, 25.3, 0.0);
++    add_stale_case("K1l", 1, 5, 9.3,  5.1 * f);
++    add_stale_case("K1m", 0, 6, 29.3, 0.0);
++    add_stale_case("K1n", 1, 6, 4.3,  1.9 * f);
++    add_stale_case("K1o", 0, 7, 32.3, 0.0);
++    add_stale_case("K1p", 1, 7, 0.8,  0.4 * f);
++    foreach (stale_cases[n])
++      stale_acknowledge_case(stale_cases[n]);
 +
 +    // Function mode with both domains out of reset
 +    test_mode = 1'b0;

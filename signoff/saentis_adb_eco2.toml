@@ -389,6 +389,13 @@ name  = "eco2_patch_out"
 build = "cp rtl/*.sv build/eco2/rtl/"
 fails = "bench"
 
+# in_ready free of the acknowledgement again, in the patched copy (design
+# review, row K1)
+[[fault]]
+name  = "eco2_acknowledge_out"
+build = "patch -p1 -s -d build/eco2 < tests/faults/eco2_acknowledge_out.patch"
+fails = "bench"
+
 # Left out:
 # - The SRAM model's collision case is a bench of its own that must provoke
 #   the model's report. It has no clean form to pass, and the arbiter faults
