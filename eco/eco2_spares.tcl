@@ -206,7 +206,7 @@ for {set stage 0} {$stage < 2} {incr stage} {
 set settled_next [free_spare or2_1 "" $settled]
 set seen_gate    [free_spare and2_1 "" $fabric_sync_last]
 set ready_gate   [free_spare and2_1 "" $ready_flop]
-set ready_invert [free_spare inv_2 "" $ready_flop]
+set ready_nor    [free_spare nor2_1 "" $ready_flop]
 
 # ----------------------------------------------------------------------------
 # Function
@@ -260,11 +260,12 @@ foreach inst $scan_loads {
   attach $inst SCD $fabric_seen_low
 }
 
-# in_ready takes no word while the acknowledgement is high
+# in_ready takes no word while either acknowledgement register is high
 set acknowledge_low [new_net u_ingress_control.acknowledge_low]
 set ready_next      [new_net u_ingress_control.ready_next]
-attach $ready_invert A $cleared_net
-attach $ready_invert Y $acknowledge_low
+attach $ready_nor A $clearing_net
+attach $ready_nor B $cleared_net
+attach $ready_nor Y $acknowledge_low
 attach $ready_gate A [pin_net $ready_flop D]
 attach $ready_gate B $acknowledge_low
 attach $ready_gate X $ready_next
@@ -392,7 +393,7 @@ set functions [list \
   [lindex $stages 1] "u_sync_fabric_cleared stage 1" \
   $settled_next "core_settled_next, the flag's set term" \
   $seen_gate    "fabric_seen, the core side's clear held on the flag" \
-  $ready_invert "u_ingress_control.acknowledge_low, the acknowledgement inverted" \
+  $ready_nor    "u_ingress_control.acknowledge_low, neither acknowledgement register high" \
   $ready_gate   "u_ingress_control.ready_next, in_ready held while the acknowledgement is high"]
 foreach {buffer chain} $link_buffers {
   lappend functions $buffer "scan_link_$chain, the scan link of chain $chain"

@@ -24,7 +24,7 @@
      if (!rst_n) begin
 --- a/rtl/saentis_adb.sv
 +++ b/rtl/saentis_adb.sv
-@@ -81,15 +81,58 @@
+@@ -81,15 +81,62 @@
    logic core_ready;
    logic core_ready_seen;
    logic fabric_settled;
@@ -32,6 +32,7 @@
 +  logic fabric_clearing;
 +  logic fabric_cleared;
 +  logic fabric_cleared_seen;
++  logic fabric_acknowledge;
 +  logic fabric_seen;
  
    // Core reset crossing into the fabric clock
@@ -63,6 +64,9 @@
 +    end
 +  end
 +
++  // The acknowledgement as the core may still see it
++  assign fabric_acknowledge = fabric_clearing || fabric_cleared;
++
 +  // Acknowledgement crossing into the core clock. Every stage resets to 0,
 +  // so after a core reset the core waits for an acknowledgement given after
 +  // it.
@@ -84,7 +88,7 @@
    // Fabric reset crossing into the core clock
    // The fabric side's settled flag crosses in place of the reset. The reset
    // clears it, and it stays low until the fabric side has seen the core's
-@@ -102,15 +145,18 @@
+@@ -102,15 +149,18 @@
      .q     (fabric_seen_n)
    );
  
@@ -105,11 +109,11 @@
      end
    end
  
-@@ -140,6 +186,7 @@
+@@ -140,6 +190,7 @@
      .clk                (fabric_clk),
      .rst_n              (fabric_reset_n),
      .core_clear         (core_clear),
-+    .core_acknowledge   (fabric_cleared),
++    .core_acknowledge   (fabric_acknowledge),
      .core_ready         (core_ready_seen),
      .in_valid           (in_valid),
      .in_data            (in_data),
