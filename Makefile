@@ -100,7 +100,7 @@ signoff-early: $(BLOCK_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
 
 # Timing and limits alone, between layouts
-signoff-slack: $(ECO2_DIR)/final.gds
+signoff-slack: $(ECO2_DIR)/final.gds $(ECO2_DIR)/copy.done
 	$(SIGNOFF) run $(ECO2_CONFIG) --only slack,electrical --out build/signoff-slack
 
 # The sign-off command, then the project's own checks of what it does not
@@ -114,7 +114,8 @@ signoff-slack: $(ECO2_DIR)/final.gds
 SIGNOFF_FLAGS ?=
 BASE_LAYOUT    = LAYOUT_FINAL_DIR=$(BLOCK_DIR) SIGNOFF_NAME=$(BLOCK)
 
-signoff: eco-base-check $(ECO2_DIR)/final.gds $(CHECK_DIR)/place.v
+# The ECO's configuration also reads the patched copies and their synthesis.
+signoff: eco-base-check $(ECO2_DIR)/final.gds $(ECO2_DIR)/copy.done $(ECO2_SYNTH_NETLIST) $(CHECK_DIR)/place.v
 	@status=0; \
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

@@ -6,6 +6,7 @@
 import argparse
 import hashlib
 import json
+import os
 import sys
 from pathlib import Path
 
@@ -22,12 +23,14 @@ def main():
         print(f"signoff_layout: cannot judge: {error}")
         print("SIGNOFF LAYOUT FAIL")
         return 1
-    judged = {name: value for name, value in inputs.items() if name.endswith(".def")}
-    if len(judged) != 1:
-        print(f"signoff_layout: {args.report} names {len(judged)} DEF inputs, not one")
+    # An ECO's run also reads its start DEF, so the layout is found by its path
+    name = os.path.relpath(os.path.abspath(args.def_file), os.getcwd())
+    if name not in inputs:
+        judged = ", ".join(sorted(key for key in inputs if key.endswith(".def"))) or "none"
+        print(f"signoff_layout: {args.report} did not read {name} (its DEF inputs: {judged})")
         print("SIGNOFF LAYOUT FAIL")
         return 1
-    (name, value), = judged.items()
+    value = inputs[name]
     if value != digest:
         print(f"signoff_layout: {args.report} judged {name} {value[:12]}, {args.def_file} is {digest[:12]}")
         print("SIGNOFF LAYOUT FAIL")
