@@ -114,13 +114,13 @@ E4     In function mode a fabric reset given with ``fabric_clk`` stopped   serio
        release 1.1 never sees the fabric reset and keeps its FIFO                    function mode unchanged (interface datasheet, section 6.4).     sign-off
        pointers, so it can execute stale ingress words and the fabric
        side can send stale responses.
-H1     A core reset alone is given in test mode with ``fabric_clk``        serious   The handshake of ECO 1 is needed in the other direction: a      none, open
-       stopped, after 7 ingress words and 5 response words. The core's               core flag, cleared by the core reset and set once the core has
-       write pointer synchronizer restarts at zero and then sees the                 seen a fabric ready status low, crossing in place of
-       fabric write pointer of 7, so the core executes all 7 words again,            ``core_reset_n`` through ``u_sync_core_reset``. It is not part
-       two register writes among them. Once ``fabric_clk`` runs, the                 of ECO 1. The interface datasheet, section 6.4, requires
-       fabric side, which never saw the reset, sends the 5 replayed                  ``fabric_clk`` to run during a core reset, and the case stays
-       answers with no request, and 11 undefined words before them if                open.
+H1     A core reset alone is given in test mode with ``fabric_clk``        serious   The handshake of ECO 1 is needed in the other direction: a      ``test=core_reset_stopped``
+       stopped, after 7 ingress words and 5 response words. The core's               core flag, cleared by the core reset and set once the core has  of ECO 2's patched bench,
+       write pointer synchronizer restarts at zero and then sees the                 seen the fabric side's acknowledgement, crossing in place of    fault ``eco2_patch_out`` in
+       fabric write pointer of 7, so the core executes all 7 words again,            ``core_reset_n`` through ``u_sync_core_reset``. It is not part  its sign-off
+       two register writes among them. Once ``fabric_clk`` runs, the                 of ECO 1. Fixed by ECO 2 (release 2.2), whose review is
+       fabric side, which never saw the reset, sends the 5 replayed                  section 1.7. Release 2.1 required ``fabric_clk`` to run
+       answers with no request, and 11 undefined words before them if                during a core reset.
        ``core_clk`` ran during the reset. Release 1.1 does the same, as
        does function mode with ``fabric_clk`` stopped.
 H2     ``test=stopped_clock_reset`` passes on release 1.1 as well. It      minor     The run now fails unless ``in_ready`` rises within the bound    ``test=stopped_clock_reset``,
@@ -163,7 +163,8 @@ H8     ``test_mode`` falls 6 ns after ``fabric_rst_n`` rises, with the     minor
        lost.
 =====  ==================================================================  ========  ==============================================================  ===============================
 
-ECO 1 (release 1.2) closes row M2 of section 1.3 and row E4. Rows H1 and H8 stay open, and the README lists them.
+ECO 1 (release 1.2) closes row M2 of section 1.3 and row E4. ECO 2 (release 2.2) closes row H1. Row H8 stays open,
+and the README lists it.
 
 1.5 Clock tree review of release 2.0
 ------------------------------------
@@ -445,3 +446,225 @@ slow and fast corners, since its view is typical only, the padding's rule for ch
 does not give, the power of the added buffers, repeaters and spare flops, since the partial sign-off run holds no power
 figure, the effect of each balancing round on its own, and the design rules and connectivity of the nets that the
 hold stage routed again, which the record run's sign-off judges.
+
+1.7 ECO 2 review of the core reset handshake
+--------------------------------------------
+
+The cases below were worked edge by edge through the core reset handshake of ECO 2 on the patched RTL, whose
+acknowledgement passes two fabric registers (``fabric_clearing``, ``fabric_cleared``) and the two-stage
+``u_sync_fabric_cleared``, and whose ``in_ready`` is held low while either register is high (rows K1 and K16). For
+comparison they were worked on release 2.1, on the patch without that term, on the patch with ``fabric_cleared``
+alone in it, and on its first form with one register and three stages. Each case was also simulated with a directed
+bench. On the patch as made, 7,338 runs stop ``fabric_clk`` at each of the six edges from the fall of ``core_clear``
+to two edges after the rise of ``in_ready``, 7,044 runs give up to three core resets in a row, some with a fabric
+reset in a handshake, and 1,400 random sequences of 60 resets and clock stops were run. In most of them a
+synchronizer's first stage could resolve one edge late, and ``fabric_clk`` ran at periods of 12.5 to 1000 ns against
+12.5 ns for ``core_clk``. A further 10,272 runs at 80 and 50 MHz restart ``fabric_clk`` after the second core reset
+of row K16 at 62 times around its window, which gives a one-cycle ``core_clear`` in most of them. F1 and C1 are the
+first ``fabric_clk`` and ``core_clk`` edges after ``fabric_clk`` runs again.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+K1     ``fabric_clk`` stops at the edge where the fabric side leaves the   serious   Fixed. ``adb_ingress_control`` takes a new input,               ``test=core_reset_stopped``,
+       clear of a first core reset, with ``core_ready_seen`` high and                ``core_acknowledge``, tied to ``fabric_clearing`` or            cases K1a to K1p, and the fault
+       ``fabric_cleared`` still high for two more edges. A second core               ``fabric_cleared`` (row K16), and ``ready_next`` requires it    ``eco2_acknowledge_out`` of the
+       reset is given while it is stopped. The core's first edge after               low, while the discard of a cut packet stays on ``core_clear``  ECO's sign-off configuration
+       the reset takes the old ``fabric_cleared``, and ``core_settled``              alone. No word is then pushed while either register is high,
+       rises two edges later. ``fabric_clk`` runs again 20.3 ns after                so a core reset acknowledged by the old level finds the fabric
+       ``core_reset_n`` rises. ``in_ready`` rises at F1, where the fabric            pointers still at zero. Row K1's case now passes at restarts
+       side still sees ``core_settled`` low, a WRITE_REG header is pushed            from 0.3 to 40.3 ns, at three phases and in test mode, and so
+       at F2, and the write pointer is zeroed again at F3. The core,                 do 7,338 runs that stop ``fabric_clk`` at each edge of the
+       already out of its clear, takes the header and then 31 old words,             handshake's end. ``in_ready`` rises 2 ``fabric_clk`` edges
+       and H1 to H4 and H8 end with values written before the first                  later. Taking the term in through the ``core_clear`` input is
+       reset. Without the fix, restarts from 0.3 to 35.3 ns after the                wrong, since that also discards the data words of a packet
+       reset fail, in function and in test mode, and so do 38 of 60                  taken while ``fabric_cleared`` pulses after a one-cycle clear.
+       random sequences of resets and clock stops. The first form of the             The fault ``eco2_acknowledge_out`` takes the term out again,
+       patch, with one register and three stages, fails from 12.8 to 47.8            and row K1's case then fails at restarts from 0.3 to 35.3 ns,
+       ns.                                                                           as on the patch without it.
+K2     The second acknowledgement register stands in for a third           minor     No change to the RTL. The interface datasheet, section 2,       none, by construction at the
+       synchronizer stage only while a ``fabric_clk`` period is at least             requires that ``fabric_clk`` never run faster than              datasheet's clocks
+       a ``core_clk`` period. With ``fabric_clk`` at 9.3 ns against 12.5             ``core_clk``, and its clocks (50 against 80 MHz in func, 20
+       ns and the zeroed write pointer one edge late at the core, row                MHz for both in shift) keep that order.
+       H1's case takes 32 old words at 4 of 18 restart phases, with row
+       K1's fix as without it. The form with one register and three
+       stages takes none.
+K3     Row H1's case in function mode, with ingress pointers 9 and 3,      minor     No fix is needed, because the first load comes after the zero   ``test=core_reset_stopped``,
+       response pointers 5 and 2, and ``in_ready`` high as ``fabric_clk``            pointer. A first stage resolves late only for a change just     cases F1 to F9
+       stops. The fabric side zeroes its write pointer and sets                      before an edge, and early only just after one. The
+       ``fabric_clearing`` at F3, and ``fabric_cleared`` rises at F4. The            acknowledgement changes 20 ns, or 1.6 core periods, after the
+       zero leaves the core's write pointer synchronizer at C6. The                  pointer, so when one of them lies at an edge the other lies 5
+       acknowledgement reaches the first stage at C6 and the output at               ns or more from one. The first load then comes at least one
+       C7, ``core_settled`` rises at C8, and the read side can first load            edge after the zero pointer at 80 and 50 MHz, and at the edge
+       at C9.                                                                        after it with equal clocks.
+K4     The same case on the response FIFO. Its read side is cleared by     minor     No fix is needed, because the order is that of row K3. A read   ``test=core_reset_stopped``,
+       ``core_clear`` at F3, so its zeroed read pointer leaves the fabric            pointer still old at the core would only make the decoder's     cases F1 to F9
+       side with the write pointer of row K3. The core's write side                  reservation level look higher, which stalls a read and never
+       leaves its clear with ``fabric_clear``, at the same edge as the               overruns the FIFO.
+       ingress read side. At F1 and F2 the fabric side still loads two
+       answer words of the waiting read, from storage that the cleared
+       core side no longer writes.
+K5     The fabric side leaves its clear. In row K3's case it sees          minor     No fix is needed, because both zero pointers reached the        ``test=core_reset_stopped``,
+       ``core_settled`` at F7, where ``core_clear`` falls, and                       fabric side's synchronizers by F3, 4 edges before it leaves     cases F1 to F9
+       ``core_ready_seen`` rises at F8, so the response read side may                its clear, and the core pushes no answer before it has taken a
+       load from F9. ``fabric_clearing`` falls at F8, ``fabric_cleared``             read pushed after F10.
+       at F9, and ``in_ready`` rises at F10. The core's ingress read
+       pointer and response write pointer have been zero since the core
+       reset, before ``fabric_clk`` ran again.
+K6     A word is offered in each of the first three ``fabric_clk`` cycles  minor     No fix is needed, because the outcome of row X1 holds.          ``test=core_reset_stopped``,
+       of row K3's case. A READ_REG of H5 is taken and pushed at F1, the                                                                             cases F2 to F4 (a word from
+       header of a WRITE_REG of H6 at F2, and its data word is taken at                                                                              edge 1, 2 or 3)
+       F3, where the pointers are zeroed and ``in_ready`` falls. The
+       waiting read of 5 registers ends after its 3 answered words with a
+       zero word with ``rsp_last``, and the reads of H3 and H5 get one
+       zero word each, in request order and ahead of later answers. H6
+       stays 0. ``in_ready`` rises 180 ns after the restart, against a
+       bound of 280 ns, and a WRITE_REG of H7 offered in its first cycle
+       is executed.
+K7     Row H1's case in test mode, with ``core_clk`` running, with both    minor     No fix is needed, because a stopped clock only delays the       ``test=core_reset_stopped``,
+       clocks stopped and ``core_clk`` or ``fabric_clk`` started first               steps that it takes, and the core waits for an acknowledgement  cases T1 to T6 and S1 to S8
+       (57 and 64 ns apart), and with ``test_mode`` falling 91 ns after              given after its reset whichever clock runs first. Nothing is
+       both clocks run. ``in_ready`` falls at F3 each time and rises 88.7            executed or answered twice.
+       to 180 ns after the last event, against bounds of 268.7 to 300 ns.
+K8     Both resets are given in test mode with both clocks stopped, and    minor     No fix is needed, because the fabric reset discards the early   ``test=core_reset_stopped``, a
+       either clock starts first. The fabric reset zeroes the fabric side            ends as the interface datasheet, section 6.3, requires, and     case with both resets (new)
+       and holds ``core_clear`` high through ``u_sync_core_reset``, so               ECO 1's handshake and this one each hold ``in_ready`` low
+       ``fabric_cleared`` rises at F2 and the core takes it after its own            until both end.
+       reset. No early end is sent, and ``in_ready`` rises 89 to 106.7 ns
+       after ``test_mode`` falls.
+K9     A fabric reset of 4 ``fabric_clk`` cycles is given in function      minor     No fix is needed, because whichever acknowledgement the core    ``test=core_reset_stopped``, a
+       mode in row H1's case, once ``fabric_cleared`` has risen or once              takes, the fabric pointers are zero and stay so until ECO 1's   case with a fabric reset in the
+       the core's synchronizer holds it. The reset zeroes the fabric                 handshake ends. ``in_ready`` rises 174.6 and 175.6 ns after     handshake (new)
+       pointers and clears ``fabric_cleared`` and ``u_sync_core_reset``,             the reset.
+       so ``core_clear`` stays high after it until ``core_settled`` is
+       seen.
+K10    A core reset of 4 ``fabric_clk`` cycles is given during ECO 1's     minor     No fix is needed, because ``core_settled`` also holds           ``test=stopped_clock_reset``, a
+       handshake after a fabric reset in test mode with ``fabric_clk``               ``fabric_clear`` until the fabric side, whose ``core_clear``    case with a core reset in the
+       stopped, once the core has seen ``settled`` low or once the fabric            is high from its own reset, has acknowledged. ``in_ready``      wait (new)
+       side has set it again. As in row H6, the fabric side can take the             rises 135.2 ns after the core reset in both cases.
+       core reset's ``core_ready`` low for its own handshake.
+K11    A second core reset of 4 ``fabric_clk`` cycles, the datasheet's     minor     No fix is needed, because with both clocks running the fabric   ``test=core_reset_stopped``,
+       minimum, is given in row H1's case once ``core_clear`` is high,               side sees the new flag low within 3 ``fabric_clk`` edges,       cases F7 to F9, and a case with
+       once ``fabric_cleared`` is high, or once ``core_settled`` has                 before the reset ends, so the core's released synchronizer      a reset of minimum length (new)
+       risen and before the fabric side has seen it.                                 takes only an acknowledgement given for it. Row K1 needs a
+                                                                                     second reset shorter than the fabric side's round trip, which
+                                                                                     only a stopped ``fabric_clk`` gives. ``in_ready`` rises 138.7
+                                                                                     to 147.2 ns after the second reset.
+K12    A core reset of 4 ``fabric_clk`` cycles is given at 8 phases        minor     No fix is needed, because ``core_settled`` falls with           ``test=core_reset``,
+       during a stream of register writes and reads, with both clocks                ``core_reset_n``, so the table of falls in the interface        ``test=reset_phases``
+       running. Timed with the bus idle, ``in_ready`` falls 60 to 76.1 ns            datasheet, section 6, is unchanged. The rise, which release
+       after ``core_rst_n`` falls, 2 ``core_clk`` and then 3                         2.1 did not bound, stays within the new bound.
+       ``fabric_clk`` edges after it, as on release 2.1. It rises 132.7
+       to 148.3 ns after ``core_rst_n`` rises, 3 ``fabric_clk`` edges
+       after ``core_clear`` falls against 1 without the term of row K1.
+       On release 2.1 it rises 98.7 to 116.1 ns after ``core_rst_n``
+       rises, 5 ``core_clk`` and then 3 ``fabric_clk`` edges after it.
+K13    ``test_mode`` falls from 20 ns before to 70 ns after a core or a    minor     No fix is needed, because on the core side that pulse only      ``test=core_reset_stopped``,
+       fabric reset ends, in test mode with both clocks running. Within 2            restarts the acknowledgement's synchronizer, since              cases T1 to T6,
+       edges after the rise the reset synchronizer gives up to 2 more                ``core_settled`` rises 3 edges after the reset at the soonest.  ``test=stopped_clock_reset``,
+       edges of reset, as in row H8.                                                 In all 12 cases the first packet after the rise is executed.    case A6
+K14    A packet is offered in the first cycle that ``in_ready`` is high    minor     No fix is needed, because the packet is executed in every case  ``test=core_reset_stopped``,
+       after each reset, and a frame sync event in the first core cycle              of rows K6 to K13, and the frame control and pixel pipeline     ``test=core_reset``
+       after a core reset.                                                           take ``core_reset_n`` alone and no signal of the handshake.
+                                                                                     The frame starts.
+K15    The depth of the acknowledgement. With ``fabric_seen`` taken from   minor     No smaller fix is correct. The patch's two registers and two    Sign-off crossings check
+       ``fabric_cleared_seen`` without ``core_settled``'s edge, or with              stages, and the first form's one register and three stages,
+       one register and two stages, row H1's case takes 32 old words once            each put the first load at the edge after the zero pointer in
+       the zeroed write pointer resolves one edge late at the core.                  their worst alignment. A set-type mirror of
+                                                                                     ``u_sync_core_ready`` cannot be built (row X4). Both crossings
+                                                                                     leave flops with no logic between their stages, and every new
+                                                                                     flop resets to 0.
+K16    Row K1's stop and second core reset, with ``fabric_clk`` running    serious   Fixed. ``core_acknowledge`` is tied to ``fabric_acknowledge``,  ``test=core_reset_stopped``,
+       again 50 to 55 ns after ``core_rst_n`` rises (27.5 to 32.5 ns in              which is high while ``fabric_clearing`` or ``fabric_cleared``   cases K16a and on (new), and
+       test mode). F1 takes ``core_settled`` low, and the core,                      is high. ``in_ready`` then rises only at an edge after which    the fault
+       acknowledged by the old ``fabric_cleared``, sets it 4.3 ns after              both registers are low, and is never high while either is, so   ``eco2_acknowledge_out``
+       F1, so ``core_clear`` is high from F2 to F3 only.                             an old ``fabric_cleared`` that the core can take always
+       ``fabric_cleared`` then rises at F4, the edge where ``in_ready``              follows the clear that zeroed the pointers, with no word taken
+       rises, since the term of row K1 sees it low before that edge.                 since. After a one-cycle clear ``in_ready`` rises at the third
+       ``fabric_clk`` stops after F4, or after F3, and a third core reset            edge after ``core_clear`` falls, against the first with
+       is given. The core takes the ``fabric_cleared`` of the one-cycle              ``fabric_cleared`` alone. All 5,544 runs of three core resets
+       clear as its acknowledgement. ``in_ready``, high at F1, takes a               and all 1,400 random sequences now pass, and so do 6,944 runs
+       READ_REG header, which is pushed, while F1 takes ``core_settled``             that stop ``fabric_clk`` at each edge from the rise of a
+       low again, so the write pointer is zeroed at F3 after the core has            one-cycle clear to 5 edges after its fall before the third
+       loaded the header. The core then takes 31 old words, H1 to H4 end             reset, and 3,328 that add a fabric reset in the second or
+       with values written before the first reset, and 8 answer words are            third handshake. Every other rise after a reset comes at the
+       sent with no read outstanding. 52 of 5,544 runs of three core                 same edge as with ``fabric_cleared`` alone, because
+       resets fail, with the third restart 30 to 60 ns after                         ``fabric_clearing`` falls first. The fault
+       ``core_rst_n`` rises (10 to 35 ns in test mode), and so do 6 of               ``eco2_acknowledge_out`` takes the term out, and the bench
+       1,400 random sequences, 2 of them at 80 and 50 MHz.                           then fails in case K1c.
+K17    ``fabric_clk`` stops at the edge where ``fabric_clearing`` or       minor     No change to the RTL. Section 6.5 is corrected. ``in_ready``    ``test=core_reset_stopped``,
+       ``fabric_cleared`` falls, with ``in_ready`` low, and a core reset             can be high in any of the first 3 ``fabric_clk`` cycles after   cases K1a to K1p
+       is given. At the restart ``in_ready`` rises at F2 or F1 and falls             the restart, whatever its level as the clock stopped, and a
+       at F3, so a READ_REG header offered as it rises is taken and                  word taken in them is either executed in full or counted as
+       answered with one zero word. Stopped at the edge where                        taken before the reset. Section 6 gives release 2.1's rise as
+       ``core_clear`` or ``fabric_clearing`` falls, with the core                    5 ``core_clk`` and then 3 ``fabric_clk`` edges after
+       acknowledged by the old ``fabric_cleared``, ``in_ready`` rises at             ``core_rst_n`` rose. Where the core leaves its clear on the
+       F3 or F2 and stays high, and the words taken there are executed               old ``fabric_cleared`` before ``fabric_clk`` runs,
+       and answered in full. The interface datasheet, section 6.5, has               ``in_ready`` rises at F2 or F3 and stays high, as in 1,252 of
+       ``in_ready`` only falling in those cycles, and a read header taken            the 7,338 runs that stop at the handshake's end. Section 6.5
+       in them always answered with a zero word.                                     must therefore not say that ``in_ready`` is low after the
+                                                                                     third edge. The packet offered in the first cycle of the rise
+                                                                                     was executed in every run.
+K18    A fabric reset of 4 ``fabric_clk`` cycles is given with             minor     Open, and kept as a finding of release 2.1 too. The fabric      none, open
+       ``fabric_clk`` at 83.3 ns against 12.5 ns for ``core_clk``, which             side's part of ECO 1's handshake takes 5 edges before the
+       the clock rule of row K2 allows, and ``u_sync_core_ready``                    core's part, 2 of its reset synchronizer, 2 to see
+       resolves the rise of ``core_ready`` one edge late. ``in_ready``               ``core_ready`` low and 1 for ``settled``. A bound of 4
+       rises at the ninth ``fabric_clk`` edge after ``fabric_rst_n``                 ``core_clk``, 5 ``fabric_clk``, 4 ``core_clk`` and 4
+       rises, one edge past the bound of the interface datasheet, section            ``fabric_clk`` edges holds in all 712 runs, but the
+       6 (4 ``core_clk``, 4 ``fabric_clk``, 4 ``core_clk`` and 4                     datasheet's bound is not changed in this release, because the
+       ``fabric_clk`` edges). 4 of 712 runs with fabric resets fail so,              case needs ``fabric_clk`` slower than the datasheet's clocks.
+       and release 2.1 does the same. At 80 and 50 MHz each leg of 4
+       ``core_clk`` edges holds 2 ``fabric_clk`` edges, and the bound
+       holds.
+=====  ==================================================================  ========  ==============================================================  ===============================
+
+The findings of the plan's own review (X1 to X4), read before the work began, are carried below with the run that
+covers each.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+X1     Row H1's case in function mode, with 7 words in the ingress FIFO,   serious   The outcome states the window. ``in_ready`` falls within 3      ``test=core_reset_stopped``,
+       ``in_ready`` high as ``fabric_clk`` stops, and a core reset that              ``fabric_clk`` edges after the restart, a word taken in them    cases F2 to F4 (a word from
+       ends while it is stopped. At the restart the flag reaches the                 counts as taken before the reset, and the first-cycle access    edge 1, 2 or 3)
+       fabric side after two stages, so ``in_ready`` falls only at the               is counted from the next rise of ``in_ready`` (row K6).
+       third edge. A read header offered in the first cycle is pushed at
+       the first edge, wiped by the write side's clear and answered with
+       a zero word, and a COMMIT is lost. No fix clocked by
+       ``fabric_clk`` can take and execute a packet offered in the first
+       cycle that ``in_ready`` is high.
+X2     Keeping met4 and via3 by the stock incremental route. The router    serious   The changed nets are routed in a scratch session from the DEF,  Sign-off frozen check (layers,
+       moves neighbouring nets and clock trunks on met4, and lowering the            with every other net held as special wiring, and spliced into   base layers), goals on the
+       top layer on a routed database stops at old guides.                           the ECO's DEF.                                                  ECO's layout
+X3     The floorplan check faults every spare flop or gate whose inputs    moderate  The check runs on the ECO's final DEF with the ECO's list of    ``make check_floorplan`` on the
+       are not tied and every spare on a chain, and wants the core chains            used spares, and new core flops go on different chains. It was  ECO's layout and on its bad
+       balanced within one flop (1505 flops on chains 0 to 5, 1504 on                seen to fail once, on a used spare left tied.                   input
+       chain 6).
+X4     Mirroring ``u_sync_core_ready`` (reset value 1) needs set-type      moderate  Every flop of the fix resets to 0, and a status that must come  This section,
+       synchronizer flops on the core reset, and the spares are all                  out of reset at 1 crosses in the inverted sense. The core's     ``test=core_reset_stopped``,
+       ``sdfrtp_1``, which reset to 0. With reset-to-0 stages the flag               FIFO sides leave their clear only after the zeroed pointers     sign-off crossings check
+       sets at the first core edge after the reset, and the core's FIFO              have reached the core's pointer synchronizers (row K3).
+       sides leave their clear while ``fabric_clk`` is stopped. The
+       pointer synchronizer then reads the old 7, and all 7 words run
+       again, which is row H1 itself.
+=====  ==================================================================  ========  ==============================================================  ===============================
+
+The interface datasheet, section 6, bounds the rise of ``in_ready`` after a core reset by 4 ``fabric_clk``, 8
+``core_clk`` and 6 ``fabric_clk`` rising edges, in that order, counted from the last of ``core_rst_n`` high,
+``test_mode`` low and both clocks running. The bound held at all 56,086 rises after a core reset alone in the runs
+above. At 80 and 50 MHz it came by the 12th ``fabric_clk`` edge after the last event, and used at most 4 edges of
+the last leg. The edge counts alone guarantee the bound, given the clock rule of row K2, the minimum reset length
+and a first stage that resolves at most one edge late. The fabric side raises ``fabric_cleared`` within the first 4
+edges, because ``core_settled`` has been low since the reset. Those edges hold at least 3 ``core_clk`` edges, so the
+core's reset synchronizer has released, and the core sets ``core_settled`` and ``core_ready`` within 5 more. The
+fabric side then needs up to 6 edges after ``core_settled`` rises, and when ``fabric_clk`` is much the slower clock
+none of them falls within the core's leg. With a last leg of 5 edges, 170 of 2,520 runs fail, all with
+``fabric_clk`` 10 or more times slower than ``core_clk``. The bound of 4, 8 and 4 edges given before held with the
+term of row K1 only through ``fabric_clk`` edges in the core's leg.
+
+Not checked in the runs above: a late release of the reset synchronizers, a first stage that resolves early, and the
+ECO's netlist, whose spare nor2 forms the term. The early case of rows K3 and K15 rests on the argument given there,
+and the netlist is judged by the sign-off equivalence check. The patch as made closes row H1 of section 1.4 and rows
+K1, K16 and X1 to X4. Row K2 is closed by the clock rule of the interface datasheet, section 2, and row K17 by the
+correction of section 6.5, once that section no longer says that ``in_ready`` is low after the third edge. Rows K18
+and H8 stay open.

@@ -20,7 +20,9 @@ specification, section 2.
 =======
 
 The ports are listed below. Every stream uses the usual valid/ready rule: a word moves at a rising edge of its clock
-where valid and ready are both high, and a sender holds valid, data and flags steady until the word moves.
+where valid and ready are both high, and a sender holds valid, data and flags steady until the word moves. The clocks
+are asynchronous, and ``fabric_clk`` must never run faster than ``core_clk``, because the core reset handshake of
+section 6 counts on a ``fabric_clk`` period being at least a ``core_clk`` period.
 
 ==============  =====  =====  ==========  ===================================================
 Port            Dir    Width  Clock       Function
@@ -223,18 +225,33 @@ Reset falls          Port                                  Low after at most
 ===================  ====================================  ==================================================
 ``fabric_rst_n``     ``in_ready``, ``rsp_valid``           2 ``fabric_clk`` rising edges
 ``core_rst_n``       ``pix_valid``                         2 ``core_clk`` rising edges
-``core_rst_n``       ``in_ready``                          2 ``core_clk`` and then 3 ``fabric_clk`` rising edges
+``core_rst_n``       ``in_ready``                          2 ``core_clk`` and then 3 ``fabric_clk`` rising edges,
+                                                           or 3 ``fabric_clk`` rising edges after ``fabric_clk``
+                                                           runs again when it was stopped (section 6.5)
 ===================  ====================================  ==================================================
 
-The rise of ``in_ready`` after a fabric reset given in test mode with ``fabric_clk`` stopped (section 6.4) is counted
-from the last of three events: ``fabric_rst_n`` high, ``test_mode`` low, and both clocks running.
+The rise of ``in_ready`` after a reset is counted from the last of three events: the reset port high, ``test_mode``
+low, and both clocks running. The bounds below hold whether the reset was given with the clocks running or stopped
+(sections 6.4 and 6.5).
 
-=====================  =============  ===========================================================================
-Last event             Port           High after at most
-=====================  =============  ===========================================================================
-see above              ``in_ready``   4 ``core_clk``, 4 ``fabric_clk``, 4 ``core_clk`` and 4 ``fabric_clk`` rising
-                                      edges, in that order
-=====================  =============  ===========================================================================
+====================  =============  ===========================================================================
+Reset                 Port           High after at most
+====================  =============  ===========================================================================
+``fabric_rst_n``      ``in_ready``   4 ``core_clk``, 4 ``fabric_clk``, 4 ``core_clk`` and 4 ``fabric_clk`` rising
+                                     edges, in that order
+``core_rst_n``        ``in_ready``   4 ``fabric_clk``, 8 ``core_clk`` and 6 ``fabric_clk`` rising edges, in that
+                                     order
+====================  =============  ===========================================================================
+
+After a core reset the core leaves its clear only once it sees the fabric side's acknowledgement. The
+acknowledgement takes 4 ``fabric_clk`` edges, two of a synchronizer and two of registers, and the core then takes up
+to 8 ``core_clk`` edges (its reset synchronizer, the acknowledgement's synchronizer, its flag and its ready status,
+with one edge for each synchronizer to resolve). The fabric side then takes up to 6 ``fabric_clk`` edges: 3 to see
+the core's flag, 2 for the acknowledgement to fall, since no word is taken while the core could still see it, and 1
+for ``in_ready``. An acknowledgement can still stand from the previous reset when ``fabric_clk`` stopped within 2
+edges of that reset's clear. The core may then leave its clear on it, but the fabric side has taken no word since,
+so the outcome below is the same. Release 2.1 gave no bound for this rise, which came 5 ``core_clk`` and then 3
+``fabric_clk`` rising edges after ``core_rst_n`` rose.
 
 6.1 Fabric reset alone
 ----------------------
@@ -254,7 +271,8 @@ abandoned, and both FIFOs are flushed. The fabric side is not reset. It discards
 when it saw the core reset, up to its ``in_last``. Every read that the fabric side had accepted and not yet fully
 answered is then ended with one response word of zero with ``rsp_last`` set, in request order, ahead of any later
 response, and the words of its answer that were still missing are not sent. A packet that had been accepted but was not
-fully executed when the core reset asserted may be partly executed. ``in_ready`` rises once the core is out of reset.
+fully executed when the core reset asserted may be partly executed. ``in_ready`` rises once the core is out of reset
+and has seen the fabric side acknowledge the reset, within the bound of the second table above.
 The words of the cut packet that follow are then taken and discarded up to its ``in_last``, and the next packet,
 including one offered in the first cycle ``in_ready`` is high after a packet boundary, is taken and executed. A frame sync event
 in the first core cycle after the reset ends starts a frame.
@@ -278,11 +296,32 @@ answered after it, no response word from before the reset leaves on ``rsp_data``
 ``in_ready`` rises within the bound of the second table above, with no further reset, and a packet offered in the
 first cycle that it is high is taken and executed.
 
-In function mode a reset given with its clock stopped has no effect, as stated above. A core reset, in either mode,
-must be given with ``fabric_clk`` running. Given with ``fabric_clk`` stopped, it leaves the fabric side unaware of it, so
-that the core can execute ingress words a second time and the fabric side can send answers again.
+In function mode a reset given with its own clock stopped has no effect, as stated above.
 
 Release 1.1 did otherwise. After a fabric reset given in test mode with ``fabric_clk`` stopped, ``in_ready`` stayed low
 until a fabric reset was given with that clock running. With ``core_clk`` stopped as well, the core side kept its FIFO
 pointers, so that it could execute stale ingress words and the fabric side could send stale responses. ECO 1 (release
 1.2) removed both.
+
+6.5 Core reset with ``fabric_clk`` stopped
+------------------------------------------
+
+A core reset may be given with ``fabric_clk`` stopped, in function mode with ``core_clk`` running and in test mode
+with ``core_clk`` running or stopped. The core then keeps its FIFO sides flushed until it sees the fabric side's
+acknowledgement. Once ``fabric_clk`` runs, the fabric side acts as after a core reset of section 6.2: it discards the
+packet that was being received up to its ``in_last``, ends each read that it had accepted and not fully answered with
+one zero word with ``rsp_last``, in request order and ahead of any later response, and sends no answer twice. No
+ingress word is executed a second time.
+
+``in_ready`` can be high in any of the first 3 ``fabric_clk`` cycles after that clock runs again, whatever its level
+when the clock stopped. It is low after the third rising edge, as the first table above gives, because the core's
+flag reaches the fabric side through a two-stage synchronizer, unless the core has left its clear on an
+acknowledgement still standing from an earlier reset (section 6), in which case it may rise at the second or third
+edge and stay high. A word taken in those cycles is either executed in
+full or counted as taken before the reset: a read header taken there is answered in full or with one zero word, and
+a write or COMMIT taken there may be lost. ``in_ready`` then rises within the bound of the second table, and a packet
+offered in the first cycle that it is high is taken and executed.
+
+Release 2.1 required a core reset to be given with ``fabric_clk`` running. Given with ``fabric_clk`` stopped, the
+reset was never seen by the fabric side: the core executed the words still in the ingress FIFO a second time, and the
+fabric side sent the replayed answers with no request. ECO 2 (release 2.2) removed this.

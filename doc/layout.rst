@@ -93,6 +93,14 @@ a fix takes as a synchronizer's first stage can never end a chain, which
 the crossings check refuses. A spare flop that a fix uses is not scanned
 unless the fix also wires it into a chain.
 
+Release 2.2 is ECO 2 on these spares, the fix of H1 (run record ECO 2 on the
+release 2.1 layout). It uses five flops, three gates and a buffer of the
+clusters beside the units and one gate of the grid cluster 43, and wires each
+flop into a chain of its own clock, so that every functional flop stays
+scanned. The floorplan check judges the ECO's final layout with the list of
+used spares (``make check_floorplan_eco``): those take functional nets on
+every input and stand on their chains, every other spare keeps its ties.
+
 The spares of the placed layout are counted below by cell and place. The
 fabric band is the part of the spine that holds the ``fabric_clk`` flops.
 

@@ -216,16 +216,25 @@ asynchronous input is bounded by a maximum delay of 12.5 ns.
 in ``adb_reset_sync``. The synchronous assertion keeps a reset from changing the SRAM controls of a cycle already under
 way. Each FIFO side is flushed by a synchronous clear from the other domain, through a synchronizer one stage shorter
 than that of the Gray pointers, so that a side stops pushing and popping before the other side's cleared pointer can
-reach it. The fabric side's clear is the core reset. The core side's clear is the fabric side's ``settled`` flag, which
-the fabric reset clears and which is set again only once the fabric side has seen the core's ready status fall, so the
-core sees a fabric reset even when its clock, or the fabric clock, was stopped while the reset was given. The fabric
+reach it. The fabric side's clear is the core's ``core_settled`` flag, which the core reset clears and which is set
+again only once the core has seen the fabric side acknowledge it, so the fabric side sees a core reset even when the
+fabric clock was stopped while the reset was given. The acknowledgement (``fabric_cleared``) is registered twice from
+the fabric side's clear, at the edge that zeroes the fabric pointers and one edge later, and crosses through a
+two-stage synchronizer whose stages reset to 0. Because ``fabric_clk`` is the slower clock, the core sees it no sooner
+than the zeroed pointers have passed their three-stage synchronizers. The core side's clear is the fabric side's
+``settled`` flag, which the fabric reset clears and which is set again only once the fabric side has seen the core's
+ready status fall, so the core sees a fabric reset even when its clock, or the fabric clock, was stopped while the
+reset was given. The core side also stays flushed, and its ready status low, until ``core_settled`` is set. The fabric
 side keeps the response FIFO's read side flushed, and ``in_ready`` low, until it sees the core ready again. What a
 reset of each domain alone does at the ports is given in the interface datasheet, section 6. In test mode the reset
 synchronizers pass the reset port through.
 
 Release 1.1 crossed the fabric reset itself to the core in place of ``settled``. A fabric reset given in test mode
 with ``fabric_clk`` stopped then left ``in_ready`` low until a second fabric reset with that clock running, and with
-``core_clk`` stopped as well the core kept its FIFO pointers. ECO 1 (release 1.2) made the change above.
+``core_clk`` stopped as well the core kept its FIFO pointers. ECO 1 (release 1.2) made the change of the core side's
+clear. Release 2.1 crossed the core reset itself to the fabric side in place of ``core_settled``. A core reset given
+with ``fabric_clk`` stopped was then never seen by the fabric side, so the core executed the ingress words a second
+time and the fabric side sent the replayed answers. ECO 2 (release 2.2) made the change of the fabric side's clear.
 
 4.3 Test
 --------
