@@ -38,3 +38,6 @@ r26b_far_repeaters,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical cl
 r27_spare_sites_kept,2026-12-21,9fcc68e+wt,sign-off parasitics slack electrical clocks,0.895,0.000,0.105,2,0,,
 r27_record,2026-12-21,0641c44,full sign-off and own checks (faults group failed),0.895,0.000,0.105,2,0,720866,
 release_2_1,2026-12-21,185670a,release run: full sign-off with the release bars and own checks,0.895,0.000,0.105,2,0,720866,
+eco2_trial,2026-12-22,79317c6,ECO 2 trial round: frozen goals placement routing antenna crossings structure equiv parasitics slack electrical clocks,0.895,0.000,0.104,,0,720866,
+eco2_record_first,2026-12-22,557f70d,ECO 2 record run (patched copies not built: bench and equivalence groups could not run),0.895,0.000,0.104,,0,720866,
+eco2_record,2026-12-22,0fc19d1,ECO 2 record run: full sign-off and own checks,0.895,0.000,0.104,,0,720866,

@@ -39,3 +39,23 @@ saentis_adb_eco1,setup_slack_ns,0.907613
 saentis_adb_eco1,synth_cells,37159
 saentis_adb_eco1,timed_endpoints,55837
 saentis_adb_eco1,wire_length_um,5.72267e+06
+saentis_adb_eco2,bench_band_pixels_per_clock,2
+saentis_adb_eco2,bench_band_stalls,0
+saentis_adb_eco2,bench_cycles,36864
+saentis_adb_eco2,bench_host_write_stalls,333
+saentis_adb_eco2,bench_nominal_pixels_per_clock,2
+saentis_adb_eco2,bench_stress_pixels_per_clock,1.9296
+saentis_adb_eco2,bench_stress_stalls,1344
+saentis_adb_eco2,cell_area_um2,720866
+saentis_adb_eco2,core_area_um2,5.87716e+06
+saentis_adb_eco2,die_area_um2,6.09821e+06
+saentis_adb_eco2,excepted_endpoints,5386
+saentis_adb_eco2,exceptions,17
+saentis_adb_eco2,hold_slack_ns,0.104241
+saentis_adb_eco2,max_delays_ns,12.5
+saentis_adb_eco2,period_ns,12.5
+saentis_adb_eco2,power_mw,144.913
+saentis_adb_eco2,setup_slack_ns,0.895174
+saentis_adb_eco2,synth_cells,36773
+saentis_adb_eco2,timed_endpoints,51810
+saentis_adb_eco2,wire_length_um,5.78131e+06
