@@ -89,8 +89,11 @@ pins through, and the resets act at once.
 In test mode a fabric reset may also be given with ``fabric_clk`` stopped, and ``core_clk`` running or stopped. After
 scan, one such reset with the clocks stopped is enough: ``in_ready`` rises on its own once ``fabric_rst_n`` is high,
 ``test_mode`` is low and both clocks run, within the bound of the interface datasheet, section 6, and the block can be
-configured at once. Release 1.1 needed a second fabric reset with ``fabric_clk`` running before ``in_ready`` rose. A
-core reset must still be given with ``fabric_clk`` running (interface datasheet, section 6.4).
+configured at once. Release 1.1 needed a second fabric reset with ``fabric_clk`` running before ``in_ready`` rose.
+
+A core reset may be given with ``fabric_clk`` stopped, in function mode and in test mode, as a power-down or a clock
+switch does. Once ``fabric_clk`` runs, the fabric side acts as after any core reset (interface datasheet, section 6.5).
+Release 2.1 required ``fabric_clk`` to run during a core reset.
 
 4 Test
 ======
@@ -98,19 +101,21 @@ core reset must still be given with ``fabric_clk`` running (interface datasheet,
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain crosses a clock domain, so the
 chip may shift them on separate clocks, and no chain needs a lockup latch. In test mode both chip selects of every
 macro are held inactive, and the reset synchronizers pass the reset pins through. The macros are not tested by scan.
-The chains of run r27, as the flow stitched them, are given below. Their lengths are those of release 1.2, and their
-order follows r27's placement.
+The chains of release 2.2 are given below: those of run r27, as the flow stitched them, with the five flops of ECO 2
+each wired into a chain of its own clock. The hand-off's chain list (``saentis_adb_scan_chains.tsv``) gives every
+chain flop by flop, from ``scan_in`` to ``scan_out``.
 
-=======  ===================================  ==============  ===============
-Chains   Ports                                Domain          Flops per chain
-=======  ===================================  ==============  ===============
-0 to 5   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1505
-6        ``scan_in[6]`` to ``scan_out[6]``    ``core_clk``    1504
-7        ``scan_in[7]`` to ``scan_out[7]``    ``fabric_clk``  668
-=======  ===================================  ==============  ===============
+=======  ===================================  ==============  ===============  ===========
+Chains   Ports                                Domain          Flops per chain  Release 2.1
+=======  ===================================  ==============  ===============  ===========
+0 to 2   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1506             1505
+3 to 5   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1505             1505
+6        ``scan_in[6]`` to ``scan_out[6]``    ``core_clk``    1504             1504
+7        ``scan_in[7]`` to ``scan_out[7]``    ``fabric_clk``  670              668
+=======  ===================================  ==============  ===============  ===========
 
-The chains hold 11,202 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1505 cycles
-(75.25 us).
+The chains hold 11,207 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1506 cycles
+(75.30 us).
 
 The scan inputs' hold paths are timed in shift mode only. From release 2.0 the flow repairs them too, since its own
 constraints leave the scan enable free and give the scan inputs shift mode's minimum input delays (Saentis-ADB layout,
@@ -118,8 +123,8 @@ section 4). Release 1.2 repaired function mode alone, and its smallest hold slac
 ``ff_n40C_1v95``, was positive by chance. The shift SDC's minimum input delay on the scan inputs is 0 ns from the
 reference register, and the chip should not bring a scan input earlier than that budget.
 
-The 139 spare flops are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one leaves it unscanned
-unless the fix also wires it into a chain.
+The 134 spare flops that ECO 2 leaves free are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one
+leaves it unscanned unless the fix also wires it into a chain, as ECO 2 does.
 
 5 Hand-off views
 ================
@@ -136,6 +141,7 @@ GDS         The block with its macros as the kit's cells
 LEF         Abstract with signal pins on met2 and met3, supply pins on met5, obstructions as in section 5.3
 Liberty     One timing model for each mode and corner, ``saentis_adb_<mode>_<corner>.lib`` (section 5.1)
 Netlist     Final Verilog netlist with scan, without tap and fill cells
+Scan        The scan chains, flop by flop (``saentis_adb_scan_chains.tsv``)
 SPEF        Extracted parasitics at each corner
 SDC         ``func.sdc`` and ``shift.sdc``, stand-alone, with the port budgets resolved (section 5.4)
 ==========  ====================================================================================================
@@ -257,31 +263,29 @@ Latency at the macro clock pins    The typical view's pin capacitance at both co
 Timing views' arcs through macros  The same typical view (section 5)
 =================================  ======================================================================
 
-8 Changes from release 2.0
+8 Changes from release 2.1
 ==========================
 
-Release 2.1 has release 2.0's function, RTL, ports, pins, outline, macro places, supply straps and spare cluster
-sites. Every SRAM read data capture flop and port 0 write data register now stands beside its macro pin, far clock
-taps have a repeater, 15 spare clusters are added where registers moved, and the last hold repair runs on the routed
-layout (Saentis-ADB layout, sections 2 and 4). Nothing changes at the ports' behaviour. The figures that the chip
-reads are compared below.
+Release 2.2 is ECO 2 on release 2.1's routed layout, a metal-only change on its spare cells. The ports, pins, outline,
+cells and supply straps are those of release 2.1. A core reset may now be given with ``fabric_clk`` stopped (section
+3.2), ``in_ready`` rises later after a core reset than in release 2.1, within the new bound of the interface
+datasheet, section 6 (133 to 148 ns after ``core_rst_n`` rises at 80 and 50 MHz, against 99 to 116 ns; design review,
+section 1.7), and ``fabric_clk`` must never run faster than ``core_clk``. The chains gain five flops (section 4). The
+figures that the chip reads are compared below.
 
 =================================  ========================  ========================
-Figure                             Release 2.0               Release 2.1
+Figure                             Release 2.1               Release 2.2
 =================================  ========================  ========================
-Setup slack, ss_100C_1v60          +1.004 ns                 +0.895 ns
-Hold slack, ff_n40C_1v95           +0.063 ns (both modes)    +0.105 ns (both modes)
-``core_clk`` mean latency, ss      3.165 ns                  3.040 ns
-``core_clk`` mean latency, ff      1.152 ns                  1.120 ns
-``fabric_clk`` mean latency, ss    1.433 ns                  1.387 ns
-``fabric_clk`` mean latency, ff    0.557 ns                  0.534 ns
-Core clock skew (sign-off)         0.394 ns                  0.439 ns
-Power, typical                     147.1 mW                  145.1 mW
-Clock network, typical             34.0 mW                   32.0 mW
-Static drop, worst rail            0.343 %                   0.309 %
+Setup slack, ss_100C_1v60          +0.895 ns                 +0.895 ns
+Hold slack, ff_n40C_1v95           +0.105 ns (both modes)    +0.104 ns (both modes)
+Core clock skew (sign-off)         0.439 ns                  0.439 ns
+Power, typical                     145.1 mW                  144.9 mW
+Clock network, typical             32.0 mW                   32.0 mW
+Static drop, worst rail            0.309 %                   0.309 %
+Scan chains                        1505 (6), 1504, 668       1506 (3), 1505 (3), 1504, 670
 =================================  ========================  ========================
 
-The release 2.1 figures come from its record run, layout run r27 (run record Release 2.1 against release 2.0). The
-hand-off views keep their interfaces; the clock latencies, the reference pins and the timing models' arcs are new, so
-the chip reads the views of release 2.1 and balances its clocks to section 3.1 again. Release 2.0's changes from
-release 1.2 are in the run record Releases.
+The release 2.2 figures come from its record run (run record ECO 2 on the release 2.1 layout). The clock trees are
+untouched, and the clock latencies of section 3.1 stand (the record run's ``make clock-latency`` gives each figure
+within 2 ps). The hand-off views keep their interfaces, and the chip reads those of release 2.2. Release 2.1's changes
+from release 2.0 are in the run record Release 2.1 against release 2.0.

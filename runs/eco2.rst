@@ -116,24 +116,68 @@ a pin from reached that pin on met4. Two of them are forced: the flag must take 
 the core reset tree, and the scan input must leave the repeater tree that the new gate takes over. A try that passed
 over scan links with met4 wires made the two links 239 and 279 um long, so the nearest links stand.
 
-4 Before and after
+4 Record run
+============
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of 0fc19d1 with an empty build folder on
+eight threads, ran from 03:01 to 03:56 on 2026-12-22. It rebuilt release 2.1's layout, ran ECO 2 and signed off
+``saentis_adb_eco2``, and wrote the 20 rows ``saentis_adb_eco2`` of ``runs/signoff.csv``. Its lines::
+
+    eco2: the base's final DEF equals r27's (sha256 b6bcd38d42e8e5052af12a19c7b6c5718432a565f0ce67cb4f99467b83905fc5)
+    ECO 2: 10 spares used, 30 nets changed.
+    PASS  frozen       8 of 8 items passed, 491 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       24 of 24 items passed, 296 s
+    SIGNOFF PASS saentis_adb_eco2: 31 passed; not applicable: rebuilt, levels, record
+    own checks of the specification's targets: 10 passed, 0 failed
+    plan's budgets: 1 met, 1 missed
+
+The goals gave 0 cells added, removed, resized and moved, and 30 nets rerouted. The faults include the patch taken out
+of the copy (``eco2_patch_out``) and the acknowledgement term taken out (``eco2_acknowledge_out``), both caught by the
+bench. The mutant check caught 29 of 30 and 20 of 20 control mutants. Its survivor is release 2.1's
+``u_ingress_fifo.write_gray`` never reset, and the term ``!core_ready_seen`` of the response read clear, which
+survived in release 2.1, was proved equivalent in this draw. The missed budget is the plan's insertion budget, which
+ECO 2 does not touch (listed in ``signoff/pending``). The floorplan check on the ECO's final DEF gave::
+
+    used spares 10, 5 flops and 5 gates, chains 1506 1506 1506 1505 1505 1505 1504 670 with them,
+      1505 1505 1505 1505 1505 1505 1504 668 without
+    free spares within 100 um of u_ingress_control: 1 flops (core_clk 0, fabric_clk 1), 25 gates
+    free spares within 100 um of u_response_control: 4 flops (core_clk 2, fabric_clk 2), 26 gates
+    FLOORPLAN CHECK PASSED
+
+An earlier record run from a clean clone of 557f70d built the layout but not the patched copies or their synthesis,
+so the bench, equivalence, power and fault groups could not run, and its layout match failed on the start DEF that an
+ECO's report also names. Both were fixed in 0fc19d1, and its rows were not kept.
+
+5 Before and after
 ==================
 
-The figures of release 2.1's record run and of ECO 2's trial round are given below.
+The figures of release 2.1's record run (layout r27) and of ECO 2's record run are given below.
 
 ======================================  ========================  ========================
-Figure                                  Release 2.1               ECO 2 trial round
+Figure                                  Release 2.1               Release 2.2 (ECO 2)
 ======================================  ========================  ========================
 Setup slack, func, ss_100C_1v60         +0.895 ns                 +0.895 ns
 Setup slack, shift, ss_100C_1v60        +4.264 ns                 +4.264 ns
 Hold slack, func, ff_n40C_1v95          +0.105 ns                 +0.104 ns
 Hold slack, shift, ff_n40C_1v95         +0.105 ns                 +0.104 ns
+Core insertion (sign-off's SPEF)        2.863 to 3.302 ns         2.863 to 3.302 ns
+Core clock skew (sign-off's SPEF)       0.439 ns                  0.439 ns
+Clock network power, typical            32.04 mW                  32.04 mW
+Block power, typical                    145.06 mW                 144.91 mW
+Static drop, worst rail                 0.309 %                   0.309 %
+Layer RC, 200 setup paths, slow, fast   200 and 200 within 5 %    200 and 200 within 5 %
+Scan chains                             1505 (6), 1504, 668       1506 (3), 1505 (3), 1504, 670
 Cells added, removed, resized, moved    none                      0, 0, 0, 0
 Nets rerouted                           none                      30
 DRC, LVS, antennas, routing             clean                     clean
 ======================================  ========================  ========================
 
-5 What failed on the way
+The block power falls by 0.15 mW with the same cells and clock, whose cause was not traced. The worst hold path is the
+same scan path in both (``u_pixel_pipe.u_coord_gen.g_slot[0].u_row_x.entry[101]`` to
+``u_register_file.write_data_q[19]``), 1.2 ps shorter in the ECO's layout.
+
+6 What failed on the way
 ========================
 
 - The first form of the fix had one acknowledgement register and a three-stage synchronizer, four core flops in all.
