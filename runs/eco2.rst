@@ -198,3 +198,26 @@ same scan path in both (``u_pixel_pipe.u_coord_gen.g_slot[0].u_row_x.entry[101]`
   through (row K1). The fix gained an ``in_ready`` term on ``fabric_cleared``, on two more spares. The review's
   second pass found the same fault through a one-cycle clear (row K16), since that term saw ``fabric_cleared`` one
   edge late, and the term now takes both acknowledgement registers, on a NOR in place of the inverter.
+
+7 Release run
+=============
+
+The release run, ``make release`` from a clean clone of 8def85b (tag v2.2) with an empty build folder on eight
+threads, started at 03:58 on 2026-12-22 and ended after 50 minutes. It rebuilt r27's final DEF, ran ECO 2 to a
+final DEF equal byte for byte to the record run's, and compared the figures with the 20 rows ``saentis_adb_eco2`` of
+``runs/signoff.csv``. Its lines::
+
+    eco2: the base's final DEF equals r27's (sha256 b6bcd38d42e8e5052af12a19c7b6c5718432a565f0ce67cb4f99467b83905fc5)
+    PASS  frozen       8 of 8 items passed, 504 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  faults       24 of 24 items passed, 340 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS saentis_adb_eco2: 32 passed; not applicable: rebuilt, levels
+    own checks of the specification's targets: 10 passed, 0 failed
+    plan's budgets: 1 met, 1 missed
+
+Every figure of section 5's release 2.2 column came out the same, and the mutant check again caught 29 of 30 and
+20 of 20. The bench of this run holds cases K16a to K16p, which the record run's did not; its figures are unchanged.
+The picture ``doc/images/saentis_adb_eco2.png`` was drawn by ``make picture`` from the record run's final DEF, which
+equals this run's.
+

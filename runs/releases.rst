@@ -33,6 +33,9 @@ Release  Commit    Run                                   Sign-off command       
 2.1      185670a   release run of layout r27 (Release    SIGNOFF PASS, 31 passed      9 passed, 0 failed  yes
                    2.1 against release 2.0)                                          (budgets: 1 met,
                                                                                      1 missed)
+2.2      8def85b   release run of ECO 2 on the layout    SIGNOFF PASS, 32 passed      10 passed, 0        yes
+                   of r27 (ECO 2 on the release 2.1                                  failed (budgets: 1
+                   layout, section 7)                                                met, 1 missed)
 =======  ========  ====================================  ===========================  ==================  ==========
 
 Release 1.2 is ECO 1 on the release 1.1 layout, judged by the configuration ``saentis_adb_eco1``. Its record run
@@ -62,6 +65,18 @@ on eight threads on 2026-12-21 (43 minutes), built a final DEF equal byte for by
 items and its faults 22 of 22, then ``own checks of the specification's targets: 9 passed, 0 failed`` and ``plan's
 budgets: 1 met, 1 missed``. The missed budget is ``insertion-budget`` (3.302 ns against the plan's 3.2 ns, the 3.5 ns
 limit met), listed in ``signoff/pending``. Release 2.1 is signed off. The tag v2.1 is on 185670a.
+
+Release 2.2 is ECO 2 on the release 2.1 layout, a metal-only change on its spare cells, judged by the configuration
+``saentis_adb_eco2``. Its record run (commit 0fc19d1) wrote that configuration's rows of ``runs/signoff.csv`` and gave
+SIGNOFF PASS with every own check of the specification's targets passing. Its release run, ``make release`` from a
+clean clone of 8def85b with an empty build folder on eight threads on 2026-12-22 (50 minutes), rebuilt r27's
+final DEF byte for byte, ran ECO 2 to a final DEF equal byte for byte to the record run's, and gave ``SIGNOFF PASS
+saentis_adb_eco2: 32 passed; not applicable: rebuilt, levels``, its record check passing 22 of 22 items and its
+faults 24 of 24, then ``own checks of the specification's targets: 10 passed, 0 failed`` and ``plan's budgets: 1 met,
+1 missed``. The missed budget is ``insertion-budget`` (3.302 ns, as in release 2.1), listed in ``signoff/pending``.
+Release 2.2 is signed off. The tag v2.2 is on 8def85b. Release 2.1 keeps its verdict and stays buildable from 185670a
+and, on any later commit, by ``make signoff-base``. Beside the new lock, ``signoff lock`` on 185670a fails, because the
+lock gained ``signoff/saentis_adb_eco2.limits.toml``, which that commit does not hold; its full run was not repeated.
 
 From release 2.0 the RTL and the bench hold ECO 1, and the checked-in lock holds that folded design. Release 1.2
 keeps its verdict and stays buildable: ``make release`` from a clean clone of 6f76a41 (tag v1.2) builds it as before.
@@ -120,3 +135,59 @@ release run gave SIGNOFF PASS with 8 of its 10 own checks passing. It was not si
 It also left open the hold loss of 0.087 ns from global routing to sign-off, after the routed clock balancing, and
 the routed balancing had no review of its own; release 2.1 closes both. Its picture, drawn from the final DEF of
 its record run, is ``doc/images/saentis_adb_r25.png``.
+
+Release 2.1 as its README gave it
+=================================
+
+The README of release 2.1 gave the release and what stayed open as below; from release 2.2 that history stands here,
+and the README describes the current release alone. Its picture, drawn from the final DEF of its record run, is
+``doc/images/saentis_adb_r27.png``.
+
+Release 2.1 is a new layout revision of release 2.0's function; the RTL, bench and model are unchanged. Every SRAM
+read data capture flop now stands beside its pin, as the specification registers read data at once, and each port 0
+write data register beside its pin too; far clock taps get a repeater; the last hold repair runs on the routed
+layout after the routed clock balancing; and the spare cells keep release 2.0's sites. The layout document gives the
+changes (sections 2.1, 2.2, 3.1 and 4.1), the run records Layout runs of release 2.1 and Layer RC of release 2.1 the
+runs and traces behind them, and the run record Release 2.1 against release 2.0 the before-and-after table.
+
+Release 2.1 is signed off: SIGNOFF PASS with the release bars and every own check of the specification's targets
+passing in its release run. The plan's insertion budget is missed and listed below. The run is recorded in the run
+records Releases and Release 2.1 against release 2.0.
+
+Closed in release 2.1:
+
+- The fast corner's RC correlation: release 2.0's failing SRAM read path had its capture flop 146 um from its pin,
+  with a repair buffer between, on two lone wires that the layer RC reads 42 to 45 % high, at the SRAM's most
+  load-sensitive output. With the flop at its pin the path is 0.14 ns shorter and within 0.49 %; the set-up is
+  unchanged.
+- Hold after the last change to the clock tree: the routed hold stage repairs and reports both modes after the
+  balancing, and sign-off's +0.105 ns is 8 ps under its report, against the set-up's routed hold margin of 0.05 ns.
+  Release 2.0's 0.087 ns loss was 67 ps of launch clocks made earlier by the balancing and 20 ps of detailed routing.
+- The review of the routed balancing, the routed hold stage and the register placement (design review, section 1.6).
+
+Open:
+
+- The plan's insertion budget (signoff/pending): the latest core sink comes at 3.302 ns against 3.2 ns, set by seven
+  cell stages of 0.28 to 0.55 ns; the specification's 3.5 ns limit holds. No further attempt was made.
+- Design review rows R1 and R5: the routed balancing takes trims out without looking at hold or at the fast corner;
+  the routed hold stage restores hold, and the fast corner's core sinks spread 0.205 ns.
+- Design review row R11: the far-tap repeaters hold both ends of the core sink range, and the skew is 11 ps inside
+  its 0.45 ns budget.
+- Design review row R3: the flow does not time the scan outputs in shift mode; sign-off gives them +0.395 ns or more.
+- The global route ends with one or two tracks over at the east P0 gap's inner end, beside the port 0 pins of banks 5
+  and 6, which the kept 80 um gap causes; detailed routing is clean.
+- A core reset given with ``fabric_clk`` stopped is not seen by the fabric side, so the core can replay ingress words
+  and the fabric side can resend answers (design review, row H1). The interface datasheet, section 6.4, requires
+  ``fabric_clk`` to run during a core reset. The spare cells beside ``u_ingress_control`` and ``u_response_control`` are
+  kept for its fix, which is not made.
+- When ``test_mode`` falls just after ``fabric_rst_n`` rises, the reset synchronizer gives one more cycle of fabric reset
+  (row H8); in function mode ``in_ready`` rises three ``fabric_clk`` edges later after a fabric reset than in release 1.1
+  (row H7). The datasheet's bounds hold.
+- Mutants: 28 of 30 caught. ``u_ingress_fifo.write_gray`` never reset is hidden by the other domain's clear, and the
+  term ``!core_ready_seen`` of the response read clear matters only when the two synchronizers resolve one edge apart.
+  ``make sync-skew`` (in CI) fails without that term on a patched copy of the bench, but the locked bench cannot take a
+  new test, so both still survive there.
+- The fast corner's 200 worst hold paths, which the RC correlation records beyond the specification's measure, have
+  199 within the project's own 5 % bound (worst +6.67 %, 20 ps on a 0.300 ns chain path).
+- The SRAM macros have a typical view only, so timing through them, their power and the drop are estimates. Density
+  decks were not run. The fault commands run without CPU pinning.

@@ -41,3 +41,4 @@ release_2_1,2026-12-21,185670a,release run: full sign-off with the release bars 
 eco2_trial,2026-12-22,79317c6,ECO 2 trial round: frozen goals placement routing antenna crossings structure equiv parasitics slack electrical clocks,0.895,0.000,0.104,,0,720866,
 eco2_record_first,2026-12-22,557f70d,ECO 2 record run (patched copies not built: bench and equivalence groups could not run),0.895,0.000,0.104,,0,720866,
 eco2_record,2026-12-22,0fc19d1,ECO 2 record run: full sign-off and own checks,0.895,0.000,0.104,,0,720866,
+release_2_2,2026-12-22,8def85b,release run of ECO 2: full sign-off with the release bars and own checks,0.895,0.000,0.104,,0,720866,

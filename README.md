@@ -15,12 +15,13 @@ Release 2.2 is ECO 2 on release 2.1's routed layout, judged by the configuration
 signed off when the sign-off command gives SIGNOFF PASS on it with the release bars and every own check of the
 specification's targets passes on the ECO's layout. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are
 design allocations under the specification's limits; `make release` judges and reports them too, a missed one stands
-in signoff/pending, and it does not by itself withhold sign-off. The table below gives the figures of ECO 2's record
-run: `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 0fc19d1 with an empty build folder, on eight threads,
-which rebuilt release 2.1's final DEF byte for byte, ran ECO 2, gave `SIGNOFF PASS saentis_adb_eco2: 31 passed` and
-wrote its rows of runs/signoff.csv, then `own checks of the specification's targets: 10 passed, 0 failed` and `plan's
-budgets: 1 met, 1 missed`. Figures marked CI come from `make ci`. Timing through the SRAMs rests on their typical-only
-view with a 10% derate, so those paths are estimates.
+in signoff/pending, and it does not by itself withhold sign-off. The table below gives the figures of release 2.2's
+release run: `make release` from a clean clone of the release commit 8def85b (tag v2.2) with an empty build folder, on
+eight threads, which rebuilt release 2.1's final DEF byte for byte, ran ECO 2 to the record run's final DEF, and gave
+`SIGNOFF PASS saentis_adb_eco2: 32 passed` with the release bars against the rows in runs/signoff.csv, then `own
+checks of the specification's targets: 10 passed, 0 failed` and `plan's budgets: 1 met, 1 missed`. Figures marked CI
+come from `make ci`. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are
+estimates.
 
 | Target | Limit or goal | Result | Source |
 |---|---|---|---|
@@ -66,8 +67,10 @@ via4 and met5 are unchanged. The interface datasheet, sections 6 and 6.5, gives 
 bound; the design review, section 1.7, the cases worked through the fix; the run record ECO 2 on the release 2.1
 layout the spares, layers and figures.
 
-Release 2.2 is not yet released: its record run passed, and its release run (`make release` from a clean clone of
-the release commit) follows. Release 2.1 stays signed off and buildable from 185670a.
+Release 2.2 is **signed off**: SIGNOFF PASS with the release bars and every own check of the specification's targets
+passing in its release run. The plan's insertion budget is missed as in release 2.1 and listed below. The record and
+release runs are in the run records ECO 2 on the release 2.1 layout and Releases. Release 2.1 keeps its verdict and
+stays buildable from 185670a.
 
 Closed in release 2.2:
 
