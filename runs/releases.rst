@@ -31,11 +31,11 @@ Release  Commit    Run                                   Sign-off command       
 2.0      7b5ba04   release run of layout r25 (Release    SIGNOFF PASS, 31 passed      8 passed, 2 failed  no
                    2.0 against release 1.2)
 2.1      185670a   release run of layout r27 (Release    SIGNOFF PASS, 31 passed      9 passed, 0 failed  yes
-                   2.1 against release 2.0)                                          (budgets: 1 met,
-                                                                                     1 missed)
+                   2.1 against release 2.0)                                           (budgets: 1 met,
+                                                                                      1 missed)
 2.2      8def85b   release run of ECO 2 on the layout    SIGNOFF PASS, 32 passed      10 passed, 0        yes
-                   of r27 (ECO 2 on the release 2.1                                  failed (budgets: 1
-                   layout, section 7)                                                met, 1 missed)
+                   of r27 (ECO 2 on the release 2.1                                   failed (budgets: 1
+                   layout, section 7)                                                 met, 1 missed)
 =======  ========  ====================================  ===========================  ==================  ==========
 
 Release 1.2 is ECO 1 on the release 1.1 layout, judged by the configuration ``saentis_adb_eco1``. Its record run
