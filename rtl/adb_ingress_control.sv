@@ -6,6 +6,7 @@ module adb_ingress_control (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_clear,
+  input  logic        core_acknowledge,
   input  logic        core_ready,
 
   // Ingress port
@@ -65,9 +66,12 @@ module adb_ingress_control (
   assign push_data = {in_last, in_data};
 
   // Ready for the next cycle
+  // No word is taken while the acknowledgement of a core reset can still be
+  // seen by the core. A core reset given while fabric_clk then stops, and
+  // acknowledged by that stale level, finds the pointers still at zero.
   assign level_next = write_pointer + {4'd0, push} - write_read_pointer;
   assign space_next = (level_next < 5'd16);
-  assign ready_next = !core_clear && core_ready && settled_next && (discard_next || space_next);
+  assign ready_next = !core_clear && !core_acknowledge && core_ready && settled_next && (discard_next || space_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

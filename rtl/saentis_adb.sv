@@ -81,14 +81,61 @@ module saentis_adb #(
   logic core_ready;
   logic core_ready_seen;
   logic fabric_settled;
+  logic core_settled;
+  logic fabric_clearing;
+  logic fabric_cleared;
+  logic fabric_cleared_seen;
+  logic fabric_acknowledge;
+  logic fabric_seen;
 
   // Core reset crossing into the fabric clock
+  // The core's settled flag crosses in place of the reset. The core reset
+  // clears it, and it stays low until the core has seen the fabric side's
+  // acknowledgement, so a core reset given while fabric_clk is stopped is
+  // still seen by the fabric side once fabric_clk runs.
   adb_sync #(.STAGES(2)) u_sync_core_reset (
     .clk   (fabric_clk),
     .rst_n (fabric_reset_n),
-    .d     (core_reset_n),
+    .d     (core_settled),
     .q     (core_seen_n)
   );
+
+  // Fabric side's acknowledgement: it has seen the core's flag low. The
+  // first register is loaded at the edge that zeroes the fabric sides'
+  // pointers, and the second one fabric_clk edge later. That edge is at
+  // least one core_clk period later, since fabric_clk is the slower clock,
+  // so the core sees the acknowledgement no sooner than those pointers,
+  // even when a synchronizer resolves one edge early.
+  always_ff @(posedge fabric_clk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      fabric_clearing <= 1'b0;
+      fabric_cleared  <= 1'b0;
+    end else begin
+      fabric_clearing <= core_clear;
+      fabric_cleared  <= fabric_clearing;
+    end
+  end
+
+  // The acknowledgement as the core may still see it
+  assign fabric_acknowledge = fabric_clearing || fabric_cleared;
+
+  // Acknowledgement crossing into the core clock. Every stage resets to 0,
+  // so after a core reset the core waits for an acknowledgement given after
+  // it.
+  adb_sync #(.STAGES(2)) u_sync_fabric_cleared (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (fabric_cleared),
+    .q     (fabric_cleared_seen)
+  );
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_settled <= 1'b0;
+    end else begin
+      core_settled <= core_settled || fabric_cleared_seen;
+    end
+  end
 
   // Fabric reset crossing into the core clock
   // The fabric side's settled flag crosses in place of the reset. The reset
@@ -102,15 +149,18 @@ module saentis_adb #(
     .q     (fabric_seen_n)
   );
 
+  // The core side stays flushed, and its ready status low, until the core
+  // has seen both handshakes end.
+  assign fabric_seen  = fabric_seen_n && core_settled;
   assign core_clear   = !core_seen_n;
-  assign fabric_clear = !fabric_seen_n;
+  assign fabric_clear = !fabric_seen;
 
   // Core ready status
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= fabric_seen_n;
+      core_ready <= fabric_seen;
     end
   end
 
@@ -140,6 +190,7 @@ module saentis_adb #(
     .clk                (fabric_clk),
     .rst_n              (fabric_reset_n),
     .core_clear         (core_clear),
+    .core_acknowledge   (fabric_acknowledge),
     .core_ready         (core_ready_seen),
     .in_valid           (in_valid),
     .in_data            (in_data),
