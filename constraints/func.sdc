@@ -5,10 +5,23 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name core_clk   -period 12.5 [get_ports core_clk]
+# The core clock's period is the speed grade's: the specification's 80 MHz
+# (12.5 ns) unless CORE_PERIOD, a Tcl or environment variable, names
+# another, such as the 90 MHz grade's 11.111 ns. Setup uncertainty is 3 % of
+# that period, rounded up to the picosecond (0.375 ns, 0.334 ns).
+if {[info exists CORE_PERIOD]} {
+  set core_period $CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 12.5
+}
+set core_setup_uncertainty [expr {ceil(30.0 * $core_period - 1e-6) / 1000.0}]
+
+create_clock -name core_clk   -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
 
-set_clock_uncertainty -setup 0.375 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.600 [get_clocks fabric_clk]
 set_clock_uncertainty -hold  0.050 [get_clocks {core_clk fabric_clk}]
 
@@ -85,7 +98,7 @@ set_input_delay  {*}$core_outside -min 0.0 [get_ports {pix_ready frame_sync}]
 # ----------------------------------------------------------------------------
 # Both resets are asserted asynchronously and released through a reset
 # synchronizer, so they are bounded by a datapath delay and have no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Hold is meaningless on an asynchronous input; the bound above covers setup.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
@@ -95,9 +108,9 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # The clocks are asynchronous. Gray pointers and status bits cross through
 # two-flop synchronizers and FIFO words are read under the synchronized
 # pointer, so each crossing needs only a bound on its datapath delay.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The same bound holds from the core side into the fabric side.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Hold between asynchronous clocks has no meaning; the bounds above stay.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning; the bounds above stay.

@@ -5,6 +5,16 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# The bounds on resets and crossings below are those of function mode, one
+# period of the speed grade's core clock (CORE_PERIOD, as in func.sdc).
+if {[info exists CORE_PERIOD]} {
+  set core_period $CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 12.5
+}
+
 create_clock -name core_clk   -period 50.0 [get_ports core_clk]
 create_clock -name fabric_clk -period 50.0 [get_ports fabric_clk]
 
@@ -71,7 +81,7 @@ set_output_delay {*}$core_outside -min  0.0 $core_outputs
 # ----------------------------------------------------------------------------
 # In test mode the reset ports reach the flops' asynchronous controls directly,
 # so they are bounded by a datapath delay and have no hold check.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Hold is meaningless on an asynchronous input; the bound above covers setup.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
@@ -80,9 +90,9 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 # ----------------------------------------------------------------------------
 # The shift clocks stay asynchronous and no chain crosses a domain, so the
 # functional crossings keep their bound on the datapath delay.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The same bound holds from the core side into the fabric side.
-set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Hold between asynchronous clocks has no meaning; the bounds above stay.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning; the bounds above stay.

@@ -13,6 +13,12 @@ RTL_FILES     ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
 
 -include $(SETUP_DIR)/setup.mk
 
+# The speed grade that the flow closes: core_clk at 90 MHz. Synthesis, the
+# layout stages and the checks on the layout read constraints/func.sdc with
+# this period; each sign-off configuration names its own grade.
+CORE_PERIOD   ?= 11.111
+export CORE_PERIOD
+
 # ----------------------------------------------------------------------------
 # Kit views
 # ----------------------------------------------------------------------------
@@ -107,31 +113,31 @@ endef
 content_keys:
 
 $(BLOCK_DIR)/synth.key: content_keys
-	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(DONT_USE_CELLS))
+	$(call write_key,$(SYNTH_INPUTS),$(SYNTH_VERSION) $(DONT_USE_CELLS) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/floorplan.key: $(SYNTH_NETLIST) $(SRAM_RUN_LEF) content_keys
-	$(call write_key,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/place.key: $(BLOCK_DIR)/floorplan.odb content_keys
-	$(call write_key,$(PLACE_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(PLACE_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/cts.key: $(BLOCK_DIR)/place.def content_keys
-	$(call write_key,$(CTS_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(CTS_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/grt.key: $(BLOCK_DIR)/cts.odb content_keys
-	$(call write_key,$(GRT_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(GRT_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/route.key: $(BLOCK_DIR)/grt.odb content_keys
-	$(call write_key,$(ROUTE_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(ROUTE_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/clock_eco.key: $(BLOCK_DIR)/route.def content_keys
-	$(call write_key,$(CLOCK_ECO_INPUTS),$(LAYOUT_VERSION) $(CLOCK_ECO_SKEW))
+	$(call write_key,$(CLOCK_ECO_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD) $(CLOCK_ECO_SKEW))
 
 $(BLOCK_DIR)/hold_eco.key: $(BLOCK_DIR)/clock_eco.def content_keys
-	$(call write_key,$(HOLD_ECO_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(HOLD_ECO_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 $(BLOCK_DIR)/final.key: $(BLOCK_DIR)/hold_eco.def content_keys
-	$(call write_key,$(FINAL_INPUTS),$(LAYOUT_VERSION))
+	$(call write_key,$(FINAL_INPUTS),$(LAYOUT_VERSION) $(CORE_PERIOD))
 
 # ----------------------------------------------------------------------------
 # Synthesis
