@@ -1,66 +1,14 @@
 # -----------------------------------------------------------------------------
-# saentis_adb_eco2.toml  Sign-off configuration of ECO 2
+# saentis_adb_block.toml  Sign-off entries shared by both speed grades
 # -----------------------------------------------------------------------------
-include = "signoff/saentis_adb_eco2.limits.toml"
-design  = "eco/design.json"
 # About 110,000 cells with fill and taps, over the size for which the
 # tools' time-outs are set
 patience = 3
 
-# The patched RTL and bench are copies under build/eco2, and synth.v is the
-# netlist synthesized from that RTL, which the equivalence check compares
-# with the ECO's final netlist.
 [files]
-synth = "build/eco2/synth.v"
-def   = "build/eco2/final.def"
-gds   = "build/eco2/final.gds"
-
-# -----------------------------------------------------------------------------
-# Frozen release 2.1 layout
-# -----------------------------------------------------------------------------
-# The start is the final DEF of release 2.1, which the flow rebuilds from the
-# frozen RTL and scripts. ECO 2 changes metal alone: every cell stays where
-# it is with its master, fill and taps included, the clock tree keeps its
-# cells and sinks, and the layers below keep every wire, via and fill shape.
-[frozen]
-start  = "build/saentis_adb/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["via4", "met5"]
-reason = "ECO 2 changes the core reset handshake on release 2.1's spare cells, in metal alone"
-
-# ECO 2's own targets. No cell is added, removed, resized or moved. Nets
-# rerouted are at most the nets whose connections the fix changes, as its
-# trial round counted them (ECO 2 on the release 2.1 layout, section 3).
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 30
-
-# -----------------------------------------------------------------------------
-# Modes
-# -----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
+synth = "build/saentis_adb/synth.v"
+def   = "build/saentis_adb/final.def"
+gds   = "build/saentis_adb/final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -96,21 +44,6 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 # no constant output on them, since their outputs drive nothing, so they need
 # no [[allow]]: entries for them matched no finding and failed the check in
 # the first record run of release 2.0 (Saentis-ADB layout, section 2.1).
-
-# -----------------------------------------------------------------------------
-# Power goals
-# -----------------------------------------------------------------------------
-# The clock network at tt_025C_1v80 on the workload activity, and the block
-# at r20's 159.52 mW less its clock network's excess over 35.0 mW (11.41 mW),
-# plus 1.0 mW for the spare cells and the shift-mode hold buffers, as the
-# layout document derives them (Saentis-ADB layout, section 3.5).
-[[goal]]
-figure = "clock_power_mw"
-max    = 35.0
-
-[[goal]]
-figure = "power_mw"
-max    = 149.1
 
 # -----------------------------------------------------------------------------
 # Crossings
@@ -239,36 +172,29 @@ sources.VSS = [
 # -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
-# Planted design bugs, each caught by some run of the bench. The bench runs
-# on the patched copy of the RTL, so the bugs are planted there.
+# Planted design bugs, each caught by some run of the bench
 [[fault]]
-name  = "pixel_credits_above_fifo"
-build = "patch -p1 -s -d build/eco2 < tests/faults/pixel_credits_above_fifo.patch"
+patch = "tests/faults/pixel_credits_above_fifo.patch"
 fails = "bench"
 
 [[fault]]
-name  = "pixel_extra_lane_stage"
-build = "patch -p1 -s -d build/eco2 < tests/faults/pixel_extra_lane_stage.patch"
+patch = "tests/faults/pixel_extra_lane_stage.patch"
 fails = "bench"
 
 [[fault]]
-name  = "pixel_frame_end_unqualified"
-build = "patch -p1 -s -d build/eco2 < tests/faults/pixel_frame_end_unqualified.patch"
+patch = "tests/faults/pixel_frame_end_unqualified.patch"
 fails = "bench"
 
 [[fault]]
-name  = "pixel_held_hit_ignored"
-build = "patch -p1 -s -d build/eco2 < tests/faults/pixel_held_hit_ignored.patch"
+patch = "tests/faults/pixel_held_hit_ignored.patch"
 fails = "bench"
 
 [[fault]]
-name  = "pixel_host_hit_ignored"
-build = "patch -p1 -s -d build/eco2 < tests/faults/pixel_host_hit_ignored.patch"
+patch = "tests/faults/pixel_host_hit_ignored.patch"
 fails = "bench"
 
 [[fault]]
-name  = "pixel_row_filled_early"
-build = "patch -p1 -s -d build/eco2 < tests/faults/pixel_row_filled_early.patch"
+patch = "tests/faults/pixel_row_filled_early.patch"
 fails = "bench"
 
 # Bench checks of their own stimulus, each broken by a bench change
@@ -376,24 +302,19 @@ build   = "cp tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/scan
 command = "env PLACED_DEF=build/saentis_adb/place.def SCAN_CHAINS=build/saentis_adb/scan_chains.tsv SYNTH_AREA=build/saentis_adb/synth/synth_area.txt FLOW_CONFIG=flow/config.mk openroad -exit scripts/check_floorplan.tcl"
 says    = "not 4:3 within 0.5 %"
 
-# The fabric reset handshake of release 1.1, with ECO 1's fix taken out of
-# the patched copy
+# The fabric reset handshake of release 1.1, with ECO 1's fix taken out
 [[fault]]
-name  = "eco1_fix_out"
-build = "patch -p1 -s -d build/eco2 < tests/faults/eco1_fix_out_eco2.patch"
+patch = "tests/faults/eco1_fix_out.patch"
 fails = "bench"
 
-# ECO 2 taken back out of the patched copy
+# The core reset handshake of release 2.1, with ECO 2 taken out
 [[fault]]
-name  = "eco2_patch_out"
-build = "cp rtl/*.sv build/eco2/rtl/"
+patch = "tests/faults/eco2_out.patch"
 fails = "bench"
 
-# in_ready free of the acknowledgement again, in the patched copy (design
-# review, row K1)
+# in_ready free of the acknowledgement again (design review, row K1)
 [[fault]]
-name  = "eco2_acknowledge_out"
-build = "patch -p1 -s -d build/eco2 < tests/faults/eco2_acknowledge_out.patch"
+patch = "tests/faults/eco2_acknowledge_out.patch"
 fails = "bench"
 
 # Left out:
