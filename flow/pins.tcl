@@ -1,34 +1,26 @@
 # ----------------------------------------------------------------------------
-# pins.tcl  Port sides and the core clock pin
+# pins.tcl  Pins at the places of release 2.2
 # ----------------------------------------------------------------------------
-source $::env(REPO_DIR)/flow/plan.tcl
+# The block is a drop-in for release 2.2, so every signal pin takes the
+# layer, place and size that its hand-off gave it (flow/pin_table_release22.tsv).
 
-# ----------------------------------------------------------------------------
-# North: ingress, response, fabric clock and reset
-# ----------------------------------------------------------------------------
-# Spread over the spine, where the decoder and both FIFOs sit.
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $west_right $east_left] -pin_names {
-  in_valid in_data[*] in_last in_ready
-  rsp_valid rsp_data[*] rsp_last rsp_ready
-  fabric_clk fabric_rst_n
+set table [open $::env(REPO_DIR)/flow/pin_table_release22.tsv]
+set pins 0
+foreach line [split [read $table] \n] {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ne "SIGNAL"} continue
+  lassign $fields record name direction use layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr pins
 }
+close $table
 
-# ----------------------------------------------------------------------------
-# East: pixel port and frame sync
-# ----------------------------------------------------------------------------
-# Facing the east P0 gap, through which the output stage reaches the edge.
-lassign $p0 p0_bottom p0_top
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $p0_bottom $p0_top] -pin_names {
-  pix_valid pix_data[*] pix_sof pix_eol pix_ready frame_sync
+set ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
 }
-
-# ----------------------------------------------------------------------------
-# South: core clock and reset, test
-# ----------------------------------------------------------------------------
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $west_right $east_left] -pin_names {
-  core_rst_n test_mode scan_en scan_in[*] scan_out[*]
+if {$pins != $ports} {
+  utl::error FLW 903 "The pin table places $pins pins of $ports signal ports."
 }
-
-# The core clock enters at the middle of the south edge, under the trunk.
-set clock_x [expr {round(($core_left + $core_right) / 2.0 / 0.46) * 0.46 + 0.23}]
-place_pin -pin_name core_clk -layer met2 -location [list $clock_x $core_bottom] -force_to_die_boundary

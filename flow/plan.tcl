@@ -24,8 +24,13 @@ set macro_height  [expr {[$sram_master getHeight] / double($dbu)}]
 # ----------------------------------------------------------------------------
 set edge_channel  40.0
 set p1_gap        110.0
-set p0_gap        80.0
 set end_channel   60.0
+
+# Both banks' port 0 wires and the pixel port's repair converge on the P0
+# gap's mouth on the east side, which overflowed by one or two tracks at
+# 80.3 um. Two grid steps (13.8 um), one from each end channel, widen it and
+# keep the stack centred.
+set p0_gap        93.8
 set mouth_depth   80.0
 set site_width    0.46
 
