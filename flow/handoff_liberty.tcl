@@ -30,7 +30,7 @@ foreach port $::env(FREE_PORTS) {
 # Model
 # ----------------------------------------------------------------------------
 set output_lib $::env(OUTPUT_FILE)
-set library_name $::env(BLOCK)_$::env(MODE)_$::env(CORNER)
+set library_name $::env(BLOCK)_$::env(SET)_$::env(CORNER)
 write_timing_model -library_name $library_name -cell_name $::env(BLOCK) $output_lib.model
 
 # The SRAM has a typical view only. The function-mode arcs end at the
@@ -38,10 +38,10 @@ write_timing_model -library_name $library_name -cell_name $::env(BLOCK) $output_
 # tree drives the macros' clock pins, whose load comes from that view, and in
 # shift mode test_mode reaches the macros' chip selects. The note on
 # estimates goes into the library's comment.
-set note "Mode $::env(MODE), corner $::env(CORNER). Delays carry none of the\
-  block's derates. The SRAM macros have a typical view only (TT, 1.8 V,\
-  25 C), which is read at every corner, so figures that depend on the\
-  macros, such as clock tree delays, are estimates."
+set note "Mode $::env(MODE) for $::env(GRADES), corner $::env(CORNER).\
+  Delays carry none of the block's derates. The SRAM macros have a typical\
+  view only (TT, 1.8 V, 25 C), which is read at every corner, so figures\
+  that depend on the macros, such as clock tree delays, are estimates."
 set input [open $output_lib.model r]
 set text [read $input]
 close $input
@@ -59,6 +59,7 @@ close $output
 file rename -force $output_lib.new $output_lib
 file delete $output_lib.model
 
-puts "handoff liberty $::env(MODE) $::env(CORNER): cell $::env(BLOCK) in library $library_name,\
+puts "handoff liberty $::env(SET) $::env(CORNER): mode $::env(MODE) for $::env(GRADES) (CORE_PERIOD\
+  $::env(CORE_PERIOD)), cell $::env(BLOCK) in library $library_name,\
   cells from [file tail $::env(CELL_LIB)], SRAM from [file tail $::env(SRAM_LIB)],\
   no derates, free test pins: [expr {[llength $::env(FREE_PORTS)] ? $::env(FREE_PORTS) : {none}}]"

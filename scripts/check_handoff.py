@@ -473,35 +473,62 @@ def sdc_patterns(path):
 
 SDC_REFERENCE = re.compile(r"-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{[^}]*\}\]")
 SDC_SOURCED = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$")
+SDC_GRADE = re.compile(r"set\s+(\w+)\s+\$(?:::env\()?CORE_PERIOD")
 
 
 def sdc_commands(text):
-    return [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
+    """Commands without comments, those over several lines joined into one."""
+    commands, pending = [], ""
+    for line in text.splitlines():
+        line = line.strip()
+        if not pending and (not line or line.startswith("#")):
+            continue
+        pending = f"{pending} {line}".strip() if pending else line
+        if pending.count("{") <= pending.count("}"):
+            commands.append(pending)
+            pending = ""
+    if pending:
+        raise CannotRead(f"unbalanced braces in '{pending[:60]}'")
+    return commands
 
 
-def sdc_differences(path, source):
+def sdc_differences(path, source, period):
     """The hand-off SDC must say that it is generated, source nothing, and
-    hold the mode's own commands, with the budget variables resolved to a
-    clock and a reference pin and the clocks propagated."""
+    hold the mode's own commands, with the grade's core period written as a
+    value, the budget variables resolved to a clock and a reference pin and
+    the clocks propagated."""
     text = path.read_text(errors="replace")
     found = []
     if "generated" not in " ".join(text.splitlines()[:6]).lower():
         found.append(f"{path.name} does not say in its first lines that it is generated")
-    handoff = sdc_commands(text)
+    try:
+        handoff = sdc_commands(text)
+        source_commands = sdc_commands(source.read_text(errors="replace"))
+    except CannotRead as error:
+        return found + [f"{path.name} or {source.parent.name}/{source.name} cannot be read: {error}"]
     for command in handoff:
         if command.split()[0] == "source":
             found.append(f"{path.name} sources {command.split()[1] if len(command.split()) > 1 else 'a file'}")
+        if "CORE_PERIOD" in command or "::env(" in command:
+            found.append(f"{path.name} takes its core period from the environment that reads it")
     handoff = [SDC_REFERENCE.sub(r"-clock \1 -reference_pin PIN", command) for command in handoff
                if command.split()[0] not in ("source", "set_propagated_clock")]
-    budgets, own = {}, []
-    for command in sdc_commands(source.read_text(errors="replace")):
+    budgets, own, graded = {}, [], False
+    for command in source_commands:
         match = SDC_SOURCED.match(command)
+        grade = SDC_GRADE.search(command)
         if match:
             budgets[match[1]] = match[2]
+        elif command.split()[0] == "if" and grade:
+            own.append(f"set {grade[1]} {period}")
+            graded = True
         elif command.split()[0] != "source":
             for variable, clock in budgets.items():
                 command = command.replace(f"{{*}}${variable}", f"-clock {clock} -reference_pin PIN")
             own.append(command)
+    if not graded:
+        found.append(f"{source.parent.name}/{source.name} takes no core period from CORE_PERIOD, "
+                     f"so {path.name} cannot be held to {period} ns")
     for number, (written, wanted) in enumerate(zip(handoff, own), 1):
         if " ".join(written.split()) != " ".join(wanted.split()):
             found.append(f"{path.name} differs from {source.parent.name}/{source.name} at command {number}: "
@@ -570,6 +597,12 @@ def check(arguments):
     judge = Judge()
     top, views = arguments.top, arguments.views
     corners = {corner: corner_conditions(corner) for corner in arguments.corners}
+    sets = {name: (mode, period) for name, mode, period in arguments.set}
+    if len(sets) != len(arguments.set):
+        raise SystemExit("check_handoff.py: a constraint set is named twice")
+    for model in arguments.model_sets:
+        if model not in sets:
+            raise SystemExit(f"check_handoff.py: the model set {model} is no --set")
 
     try:
         expected = read_rtl(arguments.rtl, top)
@@ -663,19 +696,20 @@ def check(arguments):
             judge.fault("netlist", "no cell instances")
 
     # Timing views and parasitics
-    largest, capacitance = {mode: {} for mode in arguments.modes}, {}
+    largest, capacitance = {model: {} for model in arguments.model_sets}, {}
     for corner, (speed, temperature, voltage) in corners.items():
-        for mode in arguments.modes:
-            view = f"liberty {mode} {corner}"
-            name = f"{top}_{mode}_{corner}.lib"
+        for model in arguments.model_sets:
+            mode = sets[model][0]
+            view = f"liberty {model} {corner}"
+            name = f"{top}_{model}_{corner}.lib"
             liberty = reader(view, views / name, read_liberty)
             if not liberty:
                 continue
             judge.compare_ports(view, liberty["ports"], expected)
             judge.rows.append((view, name, len(liberty["ports"]),
                                f"largest delay {liberty['largest_delay'] or 0:.3f} ns, {len(liberty['timed'])} ports timed"))
-            if liberty["name"] != f"{top}_{mode}_{corner}":
-                judge.fault(view, f"library {liberty['name']}, expected {top}_{mode}_{corner}")
+            if liberty["name"] != f"{top}_{model}_{corner}":
+                judge.fault(view, f"library {liberty['name']}, expected {top}_{model}_{corner}")
             if (liberty["temperature"], liberty["voltage"]) != (temperature, voltage):
                 judge.fault(view, f"nominal {liberty['temperature']:g} C and {liberty['voltage']:g} V, "
                             f"the corner is {temperature:g} C and {voltage:g} V")
@@ -692,7 +726,7 @@ def check(arguments):
             if liberty["largest_delay"] is None:
                 judge.fault(view, "no delay arcs")
             else:
-                largest[mode][corner] = liberty["largest_delay"]
+                largest[model][corner] = liberty["largest_delay"]
         view = f"spef {corner}"
         spef = reader(view, views / f"{top}_{corner}.spef", read_spef)
         if spef:
@@ -706,7 +740,7 @@ def check(arguments):
 
     # Slower corners must read slower and heavier. Equal delays are what a
     # session with several corners loaded writes.
-    compared = [(largest[mode], "largest cell delay", f"liberty {mode}") for mode in arguments.modes]
+    compared = [(largest[model], "largest cell delay", f"liberty {model}") for model in arguments.model_sets]
     for figures, what, view in compared + [(capacitance, "total capacitance", "spef")]:
         ranked = sorted(figures, key=lambda corner: SPEED_ORDER[corners[corner][0]])
         for slower, faster in zip(ranked, ranked[1:]):
@@ -716,22 +750,23 @@ def check(arguments):
 
     # Constraints
     names = set(expected) | {name.split("[")[0] for name in expected}
-    for mode in arguments.modes:
-        view = f"sdc {mode}"
-        path = views / f"{mode}.sdc"
+    for name, (mode, period) in sets.items():
+        view = f"sdc {name}"
+        path = views / f"{name}.sdc"
         if not present(judge, view, path):
             continue
         source = arguments.constraints / f"{mode}.sdc"
         if not source.is_file():
             judge.fault(view, f"no {source.parent.name}/{source.name} to compare with")
         else:
-            for message in sdc_differences(path, source):
+            for message in sdc_differences(path, source, period):
                 judge.fault(view, message)
         patterns = sdc_patterns(path)
         unknown = [pattern for pattern in patterns if not pattern_matches(pattern, names)]
         if unknown:
             judge.fault(view, f"get_ports names no port for {listed(set(unknown))}")
-        judge.rows.append((view, path.name, len(expected), f"{len(patterns)} port names"))
+        judge.rows.append((view, path.name, len(expected),
+                           f"mode {mode}, core period {period} ns, {len(patterns)} port names"))
     return judge, len(expected)
 
 
@@ -742,7 +777,9 @@ def main():
     parser.add_argument("--constraints", type=Path, required=True, help="folder of the mode SDC files")
     parser.add_argument("--top", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--set", nargs=3, action="append", required=True, metavar=("NAME", "MODE", "PERIOD"),
+                        help="constraint set: NAME.sdc is the mode's SDC at the core period PERIOD in ns")
+    parser.add_argument("--model-sets", nargs="+", required=True, help="constraint sets that have models")
     parser.add_argument("--physical-cells", nargs="+", required=True, help="tap and fill cells")
     parser.add_argument("--shift-ports", nargs="+", default=[], help="ports that every shift model must time")
     arguments = parser.parse_args()

@@ -26,6 +26,9 @@ foreach name {NETLIST TOP SPEF_FILE LIB_FILES SDC_FILE} {
 foreach path [list $::env(NETLIST) $::env(SPEF_FILE) $::env(SDC_FILE) {*}$::env(LIB_FILES)] {
   if {![file readable $path]} { stop "cannot read $path" }
 }
+# A hand-off SDC that still took its period from CORE_PERIOD would pass in
+# an environment that sets it, so none may be set.
+if {[info exists ::env(CORE_PERIOD)]} { stop "CORE_PERIOD is set in the environment" }
 
 # ----------------------------------------------------------------------------
 # Views
@@ -51,6 +54,24 @@ captured "read_spef" [list read_spef $::env(SPEF_FILE)]
 set before [llength $::faults]
 captured "read_sdc" [list read_sdc $::env(SDC_FILE)]
 set read_faults [expr {[llength $::faults] - $before}]
+
+# ----------------------------------------------------------------------------
+# Clock periods
+# ----------------------------------------------------------------------------
+set clock_periods [expr {[info exists ::env(CLOCK_PERIODS)] ? $::env(CLOCK_PERIODS) : ""}]
+if {[llength $clock_periods] % 2} { stop "CLOCK_PERIODS is not a list of clocks and periods" }
+foreach {name period} $clock_periods {
+  set clock [get_clocks -quiet $name]
+  if {![llength $clock]} {
+    fault "no clock $name"
+    continue
+  }
+  set found [get_property $clock period]
+  puts "$::env(VIEW): clock $name period [format %.3f $found] ns"
+  if {abs($found - $period) > 0.0005} {
+    fault "clock $name period [format %.3f $found] ns, expected [format %.3f $period] ns"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Unconstrained ports and endpoints

@@ -14,6 +14,11 @@ from pathlib import Path
 SCRIPTS = Path(__file__).resolve().parent
 SESSION_LIMIT_S = 1800
 MODEL_COMMANDS = ("create_clock", "set_propagated_clock", "set_driving_cell", "set_load")
+PLAIN_VALUE = re.compile(r"\s*set\s+\w+\s+-?[\d.]+\s*")
+
+# The flow exports CORE_PERIOD, and a hand-off SDC that still read it would
+# take the period of the session. Every session runs without it.
+SESSION_ENVIRONMENT = {name: value for name, value in os.environ.items() if name != "CORE_PERIOD"}
 
 
 def run_sta(arguments, script, environment, log):
@@ -22,7 +27,7 @@ def run_sta(arguments, script, environment, log):
         command = ["taskset", "-c", arguments.cpus] + command
     with open(log, "w") as output:
         try:
-            result = subprocess.run(command, env={**os.environ, **environment}, stdout=output,
+            result = subprocess.run(command, env={**SESSION_ENVIRONMENT, **environment}, stdout=output,
                                     stderr=subprocess.STDOUT, timeout=SESSION_LIMIT_S)
         except subprocess.TimeoutExpired:
             return f"no end after {SESSION_LIMIT_S} s"
@@ -41,41 +46,55 @@ def cell_lib(arguments, corner):
     return arguments.cell_lib.replace("CORNER", corner)
 
 
+def set_modes(arguments):
+    modes = dict(arguments.set)
+    if len(modes) != len(arguments.set):
+        raise SystemExit("handoff_timing.py: a constraint set is named twice")
+    return modes
+
+
 # ---------------------------------------------------------------------------
 # SDC sessions
 # ---------------------------------------------------------------------------
 def check_sdc(arguments):
+    modes = set_modes(arguments)
+    periods = {}
+    for name, clock, period in arguments.clock_period:
+        if name not in modes:
+            raise SystemExit(f"handoff_timing.py: --clock-period names {name}, which is no --set")
+        periods.setdefault(name, []).append(f"{clock} {period}")
     sessions = {}
-    for mode in arguments.modes:
+    for name in modes:
         for corner in arguments.corners:
             environment = {
-                "VIEW": f"sdc {mode} {corner}",
+                "VIEW": f"sdc {name} {corner}",
                 "NETLIST": str(arguments.views / f"{arguments.top}.v"),
                 "TOP": arguments.top,
                 "SPEF_FILE": str(arguments.views / f"{arguments.top}_{corner}.spef"),
                 "LIB_FILES": f"{cell_lib(arguments, corner)} {arguments.sram_lib}",
-                "SDC_FILE": str(arguments.views / f"{mode}.sdc"),
+                "SDC_FILE": str(arguments.views / f"{name}.sdc"),
+                "CLOCK_PERIODS": " ".join(periods.get(name, [])),
             }
-            log = arguments.out / f"sdc_{mode}_{corner}.txt"
-            sessions[(mode, corner)] = (SCRIPTS / "check_handoff_sdc.tcl", environment, log)
+            log = arguments.out / f"sdc_{name}_{corner}.txt"
+            sessions[(name, corner)] = (SCRIPTS / "check_handoff_sdc.tcl", environment, log)
     statuses = run_all(arguments, sessions)
 
     failed = 0
-    for (mode, corner), status in statuses.items():
-        text = Path(sessions[(mode, corner)][2]).read_text(errors="replace")
+    for (name, corner), status in statuses.items():
+        text = Path(sessions[(name, corner)][2]).read_text(errors="replace")
         for line in text.splitlines():
             if re.match(r"(bounded|FAULT|HANDOFF SDC|sdc )", line):
                 print(line)
-        if status != 0 or f"HANDOFF SDC CHECK PASS: sdc {mode} {corner}" not in text:
+        if status != 0 or f"HANDOFF SDC CHECK PASS: sdc {name} {corner}" not in text:
             failed += 1
             if "HANDOFF SDC CHECK FAILED" not in text:
-                print(f"FAULT sdc {mode} {corner}: the session ended ({status}) without a verdict, "
-                      f"see {sessions[(mode, corner)][2]}")
+                print(f"FAULT sdc {name} {corner}: the session ended ({status}) without a verdict, "
+                      f"see {sessions[(name, corner)][2]}")
     total = len(statuses)
     if failed:
         print(f"HANDOFF SDC FAILED: {failed} of {total} sessions")
         return 1
-    print(f"HANDOFF SDC PASS: {total} sessions, {len(arguments.modes)} modes at {len(arguments.corners)} corners")
+    print(f"HANDOFF SDC PASS: {total} sessions, {len(modes)} constraint sets at {len(arguments.corners)} corners")
     return 0
 
 
@@ -116,64 +135,76 @@ def read_figures(log):
 
 
 def check_models(arguments):
+    modes = set_modes(arguments)
+    if not arguments.model:
+        raise SystemExit("handoff_timing.py: models needs at least one --model")
     netlist = arguments.views / f"{arguments.top}.v"
     model_netlist = arguments.out / "model_top.v"
     model_netlist.write_text(wrapper(netlist, arguments.top))
 
+    # A model is held against the block under the SDC of a constraint set.
+    # The model session keeps the clocks, drivers and loads of that SDC, and
+    # the plain values that they name, such as the core period.
     sessions, ports = {}, {}
-    for mode in arguments.modes:
-        ports[mode] = [port for port in arguments.port if port[0] in (mode, "all")]
-        words = " ".join(" ".join(port[1:]) for port in ports[mode])
-        sdc = arguments.views / f"{mode}.sdc"
-        model_sdc = arguments.out / f"model_{mode}.sdc"
-        kept = [line for line in sdc.read_text().splitlines() if line.split()[:1] and line.split()[0] in MODEL_COMMANDS]
+    for library, name in arguments.model:
+        if name not in modes:
+            raise SystemExit(f"handoff_timing.py: --model names {name}, which is no --set")
+        ports[name] = [port for port in arguments.port if port[0] in (modes[name], "all")]
+        words = " ".join(" ".join(port[1:]) for port in ports[name])
+        sdc = arguments.views / f"{name}.sdc"
+        model_sdc = arguments.out / f"model_{name}.sdc"
+        kept = [line for line in sdc.read_text().splitlines()
+                if (line.split()[:1] and line.split()[0] in MODEL_COMMANDS) or PLAIN_VALUE.fullmatch(line)]
         model_sdc.write_text("\n".join(kept) + "\n")
         for corner in arguments.corners:
-            sessions[(mode, corner, "block")] = (SCRIPTS / "port_timing.tcl", {
+            model_lib = arguments.views / f"{arguments.top}_{library}_{corner}.lib"
+            sessions[(name, corner, "block")] = (SCRIPTS / "port_timing.tcl", {
                 "SIDE": "block", "PORTS": words, "TOP": arguments.top, "NETLIST": str(netlist),
                 "LIB_FILES": f"{cell_lib(arguments, corner)} {arguments.sram_lib}",
                 "SPEF_FILE": str(arguments.views / f"{arguments.top}_{corner}.spef"), "SDC_FILE": str(sdc),
-            }, arguments.out / f"block_{mode}_{corner}.txt")
-            sessions[(mode, corner, "model")] = (SCRIPTS / "port_timing.tcl", {
+            }, arguments.out / f"block_{name}_{corner}.txt")
+            sessions[(library, name, corner, "model")] = (SCRIPTS / "port_timing.tcl", {
                 "SIDE": "model", "PORTS": words, "TOP": f"{arguments.top}_model_top", "NETLIST": str(model_netlist),
-                "LIB_FILES": f"{cell_lib(arguments, corner)} {arguments.views / f'{arguments.top}_{mode}_{corner}.lib'}",
+                "LIB_FILES": f"{cell_lib(arguments, corner)} {model_lib}",
                 "SPEF_FILE": "", "SDC_FILE": str(model_sdc),
-            }, arguments.out / f"model_{mode}_{corner}.txt")
+            }, arguments.out / f"model_{library}_{name}_{corner}.txt")
     run_all(arguments, sessions)
 
     rows, faults = [], []
-    for mode in arguments.modes:
+    for library, name in arguments.model:
+        label = library if library == name else f"{library} under {name}"
         for corner in arguments.corners:
             sides = {}
-            for side in ("model", "block"):
-                log = sessions[(mode, corner, side)][2]
+            for side, key in (("model", (library, name, corner, "model")), ("block", (name, corner, "block"))):
+                log = sessions[key][2]
                 sides[side] = read_figures(log)
                 if sides[side] is None:
-                    faults.append(f"FAULT models {mode} {corner}: the {side} session gave no figures, see {log}")
+                    faults.append(f"FAULT models {label} {corner}: the {side} session gave no figures, see {log}")
             if None in sides.values():
                 continue
-            for _, port, kind, clock in ports[mode]:
+            for _, port, kind, clock in ports[name]:
                 if port not in sides["model"] or port not in sides["block"]:
-                    faults.append(f"FAULT models {mode} {corner}: no figure for {port}")
+                    faults.append(f"FAULT models {label} {corner}: no figure for {port}")
                     continue
                 model, block = sides["model"][port][0], sides["block"][port][0]
-                rows.append((port, kind, clock, corner, mode, model, block, model - block))
+                rows.append((port, kind, clock, corner, library, name, model, block, model - block))
                 if abs(model - block) > arguments.tolerance:
-                    faults.append(f"FAULT models {mode} {corner}: {port} {kind} {model:.3f} ns in the model, "
+                    faults.append(f"FAULT models {label} {corner}: {port} {kind} {model:.3f} ns in the model, "
                                   f"{block:.3f} ns in the block")
 
-    header = ("port", "figure", "clock", "corner", "mode", "model_ns", "block_ns", "difference_ns")
+    header = ("port", "figure", "clock", "corner", "model", "sdc", "model_ns", "block_ns", "difference_ns")
     with open(arguments.out / "models.tsv", "w") as table:
         table.write("\t".join(header) + "\n")
         for row in rows:
-            table.write("\t".join(row[:5]) + "".join(f"\t{value:.4f}" for value in row[5:]) + "\n")
-    print(f"{'port':<12} {'figure':<7} {'clock':<11} {'corner':<13} {'mode':<6} {'model':>7} {'block':>7} {'diff':>7}")
+            table.write("\t".join(row[:6]) + "".join(f"\t{value:.4f}" for value in row[6:]) + "\n")
+    print(f"{'port':<12} {'figure':<7} {'clock':<11} {'corner':<13} {'model':<7} {'sdc':<8} "
+          f"{'model':>7} {'block':>7} {'diff':>7}")
     for row in rows:
-        print(f"{row[0]:<12} {row[1]:<7} {row[2]:<11} {row[3]:<13} {row[4]:<6} "
-              f"{row[5]:>7.3f} {row[6]:>7.3f} {row[7]:>+7.3f}")
+        print(f"{row[0]:<12} {row[1]:<7} {row[2]:<11} {row[3]:<13} {row[4]:<7} {row[5]:<8} "
+              f"{row[6]:>7.3f} {row[7]:>7.3f} {row[8]:>+7.3f}")
     for fault in faults:
         print(fault)
-    worst = max((abs(row[7]) for row in rows), default=0.0)
+    worst = max((abs(row[8]) for row in rows), default=0.0)
     if faults or not rows:
         print(f"HANDOFF MODELS FAILED: {len(faults)} faults, {len(rows)} figures compared")
         return 1
@@ -186,7 +217,12 @@ def main():
     parser.add_argument("step", choices=("sdc", "models"))
     parser.add_argument("--views", type=Path, required=True, help="folder of the hand-off views")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--set", nargs=2, action="append", required=True, metavar=("NAME", "MODE"),
+                        help="constraint set: the hand-off SDC NAME.sdc, of mode MODE")
+    parser.add_argument("--clock-period", nargs=3, action="append", default=[], metavar=("SET", "CLOCK", "NS"),
+                        help="sdc: the period that the set must give the clock")
+    parser.add_argument("--model", nargs=2, action="append", default=[], metavar=("LIBRARY", "SET"),
+                        help="models: the models LIBRARY_CORNER.lib against the block under the set's SDC")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--cell-lib", required=True, help="cell Liberty path, with CORNER for the corner")
     parser.add_argument("--sram-lib", required=True, help="the kit's SRAM Liberty")

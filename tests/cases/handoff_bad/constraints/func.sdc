@@ -1,6 +1,11 @@
 # ----------------------------------------------------------------------------
 # func.sdc  Functional constraints of the small top
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 10.0 [get_ports clk]
+if {[info exists ::env(CORE_PERIOD)]} {
+  set clock_period $::env(CORE_PERIOD)
+} else {
+  set clock_period 12.5
+}
+create_clock -name clk -period $clock_period [get_ports clk]
 set_input_delay  -clock clk 2.0 [get_ports {data_in[*] rst_n}]
 set_output_delay -clock clk 2.0 [get_ports {data_out[*] valid}]
