@@ -5,8 +5,8 @@
 # .odb directly.
 
 LAYPNR          ?= /usr/local/bin/laypnr
-HANDOFF_THREADS ?= 4
-HANDOFF_CPUS    ?= 0-$(shell expr $(HANDOFF_THREADS) - 1)
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_CPUS    ?= $(PIN_CPUS)
 HANDOFF_PINNED   = taskset -c $(HANDOFF_CPUS)
 HANDOFF_TOOL    := $(shell $(LAYPNR) --version 2>/dev/null)
 
