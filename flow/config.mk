@@ -67,7 +67,10 @@ export POST_FLOORPLAN_TCL  = $(REPO_DIR)/flow/scan_swap.tcl
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(REPO_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/spare_cells.tcl
-export SPARE_SITES         = $(REPO_DIR)/flow/spare_sites.tsv
+# Release 3.0 is a new layout, so its grid clusters are laid afresh over its
+# own placement. A revision that must keep a layout's spares for the ECOs
+# planned on them names that layout's sites here (flow/spare_sites.tsv).
+export SPARE_SITES         =
 export PRE_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/supplies.tcl
 export SCAN_CHAINS_FILE    = $(BLOCK_DIR)/scan_chains.tsv

@@ -44,14 +44,12 @@ ORFS_RESULTS  := $(ORFS_DIR)/results/sky130hd/$(BLOCK)/base
 REPORT_DIR    := $(BLOCK_DIR)/reports
 
 # The layout that the checks after routing judge, and the sign-off run whose
-# parasitics they read: release 2.2, which is ECO 2 on this block's layout.
-# Release 2.1's checks name the block's own folder and run (make
-# signoff-base). ECO names a functional ECO of eco/eco.mk, ECO 1's by default.
+# parasitics and report they read: the 90 MHz grade's, which the flow
+# closes. ECO names a functional ECO of eco/eco.mk, ECO 1's by default.
 ECO              := eco1
 ECO_DIR          := $(REPO_DIR)/build/$(ECO)
-ECO2_DIR         ?= $(REPO_DIR)/build/eco2
-LAYOUT_FINAL_DIR ?= $(ECO2_DIR)
-SIGNOFF_NAME     ?= $(BLOCK)_eco2
+LAYOUT_FINAL_DIR ?= $(BLOCK_DIR)
+SIGNOFF_NAME     ?= $(BLOCK)_90
 
 SYNTH_INPUTS   = $(RTL_FILES) $(REPO_DIR)/constraints/func.sdc $(SYNTH_SCRIPT) \
                  $(SETUP_DIR)/setup.mk $(STD_LIB) $(SRAM_KIT_LIB) $(TECH_LEF) $(STD_LEF) $(SRAM_LEF)
@@ -64,7 +62,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SRAM_RUN_LEF) $(LAYOUT_INPUTS) \
                    scan_swap.tcl write_def.tcl)
 
 PLACE_INPUTS  := $(BLOCK_DIR)/floorplan.odb $(LAYOUT_INPUTS) $(REPO_DIR)/constraints/shift.sdc \
-                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl capture_place.tcl spare_cells.tcl spare_sites.tsv buffer_tree.tcl \
+                 $(addprefix $(REPO_DIR)/flow/,plan.tcl pins.tcl scan_stitch.tcl capture_place.tcl sync_place.tcl spare_cells.tcl spare_sites.tsv buffer_tree.tcl \
                    repair_place.tcl padding.tcl supplies.tcl check_placed.tcl)
 
 CTS_INPUTS    := $(BLOCK_DIR)/place.odb $(LAYOUT_INPUTS) \
@@ -335,6 +333,29 @@ equivalence: $(BLOCK_DIR)/place.def
 	$(run_equivalence)
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# One setup path for each endpoint under PATH_SLACK_MAX at the end of
+# placement (ideal clocks) and of global routing (propagated clocks), both
+# on placement parasitics, sorted into classes by scripts/path_classes.py.
+PATH_CLASS_DIR := $(REPO_DIR)/build/path-classes
+PATH_SLACK_MAX ?= 1.2
+
+.PHONY: path-classes
+path-classes: $(BLOCK_DIR)/grt.odb
+	@mkdir -p $(PATH_CLASS_DIR)
+	@for stage in place:ideal grt:propagated; do \
+	  name=$${stage%%:*}; clocks=$${stage#*:}; \
+	  $(call run_layout_script,scripts/path_report.tcl,INPUT_DB=$(BLOCK_DIR)/$$name.odb \
+	    REPORT=$(PATH_CLASS_DIR)/$$name.txt SLACK_MAX=$(PATH_SLACK_MAX) CLOCKS=$$clocks) \
+	    > $(PATH_CLASS_DIR)/$$name.log 2>&1 || { tail -5 $(PATH_CLASS_DIR)/$$name.log; exit 1; }; \
+	  echo "== $$name, $$clocks clocks: $$(grep '^worst slack' $(PATH_CLASS_DIR)/$$name.log)"; \
+	  $(PYTHON) scripts/path_classes.py $(PATH_CLASS_DIR)/$$name.txt --below $(PATH_SLACK_MAX) --stages \
+	    > $(PATH_CLASS_DIR)/$$name.classes.txt || exit 1; \
+	  sed -n '1,/^$$/p' $(PATH_CLASS_DIR)/$$name.classes.txt; \
+	done
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
 # The placed block against the floorplan, scan, read data capture and spare
@@ -363,6 +384,38 @@ ECO_SPARE_CASE_FAULTS := 'used spare spare_0_flop_0 has D on the tie net spare_0
                          'used spare flop spare_0_flop_1 is in 0 chains' \
                          'core chain 0 holds 2 used spares, spare_0_flop_0 and spare_0_flop_2'
 
+# The synchronizer case holds u_sync_fabric_cleared with its second stage
+# 300 um from the first, and a FIFO pointer bit whose stages a buffer and an
+# inverter pair join. Exactly the moved stage must be found.
+SYNC_CASE_FAULT := FAULT synchronizer stage u_sync_fabric_cleared.stage\[1\]$$_DFF_PP0_ stands 300.2 um
+
+# The spare pairs case holds two free pairs of core_clk flops beside each
+# unit and one of fabric_clk. Its ECO form uses a core_clk flop, which
+# leaves one core_clk pair as well. Exactly these pair faults must be found.
+PAIR_CASE_FAULTS     := 'free spare flop pairs on fabric_clk beside u_ingress_control: 1, not 2' \
+                        'free spare flop pairs on fabric_clk beside u_response_control: 1, not 2'
+ECO_PAIR_CASE_FAULTS := $(PAIR_CASE_FAULTS) \
+                        'free spare flop pairs on core_clk beside u_ingress_control: 1, not 2' \
+                        'free spare flop pairs on core_clk beside u_response_control: 1, not 2'
+
+# Arguments: report name, used spares list of the case or none, faults, case title
+define spare_pairs_case
+	@case=$(REPO_DIR)/tests/cases/spare_pairs_bad; report=$(BLOCK_DIR)/$(1).txt; mkdir -p $(BLOCK_DIR); \
+	PLACED_DEF=$$case/place.def SCAN_CHAINS=$$case/scan_chains.tsv USED_SPARES=$(if $(2),$$case/$(2)) \
+	SYNTH_AREA=$$case/synth_area.txt FLOW_CONFIG=$$case/config.mk \
+	$(CHECK_FLOORPLAN) > $$report 2>&1; \
+	  status=$$?; missing=0; expected=0; \
+	  for fault in $(3); do \
+	    expected=$$((expected + 1)); \
+	    grep -x "FAULT $$fault" $$report || { echo "missing: FAULT $$fault"; missing=1; }; \
+	  done; \
+	  found=$$(grep -c '^FAULT free spare flop pairs' $$report); grep '^spares beside' $$report; \
+	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ] && [ $$found -eq $$expected ] \
+	     && grep -q 'FLOORPLAN CHECK FAILED' $$report; then \
+	    echo "$(4) refused, as it must be"; \
+	  else echo "$(4) passed, with $$found pair faults for $$expected"; exit 1; fi
+endef
+
 # The spare cluster sites that placement keeps (flow/spare_sites.tsv), from
 # a placed layout: SPARE_SITES_DEF, named in the file as SPARE_SITES_SOURCE.
 SPARE_SITES_DEF    ?= $(BLOCK_DIR)/place.def
@@ -378,7 +431,7 @@ check_floorplan: $(BLOCK_DIR)/place.def
 	PLACED_DEF=$(BLOCK_DIR)/place.def SCAN_CHAINS=$(BLOCK_DIR)/scan_chains.tsv \
 	SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt FLOW_CONFIG=$(REPO_DIR)/flow/config.mk \
 	$(CHECK_FLOORPLAN) > $(REPORT_DIR)/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E '^(FAULT|outline|capture|spares|FLOORPLAN)' $(REPORT_DIR)/check_floorplan.txt; exit $$status
+	  status=$$?; grep -E '^(FAULT|outline|capture|synchronizers|spares|FLOORPLAN)' $(REPORT_DIR)/check_floorplan.txt; exit $$status
 
 check_floorplan_case:
 	@case=$(REPO_DIR)/tests/cases/floorplan_bad; \
@@ -400,15 +453,27 @@ check_floorplan_case:
 	  done; \
 	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ] && grep -q 'FLOORPLAN CHECK FAILED' $(BLOCK_DIR)/check_spares_case.txt; then \
 	    echo "bad spares case refused, as it must be"; else echo "bad spares case passed"; exit 1; fi
+	@case=$(REPO_DIR)/tests/cases/sync_bad; report=$(BLOCK_DIR)/check_sync_case.txt; mkdir -p $(BLOCK_DIR); \
+	PLACED_DEF=$$case/place.def SCAN_CHAINS=$$case/scan_chains.tsv \
+	SYNTH_AREA=$$case/synth_area.txt FLOW_CONFIG=$$case/config.mk \
+	$(CHECK_FLOORPLAN) > $$report 2>&1; \
+	  status=$$?; grep -E '^(FAULT synchronizer|synchronizers)' $$report; \
+	  if [ $$status -eq 1 ] && grep -q 'FLOORPLAN CHECK FAILED' $$report \
+	     && [ $$(grep -c '^FAULT synchronizer' $$report) -eq 1 ] && grep -qF '$(SYNC_CASE_FAULT)' $$report \
+	     && grep -q '^synchronizers 2 with 5 flops, 3 stage pairs' $$report; then \
+	    echo "bad synchronizer case refused, as it must be"; else echo "bad synchronizer case passed"; exit 1; fi
+	$(call spare_pairs_case,check_spare_pairs_case,,$(PAIR_CASE_FAULTS),bad spare pairs case)
 
-# ECO 2's final layout with the spares that it uses. The used spares take
-# functional nets and their chains, and the free ones keep the tie rules.
-.PHONY: check_floorplan_eco check_floorplan_eco_case
-check_floorplan_eco: $(ECO2_DIR)/final.def
-	PLACED_DEF=$(ECO2_DIR)/final.def SCAN_CHAINS=$(ECO2_DIR)/scan_chains.tsv USED_SPARES=$(ECO2_DIR)/spares.tsv \
+# The final layout, routed and filled, against the same targets. An ECO's
+# layout adds its list of used spares (USED_SPARES), which take functional
+# nets and chains while the free ones keep the tie rules; the kept ECO case
+# checks that form.
+.PHONY: check_floorplan_final check_floorplan_eco_case
+check_floorplan_final: $(LAYOUT_FINAL_DIR)/final.def
+	PLACED_DEF=$(LAYOUT_FINAL_DIR)/final.def SCAN_CHAINS=$(LAYOUT_FINAL_DIR)/scan_chains.tsv \
 	SYNTH_AREA=$(SYNTH_DIR)/synth_area.txt FLOW_CONFIG=$(REPO_DIR)/flow/config.mk \
-	$(CHECK_FLOORPLAN) > $(ECO2_DIR)/check_floorplan.txt 2>&1; \
-	  status=$$?; grep -E '^(FAULT|outline|capture|spares|used spares|free spares|FLOORPLAN)' $(ECO2_DIR)/check_floorplan.txt; \
+	$(CHECK_FLOORPLAN) > $(REPORT_DIR)/check_floorplan_final.txt 2>&1; \
+	  status=$$?; grep -E '^(FAULT|outline|capture|spares|synchronizers|FLOORPLAN)' $(REPORT_DIR)/check_floorplan_final.txt; \
 	  exit $$status
 
 check_floorplan_eco_case:
@@ -426,6 +491,7 @@ check_floorplan_eco_case:
 	     && grep -q 'FLOORPLAN CHECK FAILED' $$report; then \
 	    echo "bad ECO spares case refused, as it must be"; \
 	  else echo "bad ECO spares case passed, with $$found used spare faults for $$expected"; exit 1; fi
+	$(call spare_pairs_case,check_spare_pairs_eco_case,spares.tsv,$(ECO_PAIR_CASE_FAULTS),bad ECO spare pairs case)
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew

@@ -56,6 +56,20 @@ proc is_buffer {inst} {
 # ----------------------------------------------------------------------------
 # Flops by domain
 # ----------------------------------------------------------------------------
+# Synchronizer stages are ordered at the place that they take after global
+# placement, the mean of their instance's last stages (flow/sync_place.tcl),
+# so that no stage's output runs to a scan successor far from the stack.
+source $::env(REPO_DIR)/flow/sync_place.tcl
+set stack_center {}
+dict for {name columns} [sync_chains] {
+  set ends [lmap column $columns { cell_center [lindex $column end] }]
+  set x [expr {[tcl::mathop::+ {*}[lmap end $ends { lindex $end 0 }]] / double([llength $ends])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap end $ends { lindex $end 1 }]] / double([llength $ends])}]
+  foreach column $columns {
+    foreach inst $column { dict set stack_center [$inst getName] [list $x $y] }
+  }
+}
+
 set domain_of_port {core_clk core fabric_clk fabric}
 set flops {core {} fabric {}}
 set domain {}
@@ -74,6 +88,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set domain $name [dict get $domain_of_port $port]
   lassign [cell_center $inst] x y
+  if {[dict exists $stack_center $name]} { lassign [dict get $stack_center $name] x y }
   dict lappend flops [dict get $domain_of_port $port] [list $x $y $name $falling]
 }
 

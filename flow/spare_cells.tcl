@@ -10,6 +10,10 @@
 source $::env(REPO_DIR)/flow/capture_place.tcl
 capture_release
 
+# Synchronizer stages are set together before the spares (flow/sync_place.tcl).
+source $::env(REPO_DIR)/flow/sync_place.tcl
+sync_place
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,12 +23,14 @@ set core  [$block getCoreArea]
 # Cluster contents and spacing
 # ----------------------------------------------------------------------------
 # Gates of one set, by kit cell and count. A grid cluster holds one set and
-# one flop. The clusters beside the fabric reset units hold two sets and two
-# flops of each clock, for the fix of finding H1, which needs a core flag
-# and a two-stage synchronizer into the fabric domain (Saentis-ADB design
-# review, section 1.4).
+# one flop. The clusters beside the fabric reset units hold two sets and four
+# flops of each clock, stacked in pairs of one clock. The fix of finding H1
+# needs a core flag and a two-stage synchronizer into the fabric domain
+# (Saentis-ADB design review, section 1.4), and each pair can make such a
+# synchronizer into either domain.
 set gate_set      {nand2_1 1 nor2_1 1 and2_1 1 or2_1 1 xor2_1 1 mux2_1 1 inv_2 2 buf_2 1}
 set flop_cell     sdfrtp_1
+set unit_pairs    2
 set tie_cell      conb_1
 set units         {u_ingress_control u_response_control}
 set grid_pitch_um 200.0
@@ -99,13 +105,23 @@ proc nearest_register {registers x y} {
   list {*}$best $best_distance
 }
 
-# Sites are {x y kind flop_domains}. SPARE_SITES names the sites of the
-# layout before, written by scripts/spare_sites.py, so that a new layout
-# revision keeps its spares; the filling below adds clusters where its
-# registers have moved out of their reach.
+# Sites are {x y kind flop_domains}. The units' clusters are sited in this
+# placement, so that they follow the units. SPARE_SITES names the sites of
+# the layout before, written by scripts/spare_sites.py, so that a new layout
+# revision keeps its grid spares; its unit sites are left aside. The filling
+# below adds clusters where registers have moved out of reach.
 set reach [expr {$reach_um * $dbu}]
 set sites {}
+foreach unit $units {
+  set points [dict get $unit_cells $unit]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+  lappend sites [list {*}[lrange [nearest_register $registers $x $y] 0 1] unit \
+    [concat [lrepeat [expr {2 * $unit_pairs}] core] [lrepeat [expr {2 * $unit_pairs}] fabric]]]
+}
+
 if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
+  set listed 0
   set stream [open $::env(SPARE_SITES)]
   while {[gets $stream line] >= 0} {
     if {[string match #* $line] || [string match cluster* $line] || [string trim $line] eq ""} continue
@@ -113,18 +129,14 @@ if {[info exists ::env(SPARE_SITES)] && $::env(SPARE_SITES) ne ""} {
     if {$kind ni {unit grid} || ![string is double -strict $x_um] || ![string is double -strict $y_um]} {
       utl::error FLW 945 "Unreadable line in $::env(SPARE_SITES): $line"
     }
-    lappend sites [list [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}] $kind [split $flops ,]]
+    incr listed
+    if {$kind eq "grid"} {
+      lappend sites [list [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}] $kind [split $flops ,]]
+    }
   }
   close $stream
-  if {![llength $sites]} { utl::error FLW 945 "$::env(SPARE_SITES) holds no site." }
+  if {!$listed} { utl::error FLW 945 "$::env(SPARE_SITES) holds no site." }
 } else {
-  foreach unit $units {
-    set points [dict get $unit_cells $unit]
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
-    lappend sites [list {*}[lrange [nearest_register $registers $x $y] 0 1] unit {core core fabric fabric}]
-  }
-
   # A grid over the core, each point moved to its nearest register and
   # dropped where none lies within half a pitch. The flop takes the clock of
   # most registers within reach.
@@ -180,7 +192,10 @@ foreach domain {core fabric} {
 # Cells
 # ----------------------------------------------------------------------------
 # A cluster is laid out in rows of about 20 um around its site, flops
-# first. The tie cell drives every input, low but for the flops' resets.
+# first. Where a cluster holds more than one flop, its flops stand in
+# columns of two of one clock in adjacent rows (flow/sync_place.tcl) below
+# the rows of gates. The tie cell drives every input, low but for the flops'
+# resets.
 # Gates and ties are kept from repair. The flops are not, because the core
 # tree moves every flop's clock pin onto a leaf, which a dont_touch flop
 # refuses.
@@ -233,26 +248,48 @@ foreach site $sites {
     }
   }
   lappend cells $tie
+  foreach cell $cells {
+    set area [expr {$area + [[$cell getMaster] getWidth] * [[$cell getMaster] getHeight] / double($dbu * $dbu)}]
+  }
 
+  set flops [lrange $cells 0 [expr {[llength $flop_domains] - 1}]]
+  set paired [expr {[llength $flops] > 1}]
+  if {$paired} { set cells [lrange $cells [llength $flops] end] }
   set width 0
   foreach cell $cells { incr width [[$cell getMaster] getWidth] }
   set rows_used [expr {max(1, int(ceil($width / ($row_width_um * $dbu))))}]
   set line_width [expr {$width / $rows_used}]
+  set y [expr {$site_y - ($rows_used + 2 * $paired) * $row_height / 2}]
+
+  if {$paired} {
+    set columns {}
+    set column {}
+    foreach flop $flops domain $flop_domains {
+      if {[llength $column] == 2 || ([llength $column] && $domain ne $column_domain)} {
+        lappend columns $column
+        set column {}
+      }
+      lappend column $flop
+      set column_domain $domain
+    }
+    lappend columns $column
+    place_columns $columns $site_x [expr {$y + $row_height}]
+    set y [tcl::mathfunc::max {*}[lmap flop $flops { [$flop getBBox] yMax }]]
+  }
+
   set x [expr {$site_x - $line_width / 2}]
-  set y [expr {$site_y - $rows_used * $row_height / 2}]
   foreach cell $cells {
-    set cell_width [[$cell getMaster] getWidth]
     if {$x >= $site_x + $line_width / 2} {
       set x [expr {$site_x - $line_width / 2}]
       incr y $row_height
     }
     $cell setLocation [expr {round($x)}] [expr {round($y)}]
     $cell setPlacementStatus PLACED
-    set x [expr {$x + $cell_width}]
-    set area [expr {$area + $cell_width * [[$cell getMaster] getHeight] / double($dbu * $dbu)}]
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
   }
   incr index
 }
+columns_record
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -16,7 +16,7 @@ set utilization_margin 0.01
 set edge_channel       40.0
 set end_channel        60.0
 set p1_gap             110.0
-set p0_gap             80.0
+set p0_gap             93.8
 set top_step           6.9
 set top_offset         0.8
 set mouth_depth        80.0
@@ -28,11 +28,13 @@ set signal_layers      {met1 met2 met3 met4}
 set grid_layers        {met4 met5}
 set spare_units        {u_ingress_control u_response_control}
 set spare_unit_reach   100.0
-set spare_unit_flops   4
+set spare_unit_flops   8
 set spare_unit_gates   8
+set spare_unit_pairs   2
 set spare_reach        150.0
 set spare_area_share   0.02
 set capture_reach      30.0
+set sync_reach         20.0
 
 set pin_sides {
   north {in_* rsp_* fabric_clk fabric_rst_n}
@@ -532,6 +534,83 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+# The stages of a synchronizer are the flops of one instance named u_sync_*
+# or u_reset_sync_* in the synthesized names. A stage follows another of its
+# instance whose Q reaches its D directly or through the buffers and
+# inverters that repair and hold fixing put in, four at most.
+#
+# Each stage must stand within sync_reach um of the one before, centre to
+# centre. Two sdfrtp_1 stacked in adjacent rows stand 2.72 um apart, and
+# abutted in one row 11.5 um (12.9 um at most for the wider drives). The
+# flow stacks the stages and locks them through detailed placement. A stage
+# that it cannot lock is left to legalization, whose improvement pass moves
+# a cell by up to 5 row heights (13.6 um) along its row and one row across.
+# The bound of 20 um holds a stacked pair after such a move (15 um at most)
+# and an abutted pair after a shift of a few sites, and still catches a
+# stage that stands apart from its pair.
+set sync_of {}
+foreach inst [$block getInsts] {
+  if {![regexp {__(s|e|se)?df} [[$inst getMaster] getName]]} continue
+  set path [split [$inst getName] .]
+  set level [lsearch -all -regexp $path {^u_(reset_)?sync_}]
+  if {[llength $level]} { dict set sync_of $inst [join [lrange $path 0 [lindex $level end]] .] }
+}
+
+set sync_links {}
+set sync_linked {}
+dict for {inst name} $sync_of {
+  set net [[$inst findITerm D] getNet]
+  set between {}
+  for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set source [$driver getInst]
+    if {[dict exists $sync_of $source]} {
+      if {[dict get $sync_of $source] eq $name} {
+        lappend sync_links [list $source $inst $between]
+        dict set sync_linked $source 1
+        dict set sync_linked $inst 1
+      }
+      break
+    }
+    if {![is_buffer $source]} break
+    lappend between $source
+    set net [[$source findITerm A] getNet]
+  }
+}
+
+if {![dict size $sync_of]} { fault "the block holds no synchronizer flop (u_sync_* or u_reset_sync_*)" }
+dict for {inst name} $sync_of {
+  if {![dict exists $sync_linked $inst]} { fault "synchronizer flop [$inst getName] follows and feeds no stage of $name" }
+}
+set sync_worst {0.0 "" ""}
+# A buffer that repair put on a link must stand by the stages too, or the
+# wire through it would take the resolution time that the stacking saves.
+proc cell_distance {first second} {
+  set box1 [$first getBBox]
+  set box2 [$second getBBox]
+  expr {hypot(([$box1 xMin] + [$box1 xMax] - [$box2 xMin] - [$box2 xMax]) / 2.0 / $::dbu,
+              ([$box1 yMin] + [$box1 yMax] - [$box2 yMin] - [$box2 yMax]) / 2.0 / $::dbu)}
+}
+foreach link $sync_links {
+  lassign $link before after between
+  set distance [cell_distance $before $after]
+  foreach cell $between {
+    if {[cell_distance $cell $after] > $sync_reach} {
+      fault [format "synchronizer stage %s is fed through %s, %.1f um from it, over %.0f um" \
+        [$after getName] [$cell getName] [cell_distance $cell $after] $sync_reach]
+    }
+  }
+  if {$distance > [lindex $sync_worst 0]} { set sync_worst [list $distance [$before getName] [$after getName]] }
+  if {$distance > $sync_reach} {
+    fault [format "synchronizer stage %s stands %.1f um from the stage before it, %s, over %.0f um" \
+      [$after getName] $distance [$before getName] $sync_reach]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 # Spares are named spare_CLUSTER_*, and a cluster stands at the mean of its
@@ -700,9 +779,27 @@ foreach kind {any own} text {"a spare cluster" "a spare cluster with a flop of t
   }
 }
 
+# Largest number of disjoint pairs among points within reach of each other
+proc pair_count {points reach} {
+  set most [expr {[llength $points] / 2}]
+  if {!$most} { return 0 }
+  set rest [lassign $points first]
+  lassign $first x y
+  set best 0
+  for {set index 0} {$index < [llength $rest] && $best < $most} {incr index} {
+    lassign [lindex $rest $index] other_x other_y
+    if {hypot($x - $other_x, $y - $other_y) <= $reach} {
+      set best [expr {max($best, 1 + [pair_count [lreplace $rest $index $index] $reach])}]
+    }
+  }
+  if {$best < $most} { set best [expr {max($best, [pair_count $rest $reach])}] }
+  return $best
+}
+
 # Flops and gates beside the fabric reset units
 set beside {}
 set free_beside {}
+set pairs_beside {}
 foreach unit $spare_units {
   if {![dict exists $unit_cells $unit]} {
     fault "the block holds no cell of $unit, so the spares beside it cannot be counted"
@@ -728,12 +825,28 @@ foreach unit $spare_units {
   set free_flops {}
   foreach clock [dict keys $clock_domains] { dict set free_flops $clock 0 }
   set free_gates {}
+  set free_points {}
   foreach cell $spare_flops {
     lassign $cell name x y clock
     if {hypot($x - $unit_x, $y - $unit_y) > $spare_unit_reach} continue
     if {![dict exists $free_flops $clock]} { dict set free_flops $clock 0 }
-    if {![dict exists $used_spares $name]} { dict incr free_flops $clock }
+    if {![dict exists $used_spares $name]} {
+      dict incr free_flops $clock
+      dict lappend free_points $clock [list $x $y]
+    }
   }
+
+  # Free pairs of one clock, for a two-stage synchronizer each
+  set pairs {}
+  foreach clock [dict keys $clock_domains] {
+    set points [expr {[dict exists $free_points $clock] ? [dict get $free_points $clock] : {}}]
+    dict set pairs $clock [pair_count $points $sync_reach]
+    if {[dict get $pairs $clock] < $spare_unit_pairs} {
+      fault [format "free spare flop pairs on %s beside %s: %d, not %d" $clock $unit [dict get $pairs $clock] $spare_unit_pairs]
+    }
+  }
+  lappend pairs_beside [format "spares beside %s: free flop pairs within %.0f um, %s" $unit $sync_reach \
+    [join [lmap {clock count} $pairs { string cat $count " on " $clock }] " and "]]
   foreach cell [lsort -index 3 $spare_gates] {
     lassign $cell name x y master
     if {hypot($x - $unit_x, $y - $unit_y) > $spare_unit_reach} continue
@@ -758,9 +871,13 @@ foreach text $faults { puts "FAULT $text" }
 puts [format "outline %.2f x %.2f um, aspect %.4f, starting utilization %.2f %%, chains %s" \
   $core_width $core_height $aspect [expr {100 * $utilization}] [lmap {chain members} $chains { llength $members }]]
 puts [format "capture %d read data pins, farthest capture flop %.1f um" $capture_pins $capture_worst]
+puts [format "synchronizers %d with %d flops, %d stage pairs, worst %.1f um%s, bound %.0f um" \
+  [llength [lsort -unique [dict values $sync_of]]] [dict size $sync_of] [llength $sync_links] [lindex $sync_worst 0] \
+  [expr {[lindex $sync_worst 1] ne "" ? " ([lindex $sync_worst 2] from [lindex $sync_worst 1])" : ""}] $sync_reach]
 puts [format "spares %d clusters, %d flops, %d gates, %.0f of %.0f um2 (%.2f %%), farthest register %.1f um (%.1f um to a flop of its clock), within %.0f um: %s" \
   [dict size $clusters] [llength $spare_flops] [llength $spare_gates] $spare_area $cell_area [expr {100 * $spare_share}] \
   [dict get $farthest any] [dict get $farthest own] $spare_unit_reach [join $beside ", "]]
+foreach line $pairs_beside { puts $line }
 if {$eco} {
   set used_flops [llength [lmap {name listed} $used_spares { expr {[string match sdf* [lindex $listed 0]] ? $name : [continue]} }]]
   puts [format "used spares %d, %d flops and %d gates, chains %s with them, %s without" [dict size $used_spares] $used_flops \

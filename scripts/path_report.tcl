@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# path_report.tcl  Setup paths of a layout stage, for path classes
+# ----------------------------------------------------------------------------
+# Run in a layout session with INPUT_DB, REPORT, SLACK_MAX and CLOCKS (ideal
+# or propagated) in the environment. One path for each endpoint whose slack
+# is below SLACK_MAX, at the slow corner under the function mode's
+# constraints, with placement parasitics.
+
+define_corners slow
+read_liberty -corner slow $::env(STD_LIB)
+read_liberty -corner slow $::env(SRAM_LIB)
+read_db $::env(INPUT_DB)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# After the tree, port budgets count from the mean arrival of the built
+# tree, which the constraints take when clock_tree_built is set.
+if {$::env(CLOCKS) eq "propagated"} {
+  set clock_tree_built 1
+  read_sdc $::env(REPO_DIR)/constraints/func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(REPO_DIR)/constraints/func.sdc
+}
+
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $::env(SLACK_MAX) -fields {input_pins fanout cap slew} -digits 3 -sort_by_slack > $::env(REPORT)
+report_worst_slack -max -digits 3
