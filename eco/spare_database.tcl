@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco2_database.tcl  Database of the ECO's spliced DEF
+# spare_database.tcl  Database of a spare ECO's spliced DEF
 # ----------------------------------------------------------------------------
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_def $::env(INPUT_DEF)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco2_route.tcl  ECO 2 routing of the changed nets alone
+# spare_route.tcl  Routing of an ECO's changed nets alone
 # ----------------------------------------------------------------------------
 # A scratch session read from the DEF, in which every net but the changed
 # ones is held as special wiring. The router then cannot move a neighbour or
@@ -44,7 +44,7 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
-utl::info FLW 970 "ECO 2: [llength $held] nets held as special wiring, [dict size $changed] nets to route."
+utl::info FLW 970 "Spare ECO: [llength $held] nets held as special wiring, [dict size $changed] nets to route."
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -60,16 +60,16 @@ dict for {name flag} $changed {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { lappend unrouted $name }
 }
-if {[llength $unrouted]} { utl::error FLW 972 "ECO 2: nets left unrouted: $unrouted" }
+if {[llength $unrouted]} { utl::error FLW 972 "Spare ECO: nets left unrouted: $unrouted" }
 
 if {[file size $::env(REPORT_PREFIX)_drc.rpt] > 0} {
-  utl::error FLW 974 "ECO 2: the router left violations, see $::env(REPORT_PREFIX)_drc.rpt."
+  utl::error FLW 974 "Spare ECO: the router left violations, see $::env(REPORT_PREFIX)_drc.rpt."
 }
 
 # The ECO adds no diode, so an antenna violation stops it here
 check_antennas -report_file $::env(REPORT_PREFIX)_antenna.rpt
 if {[file size $::env(REPORT_PREFIX)_antenna.rpt] > 0} {
-  utl::error FLW 975 "ECO 2: antenna violations on the changed nets, see $::env(REPORT_PREFIX)_antenna.rpt."
+  utl::error FLW 975 "Spare ECO: antenna violations on the changed nets, see $::env(REPORT_PREFIX)_antenna.rpt."
 }
 
 # The DEF carries the changed nets' wiring. The held nets go
