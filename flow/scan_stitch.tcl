@@ -100,9 +100,12 @@ foreach inst [$block getInsts] {
 # handshakes a test multiplexer). Any flop that does so is treated as one,
 # and no chain may end on it. Constants feed the stages of some reset
 # synchronizers, so a flop loading a constant while a reset port clears it
-# counts too.
+# counts too. The search reaches eight gates, twice the floorplan check's
+# four, because repair rebuilds logic ahead of the flops after the chains
+# are stitched: at four, a chain came to end on an output stage register
+# whose data path repair had brought within four gates of pix_ready.
 proc foreign_source {net domain_name domain depth} {
-  if {$net eq "NULL" || $depth > 4} { return 0 }
+  if {$net eq "NULL" || $depth > 8} { return 0 }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} { return 1 }
   }
