@@ -67,7 +67,7 @@
       "+test=nominal",
       "+test=stress",
       "+test=host_write",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_stopped",
       "+test=reset_phases",
       "+test=commit",
       "+test=read_back",

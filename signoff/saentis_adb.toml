@@ -32,3 +32,14 @@ max    = 35.0
 figure = "power_mw"
 max    = 149.1
 
+
+# -----------------------------------------------------------------------------
+# Faults of the grade
+# -----------------------------------------------------------------------------
+# The first form of row K16's fix, caught by the alignment bench at this
+# grade's period
+[[fault]]
+name    = "eco2_cleared_alone_alignment"
+build   = "patch -p1 -s -i tests/faults/eco2_cleared_alone.patch"
+command = "make -s alignment-bench ALIGN_PERIODS=12.5 ALIGN_DIR=build/alignment-fault"
+says    = "register write from before the first core reset executed again after the last core reset"

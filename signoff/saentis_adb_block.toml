@@ -317,6 +317,23 @@ fails = "bench"
 patch = "tests/faults/eco2_acknowledge_out.patch"
 fails = "bench"
 
+# in_ready held by fabric_cleared alone, the first form of row K16's fix
+[[fault]]
+patch = "tests/faults/eco2_cleared_alone.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Alignment bench
+# -----------------------------------------------------------------------------
+# Every alignment of the two clocks for the stale acknowledgement cases of
+# the core reset (design review, rows K1 and K16), at the grade's period,
+# which sign-off appends
+[[extra_bench]]
+top       = "adb_alignment_tb"
+files     = ["model/adb_model_pkg.sv", "tb/adb_tb_pkg.sv", "tb/alignment_tb.sv"]
+plusargs  = ["+cases=k1,k16_test", "+cases=k16_function"]
+timescale = "1ns/1ps"
+
 # Left out:
 # - The SRAM model's collision case is a bench of its own that must provoke
 #   the model's report. It has no clean form to pass, and the arbiter faults
