@@ -43,4 +43,4 @@ max    = 159.7
 name    = "eco2_cleared_alone_alignment"
 build   = "patch -p1 -s -i tests/faults/eco2_cleared_alone.patch"
 command = "make -s alignment-bench ALIGN_PERIODS=11.111 ALIGN_DIR=build/alignment-fault"
-says    = "register write from before the first core reset executed again after the last core reset"
+says    = "in_ready still low 4 fabric_clk, 8 core_clk and 6 fabric_clk edges after the last of core_rst_n high"

@@ -4,10 +4,11 @@
 
 TB_DIR     := build/tb
 TB_TOP     := adb_tb
-TB_PERIOD  := 12.5
-# Sign-off takes twelve runs at most, so design.json runs the last two of
-# these in one simulation (+test=test_mode,stopped_clock_reset).
-TB_TESTS   := workload nominal stress host_write core_reset reset_phases commit \
+TB_PERIOD  ?= 12.5
+# Sign-off takes twelve runs at most, so design.json runs two pairs of these
+# in one simulation each (+test=core_reset,core_reset_stopped and
+# +test=test_mode,stopped_clock_reset).
+TB_TESTS   := workload nominal stress host_write core_reset core_reset_stopped reset_phases commit \
               read_back errors fabric_reset frames test_mode stopped_clock_reset
 TB_RTL     ?= $(sort $(wildcard rtl/*.sv))
 TB_SOURCES := model/adb_model_pkg.sv tb/adb_tb_pkg.sv tb/adb_tb.sv
@@ -238,3 +239,125 @@ sim-faults:
 	done; \
 	echo "$$failed of $(words $(wildcard tests/faults/*.patch)) faults not caught"; \
 	[ $$failed -eq 0 ]
+
+#------------------------------------------------------------------------------
+# Alignment bench of the stale acknowledgement cases
+#------------------------------------------------------------------------------
+# tb/alignment_tb.sv sweeps every alignment of core_clk against fabric_clk
+# for rows K1 and K16 of the Saentis-ADB design review, section 1.7. Each
+# speed grade runs as two simulations that split the case lists, with
+# +period_ns last as sign-off gives it.
+ALIGN_DIR           ?= build/alignment
+ALIGN_TOP           := adb_alignment_tb
+ALIGN_SOURCES       := model/adb_model_pkg.sv tb/adb_tb_pkg.sv tb/alignment_tb.sv
+ALIGN_PERIODS       := 12.5 11.111
+ALIGN_RUNS          := k1,k16_test k16_function
+ALIGN_RTL           ?= $(TB_RTL)
+ALIGN_THREADS       ?= 2
+ALIGN_LIMIT_MS      := 5000
+ALIGN_FAULT         := tests/faults/eco2_cleared_alone.patch
+ALIGN_FAULT_DIR      = $(ALIGN_DIR)/fault
+ALIGN_FAULT_RTL      = $(addprefix $(ALIGN_FAULT_DIR)/rtl/,$(notdir $(TB_RTL)))
+ALIGN_VERILATOR_DIR  = $(ALIGN_DIR)/verilator
+
+.PHONY: alignment-bench alignment-bench-fault alignment-bench-verilator
+
+$(ALIGN_DIR)/bench.f: FORCE
+	@mkdir -p $(ALIGN_DIR)
+	@printf '%s\n' $(abspath $(ALIGN_SOURCES) $(TB_SRAM) $(TB_CELLS) $(ALIGN_RTL)) > $@
+
+# A run passes on a zero exit status, a line BENCH PASS and no error line.
+# Arguments: period, case lists, file list, log.
+define align_run
+	start=$$(date +%s%N); \
+	$(call run_simulation,$(3),$(ALIGN_TOP),+cases=$(2) +period_ns=$(1),$(4)); \
+	status=$$?; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(4) \
+	   && ! grep -qE 'BENCH FAIL|ERROR|%Error|FATAL' $(4); then \
+	  echo "PASS  $(1) ns  +cases=$(2)  $$milliseconds ms, $$(grep -m 1 -o '[0-9]* cases run' $(4))"; \
+	else \
+	  echo "FAIL  $(1) ns  +cases=$(2)  $$milliseconds ms, exit $$status, see $(4)"; \
+	  { grep -E '^\[[^]]*\] (BENCH )?ERROR |^BENCH FAIL' $(4) || tail -5 $(4); } | head -8 | cut -c 1-300; \
+	  false; \
+	fi
+endef
+
+alignment-bench: SIM_THREADS = $(ALIGN_THREADS)
+alignment-bench: $(ALIGN_DIR)/bench.f
+	@failed=0; runs=0; \
+	for period in $(ALIGN_PERIODS); do \
+	  for cases in $(ALIGN_RUNS); do \
+	    runs=$$((runs + 1)); \
+	    ( $(call align_run,$$period,$$cases,$(ALIGN_DIR)/bench.f,$(ALIGN_DIR)/$$period-$$cases.log) ) \
+	      || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "alignment-bench: $$failed of $$runs runs failed"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+# The fault is planted in a copy of rtl/. A run catches it when the bench
+# fails on an error of a case. A run with an error of the bench's own
+# schedule, or that ends with no verdict, as a copy that does not build
+# does, catches nothing and fails the target.
+alignment-bench-fault: SIM_THREADS = $(ALIGN_THREADS)
+alignment-bench-fault:
+	@rm -rf $(ALIGN_FAULT_DIR)
+	@mkdir -p $(ALIGN_FAULT_DIR)
+	@cp -r rtl $(ALIGN_FAULT_DIR)/
+	@patch -d $(ALIGN_FAULT_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	  -i $(abspath $(ALIGN_FAULT)) > $(ALIGN_FAULT_DIR)/patch.log 2>&1 \
+	  || { cat $(ALIGN_FAULT_DIR)/patch.log; echo "alignment-bench-fault: $(ALIGN_FAULT) does not apply to rtl/"; exit 1; }
+	@printf '%s\n' $(abspath $(ALIGN_SOURCES) $(TB_SRAM) $(TB_CELLS) $(ALIGN_FAULT_RTL)) > $(ALIGN_FAULT_DIR)/bench.f
+	@broken=0; periods_caught=0; \
+	for period in $(ALIGN_PERIODS); do \
+	  caught=0; \
+	  for cases in $(ALIGN_RUNS); do \
+	    log=$(ALIGN_FAULT_DIR)/$$period-$$cases.log; \
+	    if ( $(call align_run,$$period,$$cases,$(ALIGN_FAULT_DIR)/bench.f,$$log) ) > /dev/null 2>&1; then \
+	      echo "missed  $$period ns  +cases=$$cases"; \
+	    elif grep -q '^BENCH FAIL' $$log && grep -qE '^\[[^]]*\] ERROR ' $$log \
+	         && ! grep -q 'BENCH ERROR' $$log; then \
+	      caught=$$((caught + 1)); \
+	      echo "caught  $$period ns  +cases=$$cases  $$(grep -m 1 -E '^\[[^]]*\] ERROR ' $$log | cut -c 1-300)"; \
+	      grep -m 1 'executed again' $$log | cut -c 1-300 | sed 's/^/        /'; \
+	    else \
+	      broken=$$((broken + 1)); \
+	      echo "broken  $$period ns  +cases=$$cases  no verdict on the design, see $$log"; \
+	    fi; \
+	  done; \
+	  [ $$caught -gt 0 ] && periods_caught=$$((periods_caught + 1)); \
+	done; \
+	echo "$(notdir $(ALIGN_FAULT)): caught at $$periods_caught of $(words $(ALIGN_PERIODS)) periods"; \
+	[ $$periods_caught -gt 0 ] && [ $$periods_caught -eq $(words $(ALIGN_PERIODS)) ] && [ $$broken -eq 0 ]
+
+# Built and run as sign-off builds the bench. Every run must stay under
+# ALIGN_LIMIT_MS.
+alignment-bench-verilator: $(ALIGN_DIR)/bench.f
+	@mkdir -p $(ALIGN_VERILATOR_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique -j $(TB_JOBS) --top-module $(ALIGN_TOP) \
+	  -Mdir $(ALIGN_VERILATOR_DIR) -o bench -f $(ALIGN_DIR)/bench.f > $(ALIGN_DIR)/verilator_build.log 2>&1 \
+	  || { tail -20 $(ALIGN_DIR)/verilator_build.log; exit 1; }
+	@total=0; failed=0; runs=0; \
+	for period in $(ALIGN_PERIODS); do \
+	  for cases in $(ALIGN_RUNS); do \
+	    runs=$$((runs + 1)); \
+	    log=$(ALIGN_DIR)/verilator_$$period-$$cases.log; \
+	    start=$$(date +%s%N); \
+	    $(ALIGN_VERILATOR_DIR)/bench +cases=$$cases +period_ns=$$period > $$log 2>&1; \
+	    status=$$?; \
+	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    total=$$((total + milliseconds)); \
+	    if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log \
+	       && ! grep -qE 'BENCH FAIL|ERROR|%Error|FATAL' $$log \
+	       && [ $$milliseconds -lt $(ALIGN_LIMIT_MS) ]; then \
+	      echo "PASS  $$period ns  +cases=$$cases  $$milliseconds ms, $$(grep -m 1 -o '[0-9]* cases run' $$log)"; \
+	    else \
+	      echo "FAIL  $$period ns  +cases=$$cases  $$milliseconds ms (limit $(ALIGN_LIMIT_MS)), exit $$status, see $$log"; \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "alignment-bench-verilator: $$failed of $$runs runs failed, $$total ms in all"; \
+	[ $$runs -gt 0 ] && [ $$failed -eq 0 ]
