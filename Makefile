@@ -9,7 +9,8 @@ PDK_ROOT     ?= /opt/pdk
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
-CONFIG       := signoff/saentis_adb.toml
+CONFIG       := signoff/saentis_adb_90.toml
+CONFIG_80    := signoff/saentis_adb.toml
 SIGNOFF_JOBS ?= 8
 export PDK_ROOT FLOW_HOME
 
@@ -73,58 +74,66 @@ setup-check-case:
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk
+include flow/pin_check.mk
 include flow/handoff.mk
 include tools/checks.mk
 include tb/tb.mk
 include eco/eco.mk
-include eco/eco2.mk
+include eco/spare_eco.mk
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Release 2.2 is ECO 2 on the release 2.1 layout (build/eco2), and the
-# sign-off targets judge it. Release 2.1 keeps its own targets (signoff-base
-# and the base configuration). Each partial run gets its own folder, since a
-# run empties its folder first.
+# One layout, closed by the flow at 90 MHz, is signed off twice: by
+# saentis_adb_90 at 90 MHz and by saentis_adb at the specification's 80 MHz.
+# Each partial run gets its own folder, since a run empties its folder
+# first. The 90 MHz grade's description (design_90.json) is written from
+# design.json by scripts/grade_design.py and committed; design-90-check
+# fails when the two differ in more than the core clock.
 
-.PHONY: signoff-function signoff-function-eco signoff-early signoff signoff-base signoff-slack
+.PHONY: design-90 design-90-check signoff-function signoff-early signoff signoff-slack
+
+design-90:
+	$(PYTHON) scripts/grade_design.py design.json --clock core_clk --period 11.111 > design_90.json
+
+design-90-check:
+	@$(PYTHON) scripts/grade_design.py design.json --clock core_clk --period 11.111 | cmp - design_90.json \
+	  && echo "design_90.json is design.json with core_clk at 11.111 ns" \
+	  || { echo "design_90.json differs from design.json beyond the core clock: make design-90"; exit 1; }
 
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-signoff-function-eco: eco-copy
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff-function-eco
-
+# Constraints and taps of the placed block, at each grade
 signoff-early: $(BLOCK_DIR)/place.def
-	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early
-
-# Timing and limits alone, between layouts
-signoff-slack: $(ECO2_DIR)/final.gds $(ECO2_DIR)/copy.done
-	$(SIGNOFF) run $(ECO2_CONFIG) --only slack,electrical --out build/signoff-slack
-
-# The sign-off command, then the project's own checks of what it does not
-# measure, each run even when an earlier one fails. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv. The release runs the same
-# with the release bars, which compare the figures with that record. The
-# scan shift faults of the sign-off run take the placed netlist. The own
-# checks judge the same layout (LAYOUT_FINAL_DIR) and read that run's
-# parasitics and report (SIGNOFF_NAME); margin coverage takes the base's
-# stage slacks, which the ECO leaves as they are.
-SIGNOFF_FLAGS ?=
-BASE_LAYOUT    = LAYOUT_FINAL_DIR=$(BLOCK_DIR) SIGNOFF_NAME=$(BLOCK)
-
-# The ECO's configuration also reads the patched copies and their synthesis.
-signoff: eco-base-check $(ECO2_DIR)/final.gds $(ECO2_DIR)/copy.done $(ECO2_SYNTH_NETLIST) $(CHECK_DIR)/place.v
 	@status=0; \
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(SIGNOFF) run $(CONFIG) --early $(BLOCK_DIR)/place.def --out build/signoff-early-90 || status=1; \
+	$(SIGNOFF) run $(CONFIG_80) --early $(BLOCK_DIR)/place.def --out build/signoff-early-80 || status=1; \
 	exit $$status
 
-signoff-base: $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
-	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own $(BASE_LAYOUT) OWN_CHECKS="$(BASE_OWN_CHECKS)" || status=1; \
+# Timing and limits alone, between layouts
+signoff-slack: $(BLOCK_DIR)/final.gds
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical --out build/signoff-slack
+
+# The sign-off command at both grades, then the project's own checks of what
+# it does not measure, each run even when an earlier one fails.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
+# the release runs the same with the release bars, which compare the figures
+# with that record. The scan shift faults of the sign-off runs take the
+# placed netlist.
+SIGNOFF_FLAGS ?=
+
+# The two grades' runs go side by side, each with half the jobs, and each
+# log is printed whole once both have ended.
+SIGNOFF_LOGS := build/signoff-logs
+
+signoff: design-90-check $(BLOCK_DIR)/final.gds $(CHECK_DIR)/place.v
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $$(( $(SIGNOFF_JOBS) / 2 )) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/90.log 2>&1 & first=$$!; \
+	$(SIGNOFF) run $(CONFIG_80) -j $$(( $(SIGNOFF_JOBS) / 2 )) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/80.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(SIGNOFF_LOGS)/90.log $(SIGNOFF_LOGS)/80.log; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
 .PHONY: release
@@ -132,13 +141,18 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # The own checks of the specification's targets decide the release with
-# sign-off. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are
+# sign-off. Those whose figure depends on the period are judged at the grade
+# that the flow closes, 90 MHz: the RC correlation takes the 200 worst setup
+# paths under the 90 MHz constraints, and margin coverage sets the flow's
+# stage slacks against saentis_adb_90's report alone, since against the
+# 80 MHz report every loss would read about 1.35 ns smaller. The hand-off
+# views and the alignment bench cover both grades, and signoff-layout both
+# reports. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are
 # design allocations under the specification's limits: they are judged and
 # reported in every run, and a missed budget must stand in signoff/pending,
 # but does not by itself fail the run.
-BASE_OWN_CHECKS := signoff-layout check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation \
-                   margin-coverage setup-check
-OWN_CHECKS      ?= $(BASE_OWN_CHECKS) check_floorplan_eco
+OWN_CHECKS    ?= signoff-layout check_clock clock-latency scan-shift-final four-state-final handoff rc-correlation \
+                 margin-coverage setup-check check_floorplan_final check_pins alignment-bench
 BUDGET_CHECKS := insertion-budget skew-budget
 
 .PHONY: signoff-own scan-shift-final four-state-final rc-correlation rc-correlation-cases margin-coverage
@@ -165,12 +179,16 @@ signoff-own:
 	done; \
 	[ $$failed -eq 0 ] && [ $$unlisted -eq 0 ]
 
-# The own checks read the parasitics and report of the last sign-off run, so
-# that run must have judged this final DEF. The kept case names another.
+# The own checks read the parasitics and reports of the last sign-off runs,
+# so both must have judged this final DEF. The kept case names another.
 .PHONY: signoff-layout signoff-layout-case
 signoff-layout:
-	$(PYTHON) scripts/signoff_layout.py --report build/signoff/$(SIGNOFF_NAME)/report.json \
-	  --def $(LAYOUT_FINAL_DIR)/final.def
+	@status=0; \
+	for name in $(BLOCK)_90 $(BLOCK); do \
+	  $(PYTHON) scripts/signoff_layout.py --report build/signoff/$$name/report.json \
+	    --def $(LAYOUT_FINAL_DIR)/final.def || status=1; \
+	done; \
+	exit $$status
 
 signoff-layout-case:
 	@if $(PYTHON) scripts/signoff_layout.py --report tests/cases/signoff_report_other_layout.json \
@@ -315,10 +333,9 @@ picture:
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
 CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-layout-case \
-            signoff-function-eco eco-patch-case eco-frozen-case eco-sync-skew \
-            sim-cases eco-patch-cases place check_floorplan check_floorplan_case check_floorplan_eco_case \
-            read-path-trace-case check_clock_case \
-            clock-power-screen-case \
+            design-90-check signoff-function sim-cases sync-skew eco-patch-cases alignment-bench alignment-bench-fault \
+            place check_floorplan check_floorplan_case check_floorplan_eco_case check_pins_case \
+            read-path-trace-case check_clock_case clock-power-screen-case \
             scan-shift four-state check_handoff_case check_handoff_sdc_case check_handoff_models_case \
             equivalence signoff-early
 
@@ -355,14 +372,14 @@ help:
 	@echo "make check_handoff_sdc | check_handoff_models     hand-off SDC and models in plain OpenSTA"
 	@echo "make check_handoff_case | check_handoff_sdc_case | check_handoff_models_case   their bad inputs"
 	@echo "make sim-cases | sync-skew                       the bench's bad inputs, the synchronizer skew bench"
-	@echo "make signoff-function-eco | signoff-slack | signoff   sign-off runs on ECO 2's layout"
-	@echo "make signoff-function | signoff-base             release 2.1's sign-off runs"
+	@echo "make alignment-bench | alignment-bench-fault      every clock alignment of the reset cases, at both grades"
+	@echo "make check_floorplan_final | check_pins           the final layout's floorplan, and its pins against release 2.2"
+	@echo "make check_pins_case | check_floorplan_eco_case     their bad inputs"
+	@echo "make design-90 | design-90-check                  the 90 MHz grade's design description"
+	@echo "make signoff-function | signoff-early | signoff-slack | signoff   sign-off runs, both grades"
 	@echo "make release                                     sign-off with the release bars"
-	@echo "make eco-copy | eco-synth | eco-route | eco-final   ECO 2 stages on the release 2.1 layout"
-	@echo "make eco-sim TEST=name | eco-sim-all | eco-sync-skew   bench on the patched copies"
-	@echo "make eco-frozen-case | eco-patch-case            release 2.1 under the patched bench, a stale patch"
-	@echo "make check_floorplan_eco | check_floorplan_eco_case   ECO 2's spares and chains"
 	@echo "make functional-eco-final ECO=name ECO_RTL=folder [ECO_BASE=folder]"
 	@echo "                                                 a functional ECO on a routed layout"
 	@echo "make eco-patch-cases                             the ECO patch generator's bad inputs"
+	@echo "make path-classes                                setup paths of the placed and routed stages by class"
 	@echo "make ci                                          what CI runs"
