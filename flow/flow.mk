@@ -350,6 +350,7 @@ path-classes: $(BLOCK_DIR)/grt.odb
 	    REPORT=$(PATH_CLASS_DIR)/$$name.txt SLACK_MAX=$(PATH_SLACK_MAX) CLOCKS=$$clocks) \
 	    > $(PATH_CLASS_DIR)/$$name.log 2>&1 || { tail -5 $(PATH_CLASS_DIR)/$$name.log; exit 1; }; \
 	  echo "== $$name, $$clocks clocks: $$(grep '^worst slack' $(PATH_CLASS_DIR)/$$name.log)"; \
+	  grep '^class ' $(PATH_CLASS_DIR)/$$name.log; \
 	  $(PYTHON) scripts/path_classes.py $(PATH_CLASS_DIR)/$$name.txt --below $(PATH_SLACK_MAX) --stages \
 	    > $(PATH_CLASS_DIR)/$$name.classes.txt || exit 1; \
 	  sed -n '1,/^$$/p' $(PATH_CLASS_DIR)/$$name.classes.txt; \

@@ -26,3 +26,28 @@ if {$::env(CLOCKS) eq "propagated"} {
 report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $::env(SLACK_MAX) -fields {input_pins fanout cap slew} -digits 3 -sort_by_slack > $::env(REPORT)
 report_worst_slack -max -digits 3
+
+# ----------------------------------------------------------------------------
+# Worst path of each named class
+# ----------------------------------------------------------------------------
+proc worst_of {label args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} {
+    puts [format "class %-34s no path" $label]
+    return
+  }
+  set path [lindex $paths 0]
+  puts [format "class %-34s worst %7.3f ns  %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set macros [get_cells -hierarchical -filter "ref_name == $::env(SRAM_NAME)"]
+set gates  [get_cells -hierarchical -filter "ref_name =~ *dlclkp*"]
+worst_of "SRAM read"           -from $macros
+worst_of "SRAM address, write" -to $macros
+worst_of "clock gate enable"   -to [get_pins -of_objects $gates -filter "lib_pin_name == GATE"]
+worst_of "input port"          -from [all_inputs]
+worst_of "output port"         -to [all_outputs]
+worst_of "fabric_clk to core"  -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+worst_of "core_clk to fabric"  -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+worst_of "fabric_clk"          -from [get_clocks fabric_clk] -to [get_clocks fabric_clk]
