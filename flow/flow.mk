@@ -275,9 +275,10 @@ $(BLOCK_DIR)/clock_eco.odb $(BLOCK_DIR)/clock_eco.sdc: $(BLOCK_DIR)/clock_eco.de
 # resistances, as sign-off extracts, hold repaired to the set-up's routed
 # hold margin under the flow's constraints, which time the paths of both
 # modes, and the new buffers placed and routed with every other route kept.
-# Its hold report is written for each mode at both corners from the
-# extraction after the repair, which the margin coverage check sets against
-# sign-off.
+# The same stage repairs the slew and load of the nets that only test_mode
+# switches, which no repair under case analysis sees. Its hold report is
+# written for each mode at both corners from the extraction after the
+# repair, which the margin coverage check sets against sign-off.
 HOLD_ECO_SPEF := $(BLOCK_DIR)/hold_eco
 KIT_RCX_DIR   := $(PDK_ROOT)/sky130A/libs.tech/openlane
 

@@ -71,6 +71,14 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::hold_margin_ns(route) -verbose
 
+# Both modes hold test_mode constant, so no repair sees a slew on the nets
+# that only it switches, while sign-off's slew check takes them all. The
+# select net of both reset bypass multiplexers ran 0.9 mm from one inv_2 at
+# 1.155 ns. Those nets get their slew and load repaired with test_mode free.
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+
 # Only the new buffers move; every other cell is locked around legalization.
 set locked {}
 set added {}
