@@ -668,3 +668,45 @@ and the netlist is judged by the sign-off equivalence check. The patch as made c
 K1, K16 and X1 to X4. Row K2 is closed by the clock rule of the interface datasheet, section 2, and row K17 by the
 correction of section 6.5, once that section no longer says that ``in_ready`` is low after the third edge. Rows K18
 and H8 stay open.
+
+1.8 Release 3.0 review of the 90 MHz grade
+------------------------------------------
+
+Release 3.0 rolls ECO 2 into the RTL and closes a new layout at 90 MHz that both grades share. No RTL change was made
+for timing: no path failed the 90 MHz period at placement, at global routing or at sign-off (run record Layout runs of
+release 3.0, section 1), so the pipeline, its latencies and ``N_BOXES`` are those of release 2.2, and no change called
+for the review of a new pipeline stage, a moved stall or a changed latency. The findings of the plan's own review (Y1
+to Y5), read before the work began, are carried below with the run that covers each.
+
+=====  ==================================================================  ========  ==============================================================  ===============================
+No.    Failing case                                                        Severity  Fix or reason                                                   Covered by
+=====  ==================================================================  ========  ==============================================================  ===============================
+Y1     The bench's stale acknowledgement cases (K1a to K1p, K16a to K16p)  serious   The locked bench stays as it is and must pass at both periods.  ``make alignment-bench`` and the
+       step through the 8 alignments of the clocks at 12.5 and 20 ns,                A bench of its own (``tb/alignment_tb.sv``) sweeps every        extra bench of both
+       with K16's windows given as times found at 12.5 ns. At 11.111 and             alignment of either grade, 8 at 12.5 ns and 9 at 11.111 ns,     configurations; the fault
+       20 ns the edges repeat every 100 ns over 9 core cycles, 9                     with windows counted in core periods from the two periods. It   ``eco2_cleared_alone`` at both
+       alignments 2.22 ns apart, and that sweep reaches at most 8. K16's             runs as an extra bench of both configurations and an own        periods, caught by the
+       race failed 52 of 5,544 random runs, so the missed alignment can              check at both periods. K16's first form, ``in_ready`` held by   alignment bench and by the
+       hide it.                                                                      ``fabric_cleared`` alone, is the planted fault                  locked bench's run
+                                                                                     ``eco2_cleared_alone``.                                         ``core_reset,core_reset_stopped``
+Y2     The 90 MHz closure adds cells, and the same netlist at 80 MHz       serious   The 80 MHz goals stay (35.0 mW, 149.1 mW). Each layout was      Sign-off power of both
+       draws about 8/9 of its 90 MHz dynamic power. Release 2.2's 32.04              screened on partial sign-off runs at both grades before the     configurations
+       and 144.91 mW miss the kept goals once the addition passes about              record run. A missed 80 MHz goal leaves ``saentis_adb`` open
+       3.3 mW (clock) or 4.7 mW (block).                                             and release 2.2 the signed-off 80 MHz block.
+Y3     The east P0 gap's overflow of one or two tracks has a floorplan     moderate  The P0 gap is widened by two grid steps of 6.9 um, one taken    Global route report of the
+       cause, and the 90 MHz port repair uses the same gap.                          from each end channel, which keeps the stack centred and the    release layout: no overflow
+                                                                                     outline, pins and met5 grid.
+Y4     Margin coverage judged against the 80 MHz sign-off report reads     moderate  Margin coverage is judged against ``saentis_adb_90``'s report   ``make margin-coverage`` in the
+       each loss about 1.35 ns smaller and cannot fail below about                   alone, with the 90 MHz runs' stage slacks, and the RC           release run
+       1.95 ns of loss.                                                              correlation takes the 200 worst setup paths under the 90 MHz
+                                                                                     constraints. The Makefile and the README say which check is
+                                                                                     judged at which grade.
+Y5     "Four free flops of each clock within 100 um" lets two of them      moderate  The clusters beside the two control units hold two free pairs   ``make check_floorplan_final``
+       stand 200 um apart, as ECO 2's synchronizer did, and the                      of abutted flops of each clock, stacked as synchronizer         on the release layout, and the
+       synchronizer bound would then fail the next ECO that builds a                 stages are, and the floorplan check counts free pairs by clock  bad cases ``spare_pairs_bad``
+       synchronizer from spares.                                                     beside each unit, and bounds every synchronizer stage to 20 um  and ``sync_bad``
+                                                                                     from the stage before it.
+=====  ==================================================================  ========  ==============================================================  ===============================
+
+Not reviewed: the resolution time that the stacked stages gain, which no figure of the kit gives, and the next ECO
+on the new spares, which is not planned.

@@ -12,8 +12,10 @@ Saentis-ADB integration notes
 
 ``saentis_adb`` is one flat hard block with eight SRAM macros inside. It is placed once on the chip. Its ports,
 packets and registers are given in the Saentis-ADB interface datasheet, and its function in the Saentis-ADB
-specification. These notes describe release 2.1, a new layout of release 2.0's function with the SRAM data registers
-at their pins and the last hold repair on the routed layout (section 8).
+specification. These notes describe release 3.0, a new layout of release 2.2's function that serves two speed grades
+of ``core_clk``: 80 MHz (12.5 ns), the specification's grade, and 90 MHz (11.111 ns). ``fabric_clk`` runs at 50 MHz
+and scan shift at 20 MHz at both grades. The outline, pin sides, pin order, pin rectangles and layers and the met5
+grid are those of release 2.2, so either grade replaces release 2.2 on the chip without change (section 8).
 
 2 Assumptions to confirm at chip level
 ======================================
@@ -27,8 +29,9 @@ Item                                Assumed
 Input drivers                       ``sky130_fd_sc_hd__buf_2`` on every input
 Output loads                        20 fF on every output
 Ingress and response                9.0 ns input and output delay against ``fabric_clk``, from the mean arrival
-Pixel output                        5.0 ns output delay against ``core_clk``
-``pix_ready`` and ``frame_sync``    5.6 ns input delay against ``core_clk``
+Pixel output                        5.0 ns output delay against ``core_clk``, at both grades
+``pix_ready`` and ``frame_sync``    5.6 ns input delay against ``core_clk``, at both grades
+Core clock                          12.5 ns (80 MHz) or 11.111 ns (90 MHz), 3% setup uncertainty
 Clock latency inside the block      At most 3.5 ns to every flop and macro, skew within 0.6 ns (section 3.1)
 Resets                              Held low at least 4 cycles of the slower clock, with that clock running (section 3.2)
 Clocks in shift mode                Both clock ports at 20 MHz, ``test_mode`` and ``scan_en`` high
@@ -130,7 +133,13 @@ leaves it unscanned unless the fix also wires it into a chain, as ECO 2 does.
 ================
 
 ``make handoff`` builds the views below under ``build/handoff/`` from the final layout and then runs three checks on
-them. ``check_handoff`` holds the views to one port list and the LEF to the GDS on every layer,
+them. The GDS, LEF, netlist, scan chain list and the SPEF of each corner are common to both grades. Function mode has
+a timing model at each grade and corner, ``saentis_adb_func_<corner>.lib`` at 80 MHz and
+``saentis_adb_func90_<corner>.lib`` at 90 MHz. The shift models ``saentis_adb_shift_<corner>.lib`` serve both grades,
+because the grade changes only the reset and crossing bounds of shift mode, which put no arc in a model. Each grade
+has its own stand-alone SDC for each mode: ``func.sdc`` and ``shift.sdc`` at 80 MHz, ``func90.sdc`` and
+``shift90.sdc`` at 90 MHz. The core period is written in each file as a value. The chip picks a grade by the views it
+reads and drives ``core_clk`` at that frequency; nothing in the layout or netlist differs between the grades. ``check_handoff`` holds the views to one port list and the LEF to the GDS on every layer,
 ``check_handoff_sdc`` reads each mode's SDC in plain OpenSTA at every corner, and ``check_handoff_models`` compares the
 timing models with the block's own timing. The views are listed in the table below.
 
@@ -139,11 +148,11 @@ View        Content
 ==========  ====================================================================================================
 GDS         The block with its macros as the kit's cells
 LEF         Abstract with signal pins on met2 and met3, supply pins on met5, obstructions as in section 5.3
-Liberty     One timing model for each mode and corner, ``saentis_adb_<mode>_<corner>.lib`` (section 5.1)
+Liberty     One timing model for each set and corner, ``saentis_adb_<set>_<corner>.lib``, sets func, func90, shift
 Netlist     Final Verilog netlist with scan, without tap and fill cells
 Scan        The scan chains, flop by flop (``saentis_adb_scan_chains.tsv``)
 SPEF        Extracted parasitics at each corner
-SDC         ``func.sdc`` and ``shift.sdc``, stand-alone, with the port budgets resolved (section 5.4)
+SDC         ``func.sdc``, ``shift.sdc``, ``func90.sdc``, ``shift90.sdc``, stand-alone, port budgets resolved
 ==========  ====================================================================================================
 
 5.1 Timing models
@@ -151,7 +160,7 @@ SDC         ``func.sdc`` and ``shift.sdc``, stand-alone, with the port budgets r
 
 Each model is written from the routed netlist and the SPEF of its corner, with the mode's hand-off SDC, in a session
 of its own. The models are listed below. The cell is ``saentis_adb`` in every file, and the library name carries the
-mode and the corner, so the chip links the same cell and picks the library by mode.
+set and the corner, so the chip links the same cell and picks the library by grade and mode.
 
 ========================================  =====  ==============  ================================  =======
 Library                                   Mode   Cells           SRAM view                         Derates
@@ -159,6 +168,9 @@ Library                                   Mode   Cells           SRAM view      
 ``saentis_adb_func_ss_100C_1v60``         func   ss_100C_1v60    typical (TT, 1.8 V, 25 C)         none
 ``saentis_adb_func_tt_025C_1v80``         func   tt_025C_1v80    typical                           none
 ``saentis_adb_func_ff_n40C_1v95``         func   ff_n40C_1v95    typical                           none
+``saentis_adb_func90_ss_100C_1v60``       func   ss_100C_1v60    typical                           none
+``saentis_adb_func90_tt_025C_1v80``       func   tt_025C_1v80    typical                           none
+``saentis_adb_func90_ff_n40C_1v95``       func   ff_n40C_1v95    typical                           none
 ``saentis_adb_shift_ss_100C_1v60``        shift  ss_100C_1v60    typical                           none
 ``saentis_adb_shift_tt_025C_1v80``        shift  tt_025C_1v80    typical                           none
 ``saentis_adb_shift_ff_n40C_1v95``        shift  ff_n40C_1v95    typical                           none
@@ -213,7 +225,7 @@ fabric_clk  ``u_ingress_fifo.storage[8][29]$_DFFE_PP_/CLK``                     
 
 In plain OpenSTA, ``check_setup`` lists ``core_rst_n`` and ``fabric_rst_n`` without an input delay, and the first
 stages of the reset synchronizers without a clocked check (two in func, four in shift). Each of them is bounded by
-the 12.5 ns ``set_max_delay`` on the asynchronous resets, and ``check_handoff_sdc`` passes such an item only where a
+the ``set_max_delay`` of one core period (12.5 or 11.111 ns) on the asynchronous resets, and ``check_handoff_sdc`` passes such an item only where a
 timed path starts or ends there.
 
 6 Power supply

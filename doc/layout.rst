@@ -34,9 +34,13 @@ final      ``make final``   Metal fill, extraction and drop, GDS            ``fi
                                                                             ``final.spef``
 =========  ===============  ==============================================  ===============================
 
-``make signoff`` runs the full sign-off on the final layout, about 52
-minutes on 8 jobs. Between layouts, ``make signoff-slack`` judges timing and
-electrical limits alone in about 6 minutes.
+One layout serves both speed grades. The flow closes the 90 MHz grade: every
+stage reads ``constraints/func.sdc`` with ``CORE_PERIOD`` at 11.111 ns, which
+``flow/flow.mk`` exports, and the period is part of every stage's key.
+``make signoff`` runs the full sign-off on the final layout at 90 MHz
+(``saentis_adb_90``) and at 80 MHz (``saentis_adb``), then the own checks.
+Between layouts, ``make signoff-slack`` judges timing and electrical limits
+alone at 90 MHz.
 
 2 Placement
 ===========
@@ -49,6 +53,24 @@ Besides the blockages of the floorplan note (Saentis-ADB floorplan outline
 and bank sites, section 3), the edge channels carry hard blockages. Tie cells
 (``conb_1``) keep one free site on either side at every legalization, since
 some neighbours break rule npc.2 beside them.
+
+Every signal pin is drawn at the floorplan from the table of release 2.2's
+hand-off LEF (``flow/pin_table_release22.tsv``, written by
+``scripts/pin_table.py``), as a rectangle on its layer and fixed, so that the
+pin placer after the first global placement leaves it. A pin placed by its
+centre would have put the edges of the 0.485 um pins off the manufacturing
+grid. ``make check_pins`` compares the final DEF's pins, outline and met5
+grid with the table.
+
+The stages of every synchronizer (instances ``u_sync_*`` and
+``u_reset_sync_*``) are stacked in adjacent rows at the mean place of their
+last stages after global placement by ``flow/sync_place.tcl``, and locked
+until detailed placement is done, because its improvement pass moves cells
+by up to 13.6 um. Earlier stages go to the last, since the last stage drives
+the logic of its domain. The chains are stitched with each stage at its
+stack's place, so that no stage's scan successor stands where the stage was
+before. The floorplan check bounds each stage's distance from the stage
+before it, and from any buffer between them, to 20 um.
 
 The rows under the hard blockages are cut away by ``flow/tapcell.tcl``
 before the taps are placed, as the floorplan note gives it. The tap step
@@ -74,18 +96,22 @@ nearest its grid point. A register that lies over 135 um from every cluster
 with a flop of its clock gets a cluster of its own. The flop of a grid
 cluster is clocked from ``core_clk`` or ``fabric_clk``, whichever clocks
 most registers within 135 um, and the trees give it a leaf, so that spare
-flops count in the insertion, skew and clock power figures. Two clusters
-beside ``u_ingress_control`` and ``u_response_control`` hold two sets of
-gates and four flops, two on each clock, for the fix of review finding H1
-(Saentis-ADB design review, section 1.4), which needs a register and a
-two-stage synchronizer into the fabric domain.
+flops count in the insertion, skew and clock power figures. Two clusters,
+set at the register nearest the centroid of ``u_ingress_control`` and of
+``u_response_control`` in each placement, hold two sets of gates and eight
+flops, two pairs on each clock. Each pair stands in adjacent rows as a
+synchronizer's stages do, so that a metal-only fix can build a two-stage
+synchronizer of either clock from one pair beside either unit. ECO 2 had to
+take a synchronizer's second stage from a cluster 200 um away.
 
-Release 2.1 keeps release 2.0's 118 clusters where they stood, since the
-fix of H1 is planned on them. ``flow/spare_sites.tsv`` gives each cluster's
-centre, kind and flop clocks, written by ``scripts/spare_sites.py`` (``make
-spare-sites``) from release 2.0's placed layout (r25), and placement reads it
-in place of the grid. The filling rule above still applies, and it adds a
-cluster wherever the new placement left a register out of reach.
+Release 2.1 kept release 2.0's 118 clusters where they stood, since the fix
+of H1 was planned on them, and read their sites from ``flow/spare_sites.tsv``
+(``make spare-sites``). Release 3.0 is a new layout with ECO 2 in its RTL,
+so its grid is laid afresh over its own placement (``SPARE_SITES`` is empty
+in ``flow/config.mk``). Release 2.0's sites over release 3.0's placement
+left so many registers out of reach that the filling rule brought the
+clusters to 160 and the spares to 2.00 % of the cell area (run record Layout
+runs of release 3.0, section 2.3).
 
 Spare flops are kept off the scan chains, with ``SCE`` and ``SCD`` tied low.
 The chains and their list then do not depend on the spares, and a spare that
@@ -93,51 +119,54 @@ a fix takes as a synchronizer's first stage can never end a chain, which
 the crossings check refuses. A spare flop that a fix uses is not scanned
 unless the fix also wires it into a chain.
 
-Release 2.2 is ECO 2 on these spares, the fix of H1 (run record ECO 2 on the
-release 2.1 layout). It uses five flops, three gates and a buffer of the
-clusters beside the units and one gate of the grid cluster 43, and wires each
-flop into a chain of its own clock, so that every functional flop stays
-scanned. The floorplan check judges the ECO's final layout with the list of
-used spares (``make check_floorplan_eco``): those take functional nets on
-every input and stand on their chains, every other spare keeps its ties.
+Release 2.2 was ECO 2 on release 2.1's spares, the fix of H1 (run record ECO
+2 on the release 2.1 layout), which release 3.0 has in its RTL. A metal-only
+ECO on a routed layout follows ``eco/spare_eco.mk``: a netlist change script
+takes spares by query (ECO 2's, ``eco/eco2_spares.tcl``, is the worked
+example and fits release 2.1's layout alone), the changed nets are routed in
+a scratch session with every other net held as special wiring
+(``eco/spare_route.tcl``), spliced into the base's DEF
+(``eco/def_splice.py``), and the flow's final report and GDS merge run on the
+result. The floorplan check judges such a layout with its list of used
+spares: those take functional nets on every input and stand on their
+chains, and every other spare keeps its ties and counts as free.
 
 The spares of the placed layout are counted below by cell and place. The
 fabric band is the part of the spine that holds the ``fabric_clk`` flops.
 
 .. begin generated spare table
 
-.. Generated by scripts/spare_table.py from layout run r27; do not edit by hand.
+.. Generated by scripts/spare_table.py from layout run r6; do not edit by hand.
 
 =============================  ===========  =====  ===========  =======  =======  ============  =====
 Cell                           Reset units  Spine  Fabric band  P1 gaps  P0 gaps  End channels  Total
 =============================  ===========  =====  ===========  =======  =======  ============  =====
-``sdfrtp_1`` (``core_clk``)    4            67     0            30       9        16            126
-``sdfrtp_1`` (``fabric_clk``)  4            0      9            0        0        0             13
-``and2_1``                     4            67     9            30       9        16            135
-``buf_2``                      4            67     9            30       9        16            135
-``conb_1``                     2            67     9            30       9        16            133
-``inv_2``                      8            134    18           60       18       32            270
-``mux2_1``                     4            67     9            30       9        16            135
-``nand2_1``                    4            67     9            30       9        16            135
-``nor2_1``                     4            67     9            30       9        16            135
-``or2_1``                      4            67     9            30       9        16            135
-``xor2_1``                     4            67     9            30       9        16            135
-Clusters                       2            67     9            30       9        16            133
+``sdfrtp_1`` (``core_clk``)    8            63     0            25       12       15            123
+``sdfrtp_1`` (``fabric_clk``)  8            0      6            0        0        0             14
+``and2_1``                     4            63     6            25       12       15            125
+``buf_2``                      4            63     6            25       12       15            125
+``conb_1``                     2            63     6            25       12       15            123
+``inv_2``                      8            126    12           50       24       30            250
+``mux2_1``                     4            63     6            25       12       15            125
+``nand2_1``                    4            63     6            25       12       15            125
+``nor2_1``                     4            63     6            25       12       15            125
+``or2_1``                      4            63     6            25       12       15            125
+``xor2_1``                     4            63     6            25       12       15            125
+Clusters                       2            63     6            25       12       15            123
 =============================  ===========  =====  ===========  =======  =======  ============  =====
 
 .. end generated spare table
 
-Together the spares take 11,941 um2, 1.70 % of the 702,852 um2 of standard
-cells and taps of the placed layout (``make check_floorplan`` on the
-release layout, r27). They are release 2.0's 118 clusters and 15 filled in
-where the capture and write registers and the logic around them moved out
-of reach. Every register lies within 138.0 um of a cluster with a flop of
-its clock, since legalization and repair move registers after the clusters
-are set. 5 spare flops and 28 spare gates lie within 100 um of the centroid
-of ``u_ingress_control``'s cells, and 5 flops and 27 gates of
-``u_response_control``'s (release 2.0: 5 and 28, 5 and 23). The floorplan
-check fails above 150 um, below 4 flops or 8 gates beside either unit, and
-above 2 % of the cell area.
+Together the spares take 11,316 um2, 1.56 % of the 724,063 um2 of standard
+cells and taps of the release layout (``make check_floorplan_final``, run
+r6): 121 grid and filled clusters and the two beside the units. Every
+register lies within 135.4 um of a cluster with a flop of its clock, since
+legalization and repair move registers after the clusters are set. 9 spare
+flops and 27 gates lie within 100 um of the centroid of each control unit,
+and each unit has two free pairs of flops of each clock, each pair within
+the synchronizer bound of 20 um. The floorplan check fails above 150 um,
+below 8 flops or 8 gates or 2 free pairs of either clock beside either unit,
+and above 2 % of the cell area.
 
 2.2 Macro data registers
 ------------------------
@@ -178,9 +207,12 @@ mouths toward the end channels. With the capture flops at the pins as
 well, those mouths overflowed during global routing, and nets detoured by
 up to 2.5 mm around the banks, with slews of up to 2.9 ns at the slow
 corner. Placed at their own pins, the registers leave the P0 gaps to the
-two banks that face them. The global route ends with one or two tracks over
-beside the port 0 pins of banks 5 and 6, at the east P0 gap's inner end
-(section 5), where the port 0 wires of both banks converge on the mouth.
+two banks that face them. Release 2.1's global route ended with one or two
+tracks over beside the port 0 pins of banks 5 and 6, at the east P0 gap's
+inner end, where the port 0 wires of both banks converge on the mouth.
+Release 3.0 widens the P0 gap to 94.06 um (Saentis-ADB specification,
+section 5), and its global route ends with no overflow (section 5).
+On the release layout every capture flop lies within 26.0 um of its pin.
 
 3 Clock trees
 =============
@@ -383,6 +415,31 @@ layout (r25) puts its 124 spare flops at 0.455 mW, more than this estimate
 (Saentis-ADB design review, row T8), and its 961 hold buffers, 814 added
 after the tree and 147 at global routing, among the 6.66 mW of logic
 outside the registers.
+
+The same goals hold at 80 MHz for release 3.0, which carries release 2.2's
+room (2.96 mW of clock power, 4.19 mW of block power) into the 90 MHz
+closure: the same netlist draws about 8/9 of its 90 MHz dynamic power at
+80 MHz, so every cell that the closure adds is weighed against that room.
+Each layout was screened on sign-off's partial runs at both grades (run
+record Layout runs of release 3.0, section 3). The goals of ``saentis_adb_90``
+carry the 80 MHz goals to 90 MHz part by part, as the table below gives
+them. The clock network's power is dynamic and scales with the frequency.
+The macros' power rose by 2.7 % from 80 to 90 MHz on b1's and r3's layouts
+alike (82.05 to 84.28 mW), because most of it is the fixed 8 mW per macro.
+The rest of the block, 31.91 mW of the 80 MHz goal outside the clock
+network, the macros and leakage, is dynamic.
+
+=====================  ==============  ==========  ===============
+Part                   80 MHz goal     Scale       90 MHz goal
+=====================  ==============  ==========  ===============
+Clock network          35.00 mW        9/8         39.38 mW
+Macros                 82.05 mW        1.027       84.28 mW
+Other dynamic power    31.91 mW        9/8         35.90 mW
+Leakage                0.14 mW         1           0.14 mW
+Block                  149.1 mW                    159.7 mW
+=====================  ==============  ==========  ===============
+
+The configuration takes 39.4 mW and 159.7 mW.
 
 3.6 Power breakdown of r20
 --------------------------
@@ -622,6 +679,15 @@ took hold from +0.060 to +0.113 ns at the fast corner in both modes, with
 setup at the slow corner unchanged at +0.794 ns, and sign-off's slack run
 gave +0.105 ns.
 
+Both modes hold ``test_mode`` constant, so no repair under case analysis
+sees a slew on the nets that only it switches, while sign-off's slew check
+takes every net. On release 3.0's run r6 the select net of both reset
+bypass multiplexers, which synthesis shares, ran 0.9 mm from one
+``inv_2`` and reached 1.155 ns against the 0.75 ns limit. The stage now
+repairs slew and load once more with ``test_mode`` free, after the hold
+repair, and its buffers are placed and routed with the others. On r7 it
+added 7 buffers on 4 nets and resized 2 cells.
+
 5 Routing
 =========
 
@@ -639,9 +705,10 @@ met4    0
 ======  ==========
 
 With 0.2 on every layer the P0 gap mouths and the banks' outer pins
-overflowed by about 1,800 tracks. With the shares above at most one track
-remains over after repair, beside the port 0 pins of bank 5, and detailed
-routing finishes without violations (``runs/global_route_overflow.rst``).
+overflowed by about 1,800 tracks (run record Global route overflow). With
+the shares above, release 2.1's 80.26 um P0 gap kept one or two tracks over
+after repair at its east mouth. Widened to 94.06 um, it leaves global
+routing with no overflow, and detailed routing finishes without violations.
 
 Repair at global routing aims 20 % under the slew and load limits, since
 detailed routes and extraction raise the slews that the global routes give.

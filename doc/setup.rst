@@ -754,6 +754,36 @@ gave::
 fresh copy, which raises the fast corner's met1 capacitance, and the check
 must fail on that line.
 
+7.4 Adoption at 90 MHz
+----------------------
+
+The block's 90 MHz grade adopts the set-up by the procedure of section 7.2.
+The generator, the don't-use list, the clock cells, the tap, tie and fill
+cells and the layer RC are taken unchanged, and ``make setup-check`` passes
+on the new layout's build. The margins are derived again by section 7.1 for
+11.111 ns. The critical paths at 90 MHz are about 10.1 ns at the slow corner
+(the glare mask's box compare, run record Layout runs of release 3.0,
+section 1). Their net delays are under 7 % of the path, and the wire load
+in the drivers' delays is taken as a quarter of the path, as at 80 MHz,
+which gives W = 2.5 ns. The skew budget stays at 0.45 ns (Saentis-ADB
+specification, section 6). The rules then give the margins below, which
+equal section 4's, so ``SETUP_MARGINS`` is unchanged.
+
+===========  =========================  =========  ==========
+Stage        Rule                       Value      Margin
+===========  =========================  =========  ==========
+Global route 0.05 W + 0.05 ns           0.175 ns   0.20 ns
+Clock tree   global route + 0.05 W      0.325 ns   0.35 ns
+Placement    clock tree + S / 2         0.575 ns   0.60 ns
+===========  =========================  =========  ==========
+
+The RC correlation is run at both corners on the release layout against
+``saentis_adb_90``'s extraction, with the 200 worst setup paths under the
+90 MHz constraints, and margin coverage sets the flow's 90 MHz stage slacks
+against ``saentis_adb_90``'s sign-off report alone. Against the 80 MHz report
+every loss would read about 1.35 ns smaller, and the check could not fail.
+The margin table's rows from ``b1_partial_90`` on are 90 MHz runs.
+
 8 Open points
 =============
 

@@ -195,19 +195,25 @@ The kit gives typical Liberty only, so every timing figure through a macro carri
 4.1 Clocks
 ----------
 
-The clocks are listed below with their SDC names.
+The block has two speed grades, which differ in the core clock alone: the specification's 80 MHz and a 90 MHz grade.
+One layout serves both. The clocks are listed below with their SDC names.
 
-==========  ===========  ========  =======  ========================================================
-Clock       Port         func      shift    Domain
-==========  ===========  ========  =======  ========================================================
-core_clk    core_clk     12.5 ns   50 ns    Everything except the fabric side of the two FIFOs
-fabric_clk  fabric_clk   20 ns     50 ns    Ingress FIFO write side, response FIFO read side
-==========  ===========  ========  =======  ========================================================
+==========  ===========  =============  =============  =======  ===================================================
+Clock       Port         func, 80 MHz   func, 90 MHz   shift    Domain
+==========  ===========  =============  =============  =======  ===================================================
+core_clk    core_clk     12.5 ns        11.111 ns      50 ns    Everything except the fabric side of the two FIFOs
+fabric_clk  fabric_clk   20 ns          20 ns          50 ns    Ingress FIFO write side, response FIFO read side
+==========  ===========  =============  =============  =======  ===================================================
+
+The constraints take the core period from ``CORE_PERIOD`` (12.5 ns when it is not set). Setup uncertainty on
+``core_clk`` is 3% of its period, 0.375 ns and 0.334 ns. The port budgets are the same number of nanoseconds at both
+grades.
 
 The clocks are asynchronous. The crossings are the FIFOs' Gray pointers and reset handshakes, each through a
 synchronizer behind the wrapper ``adb_sync``, the FIFO data words, which are read from storage under the synchronized
 pointer and are qualified crossings, and a few status bits, each through a synchronizer. Every crossing and
-asynchronous input is bounded by a maximum delay of 12.5 ns.
+asynchronous input is bounded by a maximum delay of one core period. The stages of each synchronizer stand together
+in the layout (section 5).
 
 4.2 Resets
 ----------
@@ -259,14 +265,21 @@ box count went to 11, because the 14,400 um2 of the twelfth box moves the starti
 The macros stand in two columns of four, unrotated or mirrored, at the west and east sides, with a logic spine of about
 1,380 um between them. Port 1 of every macro faces the spine or a P1 gap, where two mirrored macros face each other and
 their 64 read-data bits are captured. Port 0 faces a 40 um channel at the die edge or a P0 gap. Every gap keeps at
-least 60 um between macros, and its rows are at least 14 um high so that they get taps. The first 80 um of each gap
+least 60 um between macros, and its rows are at least 14 um high so that they get taps. The P1 gaps are 107.86 um and
+the P0 gap 94.06 um high, and the end channels 75.62 um (south) and 78.20 um (north). Release 2.x had an 80.26 um P0
+gap, whose east mouth overflowed by one or two tracks at global routing, because both banks' port 0 wires and the
+repair of the pixel port converge there. Release 3.0 widens it by two steps of the 6.9 um grid on which the macro tops
+stand, one taken from each end channel, which keeps the stack centred and the outline, pins and met5 grid as they
+were. The first 80 um of each gap
 mouth is kept free of logic, because ``addr1[8:7]`` leave each macro there. The edge channels and the mouths of the P0
 gaps and end channels have no rows, so that every row holds taps. Inside the spine the ingress interface and decoder
 sit at the north, the arbiter and lanes in the middle between the four P1-gap mouths, the output stage toward the east
 edge, and the glare rasterizer at the south.
 
 Ingress, response and the fabric clock and reset are on the north edge, the pixel port and ``frame_sync`` on the east
-edge, and the core clock and reset and the test ports on the south edge.
+edge, and the core clock and reset and the test ports on the south edge. Every pin keeps the layer and rectangle of
+release 2.2, so that both grades are drop-in replacements for it. The flow draws the pins from a table written from
+release 2.2's hand-off LEF, and a check compares the final layout's pins, outline and met5 grid with that table.
 
 The power grid has met1 followpins, met4 vertical straps in the spine and channels, and met5 horizontal straps across
 the whole core, which are the block's supply pins and are shared with the chip's grid. Every met5 strap that crosses a
@@ -277,7 +290,11 @@ macro's met4 ring carries vias to it. Signals route on met1 to met4 only.
 
 ``core_clk`` enters at the middle of the south edge and must reach every flop and every macro clock pin with an
 insertion delay of at most 3.5 ns and a skew within 0.6 ns at the slow corner, because the formatter and the vision
-interface are balanced to that latency. The budget is 3.2 ns and 0.45 ns. The plan is a trunk from the pin to the
+interface are balanced to that latency. The budget is 3.2 ns and 0.45 ns at both grades. Insertion enters no
+register-to-register path and the port budgets count from the mean arrival, so the insertion budget does not depend on
+the period. Half the skew budget is held as setup margin at placement, 0.225 ns, which is 2.0% of the 90 MHz period
+against 1.8% of the 80 MHz one, and the stage margins derived from it are unchanged (Saentis-ADB technology set-up,
+section 7.1). The plan is a trunk from the pin to the
 spine's centre that branches to taps near each pair of ``clk1`` pins, each group of ``clk0`` gates and each logic
 region, with the same number of stages below every tap, clock gates at the leaf level and at most about 300 sinks a
 tap. Registers on port paths stay within 0.3 ns of the mean arrival. ``fabric_clk`` has a tree of its own on the
@@ -286,18 +303,25 @@ fabric side of the two FIFOs.
 7 Timing budgets
 ================
 
-The core period is 12.5 ns. Setup uncertainty is 0.375 ns, and 5% derates on cells and nets take about 0.5 ns more
-from a full-period path. The paths that set the pipeline are listed below.
+The core period is 12.5 ns at 80 MHz and 11.111 ns at 90 MHz. Setup uncertainty is 0.375 ns and 0.334 ns, and 5%
+derates on cells and nets take about 0.5 ns more from a full-period path. The paths that set the pipeline are listed
+below with their budgets at each grade. The pipeline, its latencies and the budgets' rules are the same at both grades.
 
-========================================================  ==============================================================
-Path                                                      Budget
-========================================================  ==============================================================
-Arbitration and stall to the generator's clock gates      One cycle from flops, at most 6 ns before the enable fan-out
-Bank address register to SRAM port 1, up to 1.8 mm        One cycle, buffers only
-SRAM read data from the falling edge to the capture flop  Half a cycle less about 0.6 ns of derated clock-to-output
-Capture flop to the read return, up to 1.8 mm             One cycle, nothing else on it
-``pix_ready`` to the output FIFO's pop                    5.6 ns outside, a few gates inside
-Pixel outputs                                             Driven directly by flops
-========================================================  ==============================================================
+========================================================  ===============================  ===============================
+Path                                                      80 MHz                           90 MHz
+========================================================  ===============================  ===============================
+Arbitration and stall to the generator's clock gates      One cycle from flops, at most    One cycle from flops, at most
+                                                          6 ns before the enable fan-out   4.6 ns before the fan-out
+Bank address register to SRAM port 1, up to 1.8 mm        One cycle, buffers only          One cycle, buffers only
+SRAM read data from the falling edge to the capture flop  5.65 ns (half a cycle less       4.96 ns (half a cycle less
+                                                          0.6 ns of derated clock to Q)    0.6 ns of derated clock to Q)
+Capture flop to the read return, up to 1.8 mm             One cycle, nothing else on it    One cycle, nothing else on it
+``pix_ready`` to the output FIFO's pop                    5.6 ns outside, 6.5 ns inside    5.6 ns outside, 5.2 ns inside
+Pixel outputs                                             Driven directly by flops         Driven directly by flops
+========================================================  ===============================  ===============================
+
+The stall's enable fan-out keeps its 6.1 ns of the 80 MHz cycle after uncertainty, since it is buffers and wire,
+which leaves 4.6 ns before it at 90 MHz. The inside budget of ``pix_ready`` is the period less 5.6 ns and the
+uncertainty.
 
 Timing through a macro rests on the kit's typical-only view with a 10% derate, so those figures are estimates.

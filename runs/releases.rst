@@ -191,3 +191,11 @@ Open:
   199 within the project's own 5 % bound (worst +6.67 %, 20 ps on a 0.300 ns chain path).
 - The SRAM macros have a typical view only, so timing through them, their power and the drop are estimates. Density
   decks were not run. The fault commands run without CPU pinning.
+
+Releases 2.1 and 2.2 are rebuilt from their own commits, 185670a and 8def85b, with ``make release`` in a clean clone
+beside the shared files of their time. Their layout flow reads nothing from the lock, so both build as they did. The
+sign-off command's lock group compares the clone with the lock that stands when it runs, and from release 3.0 on
+that lock holds release 2.2's patched bench in place of the frozen one and the 90 MHz limits, which neither commit
+has. Their lock group passes only against the lock of their time, which is the set of files that each commit holds
+under ``signoff/``, ``tb/`` and ``model/``. Release 2.1's own checks run on any later commit up to release 2.2 by
+``make signoff-base``, and release 2.2's by ``make signoff`` on 8def85b.

@@ -42,3 +42,9 @@ eco2_trial,2026-12-22,79317c6,ECO 2 trial round: frozen goals placement routing 
 eco2_record_first,2026-12-22,557f70d,ECO 2 record run (patched copies not built: bench and equivalence groups could not run),0.895,0.000,0.104,,0,720866,
 eco2_record,2026-12-22,0fc19d1,ECO 2 record run: full sign-off and own checks,0.895,0.000,0.104,,0,720866,
 release_2_2,2026-12-22,8def85b,release run of ECO 2: full sign-off with the release bars and own checks,0.895,0.000,0.104,,0,720866,
+b1_90,2026-12-22,f378f8b,sign-off partial at 90 MHz (parasitics slack clocks power): release 2.2's RTL on release 2.1's floorplan,0.708,0.000,0.100,1,0,,
+r2_90,2026-12-22,efbfeb3+wt,stopped in detailed routing: pins placed by centre,,,,0,204,,
+r3_90,2026-12-22,efbfeb3,sign-off partial at 90 MHz: P0 gap widened and pins drawn as rectangles,0.957,0.000,0.113,0,0,,
+r4_90,2026-12-22,e95e31a+wt,floorplan check: spares at 2.00 % of the cell area,,,,0,0,,
+r5_90,2026-12-22,47df822+wt,floorplan check: chain 3 ends within four gates of pix_ready,,,,0,0,722840,
+r6_90,2026-12-22,730a789,full sign-off at 90 and 80 MHz: electrical failed on three test-mode select pins at 1.155 ns,,,,0,0,724063,
