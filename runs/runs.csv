@@ -47,4 +47,4 @@ r2_90,2026-12-22,efbfeb3+wt,stopped in detailed routing: pins placed by centre,,
 r3_90,2026-12-22,efbfeb3,sign-off partial at 90 MHz: P0 gap widened and pins drawn as rectangles,0.957,0.000,0.113,0,0,,
 r4_90,2026-12-22,e95e31a+wt,floorplan check: spares at 2.00 % of the cell area,,,,0,0,,
 r5_90,2026-12-22,47df822+wt,floorplan check: chain 3 ends within four gates of pix_ready,,,,0,0,722840,
-r6_90,2026-12-22,730a789,full sign-off at 90 and 80 MHz: electrical failed on three test-mode select pins at 1.155 ns,,,,0,0,724063,
+r6_90,2026-12-22,730a789,full sign-off at 90 and 80 MHz: electrical failed on three test-mode select pins at 1.155 ns,0.983,0.000,0.098,0,0,664620,
