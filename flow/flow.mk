@@ -388,8 +388,11 @@ ECO_SPARE_CASE_FAULTS := 'used spare spare_0_flop_0 has D on the tie net spare_0
 
 # The synchronizer case holds u_sync_fabric_cleared with its second stage
 # 300 um from the first, and a FIFO pointer bit whose stages a buffer and an
-# inverter pair join. Exactly the moved stage must be found.
-SYNC_CASE_FAULT := FAULT synchronizer stage u_sync_fabric_cleared.stage\[1\]$$_DFF_PP0_ stands 300.2 um
+# inverter pair join, two of them 150 and 164 um from the stage that they
+# feed. Exactly the moved stage and the two far buffers must be found.
+SYNC_CASE_FAULT  := FAULT synchronizer stage u_sync_fabric_cleared.stage\[1\]$$_DFF_PP0_ stands 300.2 um
+SYNC_CASE_FAR    := is fed through rebuffer20559, 150.2 um from it
+SYNC_CASE_FAULTS := 3
 
 # The spare pairs case holds two free pairs of core_clk flops beside each
 # unit and one of fabric_clk. Its ECO form uses a core_clk flop, which
@@ -461,7 +464,8 @@ check_floorplan_case:
 	$(CHECK_FLOORPLAN) > $$report 2>&1; \
 	  status=$$?; grep -E '^(FAULT synchronizer|synchronizers)' $$report; \
 	  if [ $$status -eq 1 ] && grep -q 'FLOORPLAN CHECK FAILED' $$report \
-	     && [ $$(grep -c '^FAULT synchronizer' $$report) -eq 1 ] && grep -qF '$(SYNC_CASE_FAULT)' $$report \
+	     && [ $$(grep -c '^FAULT synchronizer' $$report) -eq $(SYNC_CASE_FAULTS) ] && grep -qF '$(SYNC_CASE_FAULT)' $$report \
+	     && grep -qF '$(SYNC_CASE_FAR)' $$report \
 	     && grep -q '^synchronizers 2 with 5 flops, 3 stage pairs' $$report; then \
 	    echo "bad synchronizer case refused, as it must be"; else echo "bad synchronizer case passed"; exit 1; fi
 	$(call spare_pairs_case,check_spare_pairs_case,,$(PAIR_CASE_FAULTS),bad spare pairs case)
