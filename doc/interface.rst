@@ -27,7 +27,7 @@ section 6 counts on a ``fabric_clk`` period being at least a ``core_clk`` period
 ==============  =====  =====  ==========  ===================================================
 Port            Dir    Width  Clock       Function
 ==============  =====  =====  ==========  ===================================================
-core_clk        in     1                  Core clock, 80 MHz in func, 20 MHz in shift
+core_clk        in     1                  Core clock, 80 or 90 MHz in func, 20 MHz in shift
 core_rst_n      in     1                  Core reset, active low
 fabric_clk      in     1                  Fabric clock, 50 MHz in func, 20 MHz in shift
 fabric_rst_n    in     1                  Fabric reset, active low
