@@ -105,9 +105,23 @@ def write_pairs(paths, out):
 # Reports
 # ---------------------------------------------------------------------------
 
+# The one timer message that may precede a JSON report: with core_clk at
+# 11.111 ns and fabric_clk at 20 ns the timer finds no common period of the
+# two clocks while it reports the first crossing path, and writes that into
+# the report's file. Any other line before the report is refused.
+KNOWN_MESSAGES = (
+    "[WARNING STA-1010] No common period was found between clocks core_clk and fabric_clk.",
+)
+
+
 def read_checks(path):
     try:
-        checks = json.loads(path.read_text()).get("checks")
+        text = path.read_text()
+        lines = text.split("\n")
+        while lines and lines[0].strip() in KNOWN_MESSAGES:
+            print(f"rc_correlation: note: {path.name} begins with the timer's message: {lines[0].strip()}")
+            lines.pop(0)
+        checks = json.loads("\n".join(lines)).get("checks")
     except (OSError, ValueError) as error:
         raise CannotJudge(f"{path}: {error}") from None
     if not isinstance(checks, list):
