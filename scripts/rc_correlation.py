@@ -114,12 +114,16 @@ KNOWN_MESSAGES = (
 )
 
 
+# Reports that began with a known message, by message, for one note each
+PRECEDED = {}
+
+
 def read_checks(path):
     try:
         text = path.read_text()
         lines = text.split("\n")
         while lines and lines[0].strip() in KNOWN_MESSAGES:
-            print(f"rc_correlation: note: {path.name} begins with the timer's message: {lines[0].strip()}")
+            PRECEDED.setdefault(lines[0].strip(), []).append(path.name)
             lines.pop(0)
         checks = json.loads("\n".join(lines)).get("checks")
     except (OSError, ValueError) as error:
@@ -330,7 +334,8 @@ def main():
         print("RC CORRELATION FAIL")
         return 1
 
-    text = []
+    text = [f"note: {len(names)} reports began with the timer's message, which was read past: {message}"
+            for message, names in PRECEDED.items()]
     failed = []
     for session, title, judged, rows, caps in results:
         if not args.judge:
