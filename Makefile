@@ -24,7 +24,7 @@ SETUP_DIR    := $(CURDIR)/build/setup
 $(SETUP_DIR)/setup.mk: flow/setup/tech_setup.py
 	$(PYTHON) flow/setup/tech_setup.py --pdk-root $(PDK_ROOT) --out $(SETUP_DIR)
 
-.PHONY: setup setup-check setup-check-case
+.PHONY: setup setup-check setup-check-case setup-guard-case
 setup: $(SETUP_DIR)/setup.mk
 
 # The generator is run from an empty folder into a fresh one, and every file
@@ -69,6 +69,31 @@ setup-check-case:
 	  echo "PASS  changed fast-corner met1 capacitance refused"; \
 	else \
 	  echo "FAIL  changed set-up not found, see $(SETUP_CASE_DIR)/result.txt"; exit 1; \
+	fi
+
+# The slow corner must keep at least the stock resistance and wire delay of
+# each layer. A stock platform whose met3 capacitance is raised to 0.40 fF/um,
+# so that its wire delay passes the set-up's, must stop the generator on met3.
+SETUP_GUARD_DIR := $(CURDIR)/build/setup-guard-case
+
+.PHONY: setup-guard-case
+setup-guard-case:
+	rm -rf $(SETUP_GUARD_DIR)
+	mkdir -p $(SETUP_GUARD_DIR)/flow/platforms/sky130hd
+	for entry in $(FLOW_HOME)/platforms/sky130hd/*; do \
+	  ln -s $$entry $(SETUP_GUARD_DIR)/flow/platforms/sky130hd/; done
+	rm $(SETUP_GUARD_DIR)/flow/platforms/sky130hd/setRC.tcl
+	sed 's/^\(set_layer_rc -layer met3 -capacitance\) [0-9.Ee+-]*/\1 4.0E-04/' \
+	  $(FLOW_HOME)/platforms/sky130hd/setRC.tcl > $(SETUP_GUARD_DIR)/flow/platforms/sky130hd/setRC.tcl
+	@grep -q '^set_layer_rc -layer met3 -capacitance 4.0E-04' $(SETUP_GUARD_DIR)/flow/platforms/sky130hd/setRC.tcl \
+	  || { echo "FAIL  the case's stock met3 line was not changed"; exit 1; }
+	@$(PYTHON) flow/setup/tech_setup.py --pdk-root $(PDK_ROOT) --flow-home $(SETUP_GUARD_DIR)/flow \
+	  --out $(SETUP_GUARD_DIR)/setup > $(SETUP_GUARD_DIR)/result.txt 2>&1; status=$$?; \
+	cat $(SETUP_GUARD_DIR)/result.txt; \
+	if [ $$status -eq 1 ] && grep -q 'slow corner RC of met3 lies below the stock setRC.tcl' $(SETUP_GUARD_DIR)/result.txt; then \
+	  echo "PASS  stock wire delay above the set-up's refused on met3"; \
+	else \
+	  echo "FAIL  the generator did not stop on met3 (exit $$status)"; exit 1; \
 	fi
 
 include tools/tools.mk
@@ -332,7 +357,7 @@ picture:
 #------------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the closing line counts
 # them.
-CI_STEPS := check-tools setup-check setup-check-case rc-correlation-cases margin-coverage-cases signoff-layout-case \
+CI_STEPS := check-tools setup-check setup-check-case setup-guard-case rc-correlation-cases margin-coverage-cases signoff-layout-case \
             design-90-check signoff-function sim-cases sync-skew eco-patch-cases alignment-bench alignment-bench-fault \
             place check_floorplan check_floorplan_case check_floorplan_eco_case check_pins_case \
             read-path-trace-case check_clock_case clock-power-screen-case \
@@ -365,7 +390,7 @@ help:
 	@echo "make check_clock [CLOCK_STAGE=cts] | check_clock_case   clock tree check"
 	@echo "make scan-shift | four-state                    own netlist checks"
 	@echo "make scan-shift-cases | four-state-case         their bad inputs"
-	@echo "make setup | setup-check | setup-check-case      technology set-up and its check"
+	@echo "make setup | setup-check | setup-check-case | setup-guard-case   technology set-up, its check and the slow guard"
 	@echo "make rc-correlation | rc-correlation-cases       layer RC against extraction, both corners"
 	@echo "make clock-latency                               clock insertion at slow and fast, for the chip"
 	@echo "make handoff | check_handoff                     hand-off views and their check"

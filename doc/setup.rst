@@ -14,8 +14,9 @@ The technology set-up adapts the flow's stock sky130hd platform to the
 lighting line's sign-off. It is written at every build by
 ``flow/setup/tech_setup.py`` from the installed kit and the stock platform
 files, and it names nothing of any one block, so another block on the same
-kit can take it unchanged (section 7). Against the stock platform it only
-removes cells or tightens values.
+kit can take it unchanged (section 7). Against the stock platform it removes
+cells, and at the slow corner it keeps at least the stock resistance and wire
+delay of every layer (section 3.3).
 
 The set-up is written with this command::
 
@@ -210,15 +211,20 @@ Every table is read at the track spacing (pitch less width: 0.20 um on met1,
 linearly between rows. Two assumptions then fix the wire's surroundings:
 
 - each side has a neighbour on the next track with a chance of one half,
-- each routing layer is covered with wires over half its area, so the
-  nearest covered layer below is the next one with a chance of 1/2, the one
-  after it with 1/4, and so on down to the substrate. The same holds above.
+- each routing layer is covered with wires over 35% of its area, so the
+  nearest covered layer below is the next one with a chance of 0.35, the one
+  after it with 0.35 x 0.65, and so on down to the substrate. The same holds
+  above.
 
 Each pair of nearest layers below and above selects one table, and the
 capacitance is the weighted sum over all pairs of twice the mean side
 (coupling and fringe with a neighbour, or the fringe alone). Diagonal
 coupling (``DIAGUNDER``) is left out. These assumptions are the constants
-``TRACK_OCCUPANCY`` and ``LAYER_COVERAGE`` of the generator.
+``TRACK_OCCUPANCY`` (0.5) and ``LAYER_COVERAGE`` (0.35) of the generator.
+Both are effective values of the model, not the layouts' track use, which
+is 6% to 18% per layer over the die (section 3.4): wires gather in the logic
+between the bank columns, and one value per layer stands for all of them.
+Up to release 2.2 the coverage was 0.5; section 3.4 gives why it changed.
 
 The rules hold no via resistance. Sign-off sets every cut layer to the value
 of the kit's nominal technology LEF (``sky130_fd_sc_hd__nom.tlef``) at every
@@ -238,11 +244,11 @@ fF/um.
 ====== ======= ======= ======= ======= ======= ======= ======= =======
 Layer  Slow R  Slow C  Typ. R  Typ. C  Fast R  Fast C  Stock R Stock C
 ====== ======= ======= ======= ======= ======= ======= ======= =======
-met1   1.6647  0.1977  1.2376  0.1790  0.9367  0.1552  0.8929  0.1724
-met2   1.6647  0.1771  1.2376  0.1533  0.9367  0.1369  0.8929  0.1362
-met3   0.2322  0.2220  0.1709  0.2022  0.1270  0.1747  0.1567  0.2150
-met4   0.2322  0.1890  0.1709  0.1666  0.1270  0.1493  0.1567  0.1481
-met5   0.0242  0.2473  0.0189  0.2063  0.0144  0.1818  0.0178  0.1541
+met1   1.6647  0.1857  1.2376  0.1712  0.9367  0.1497  0.8929  0.1724
+met2   1.6647  0.1658  1.2376  0.1459  0.9367  0.1316  0.8929  0.1362
+met3   0.2322  0.2053  0.1709  0.1904  0.1270  0.1655  0.1567  0.2150
+met4   0.2322  0.1744  0.1709  0.1568  0.1270  0.1422  0.1567  0.1481
+met5   0.0242  0.2206  0.0189  0.1879  0.0144  0.1677  0.0178  0.1541
 ====== ======= ======= ======= ======= ======= ======= ======= =======
 
 The cut resistance, the same at every corner, is compared with the stock one
@@ -259,26 +265,137 @@ via3   3.41      0.377
 via4   0.38      0.006
 ====== ========= ===========
 
-At the slow corner every met1 to met5 value and every cut value is at least
-the stock one, which the generator checks. The RC product at the slow corner
-is compared with the nominal rules and with the stock values below. This is
-the shortfall that design review finding R14 reports.
+At the slow corner every met1 to met5 resistance, every product of
+resistance and capacitance (the wire delay per square um) and every cut
+value is at least the stock one, which the generator checks. The slow met3
+capacitance lies 4.5% under the stock value since release 3.0 (section
+3.4); up to release 2.2 the generator held each capacitance to the stock
+value too. The stock values were fitted for one corner and one density of
+wires, and the slow corner is held to sign-off's extraction with the same
+rules by the correlation check. The RC product at the slow corner is
+compared with the nominal rules and with the stock values below (release
+2.2's figures in brackets). This is the shortfall that design review
+finding R14 reports.
 
 ====== ==================== ==================
 Layer  Nominal rules below  Stock values below
 ====== ==================== ==================
-met1   33%                  53%
-met3   33%                  35%
+met1   31% (33%)            50% (53%)
+met3   32% (33%)            29% (35%)
 ====== ==================== ==================
 
 At the fast corner the values follow the minimum rules, and some lie above
-the stock values (met1 R by 5%, met5 C by 18%). The fast corner is held to
+the stock values (met1 R by 5%, met5 C by 9%). The fast corner is held to
 sign-off's extraction with the same rules by the correlation check, not to the
 stock values, which were fitted for one corner. On the block its values pass
 on setup paths and miss on short hold paths (section 5.1).
 
 li1 keeps its stock values, because ``layer_rc.tcl`` sources the stock file
 first and signals are not routed on li1.
+
+3.4 Release 3.0: the sparser layout
+-----------------------------------
+
+Release 3.0 was to adopt the set-up unchanged (section 7.4). On the first
+90 MHz layout, run r7_90, the correlation check of the record run at
+``a56e482`` failed at the slow corner, and the set-up was changed for it.
+The layout of ``0864820``, whose layout inputs equal ``a56e482``'s, was
+rebuilt and extracted by ``saentis_adb_90`` (``--only parasitics``), and
+``make rc-correlation`` gave the record run's figures again:
+
+======  ============  =====  ======  ===========  ===========  =======
+Corner  Paths         Mean   Worst   Within 5%    Capacitance  Verdict
+======  ============  =====  ======  ===========  ===========  =======
+slow    200 setup     +1.20  +7.35   193          +8.94        fail
+fast    200 setup     +1.05  +4.46   200          +2.70        pass
+======  ============  =====  ======  ===========  ===========  =======
+
+Errors are in percent. The worst slow path runs from ``pix_ready`` to the
+enable of a clock gate copy, ``ctree_gate_0_copy_3/GATE``, 2.616 ns against
+2.437 ns. Release 2.2's layout had read +0.29% and -3.28% in capacitance.
+
+**Cause.** The 90 MHz layout carries 4.25 M um of signal wire in the same
+outline as release 2.2's 5.78 M um, so its wires have fewer neighbours than
+the model of section 3.2 gives them. ``scripts/layer_cap_fit.py`` fits the
+extracted capacitance of every net of 20 um or more against its routed
+length per layer and its via count (least squares), which gives the mean
+capacitance per um that extraction sees on each layer. Run on the set-up's
+own layer RC extraction, it returns the set-up's values within 0.6%, so it
+reads the layers apart. Below, the slow-corner fit of r7_90 and of release
+2.2's layout r27 (rebuilt from ``8def85b``, extracted by that commit's
+``saentis_adb`` configuration), against the set-up's values with coverage
+0.5. Track use is the routed length times the pitch over the die area.
+
+======  =========  ==========  =========  =========  ==========  =========  =========
+Layer   r7_90      r7_90       r7_90      r27        r27         r27        Set-up
+        track use  fit fF/um   set-up     track use  fit fF/um   set-up     fF/um
+                               over fit                          over fit   (0.5)
+======  =========  ==========  =========  =========  ==========  =========  =========
+met1    6.2%       0.1912      +3.4%      8.4%       0.1907      +3.7%      0.1977
+met2    9.2%       0.1603      +10.5%     12.2%      0.1525      +16.1%     0.1771
+met3    10.4%      0.1875      +18.4%     13.9%      0.2032      +9.3%      0.2220
+met4    11.6%      0.1826      +3.5%      17.8%      0.1916      -1.4%      0.1890
+======  =========  ==========  =========  =========  ==========  =========  =========
+
+On r27 the fit gives 0.199 fF a via against 0.041 fF on r7_90, so part of
+its wire capacitance sits in the via term, and its wire total reads -1.4%
+against the extraction with vias aside; on r7_90 it reads +7.2%. On r7_90
+met3 reads highest; why that layer more than the others was not measured.
+
+**Trials.** The generator was run with other constants, and the layer RC
+session of the check was judged on r7_90 against the same extraction. The
+rows are below (mean and worst path error, capacitance error; percent).
+
+===========  ===========  =====  =====  =====  =====  =====  =====
+Occupancy    Coverage     Slow   Slow   Slow   Fast   Fast   Fast
+                          mean   worst  cap.   mean   worst  cap.
+===========  ===========  =====  =====  =====  =====  =====  =====
+0.5          0.5          +1.20  +7.35  +8.94  +1.05  +4.46  +2.70
+0.5          0.4          +0.77  +5.25  +4.04  +0.24  +2.69  -0.19
+0.45         0.4          +0.53  +4.23  +1.53  +0.15  +1.68  -2.68
+0.5          0.35         +0.54  +4.02  +1.53  +0.19  +2.02  -1.69
+===========  ===========  =====  =====  =====  =====  =====  =====
+
+Coverage 0.35 with the occupancy unchanged was taken: one constant
+changes, it puts the two corners' capacitance errors on either side of
+zero by about the same amount, and its worst path is the best of the four.
+Its slow met3 capacitance, 0.2053 fF/um, lies under the stock 0.2150, so
+the generator's guard was changed from each value to the resistance and the
+product of resistance and capacitance (section 3.3). A grid over both
+constants (occupancy 0.2 to 0.5, coverage 0.2 to 0.6), judged by the
+per-layer fit of r7_90 alone, showed that no pair of them holds every layer:
+met3 reads 8 to 20 points above met1 and met4 at every pair.
+
+**Release 2.2's layout with the new values.** r27, rebuilt as above, was
+compared against its own extraction with both set-ups. The old one gave
+release 2.2's recorded figures again.
+
+========  ======  =====  =====  =====  ======  =====  =====  =====
+Set-up    Slow    Slow   Slow   Slow   Fast    Fast   Fast   Fast
+          within  mean   worst  cap.   within  mean   worst  cap.
+========  ======  =====  =====  =====  ======  =====  =====  =====
+0.5/0.5   200     +0.37  +3.27  +0.29  200     -0.36  -1.97  -3.28
+0.5/0.35  200     -0.30  -3.59  -6.56  200     -1.51  -3.57  -7.43
+========  ======  =====  =====  =====  ======  =====  =====  =====
+
+Both pass, so the values serve both densities. Release 2.2 keeps its own
+set-up in its commit; r27 was not built again with the new one.
+
+**The layout built with the new values.** Run r8_90 (``ec5e0ed``) was
+built with the new set-up from synthesis on. Against its own extraction by
+``saentis_adb_90`` it gave the rows below; its record run is in the run
+record Layout runs of release 3.0, section 4.
+
+======  ============  =====  ======  ===========  ===========  =======
+Corner  Paths         Mean   Worst   Within 5%    Capacitance  Verdict
+======  ============  =====  ======  ===========  ===========  =======
+slow    200 setup     +0.66  +2.75   200          +2.03        pass
+fast    200 setup     +0.45  +1.47   200          -1.27        pass
+fast    200 hold      +1.68  +6.98   193          -1.27        recorded
+======  ============  =====  ======  ===========  ===========  =======
+
+Not run: the typical corner, and the fit at the typical corner beyond the
+one on r7_90 (met3 +14.8% with coverage 0.5).
 
 4 Setup margins
 ===============
@@ -691,7 +808,10 @@ The figures are divided as shown below.
    * - Don't-use list, clock cells, tap, tie and fill cells
      - The kit. Taken unchanged.
    * - Layer RC of each corner
-     - The kit. Taken unchanged.
+     - The kit's rules, and the model's two constants of section 3.2. Taken
+       unchanged, and held to the block's extraction by the correlation
+       check; a block much sparser or denser than the two of section 3.4
+       may find it missed, as release 3.0 did.
    * - Setup margins (section 4)
      - The adopting block. They scale with its clock period, the
        wire-dependent part of its critical paths and its skew budget.
@@ -754,13 +874,22 @@ gave::
 fresh copy, which raises the fast corner's met1 capacitance, and the check
 must fail on that line.
 
+``make setup-guard-case`` runs the generator against a copy of the stock
+platform whose met3 capacitance is raised to 0.40 fF/um, so that the stock
+wire delay on met3 exceeds the set-up's slow one, and the generator must stop
+on met3 (section 3.3).
+
 7.4 Adoption at 90 MHz
 ----------------------
 
 The block's 90 MHz grade adopts the set-up by the procedure of section 7.2.
-The generator, the don't-use list, the clock cells, the tap, tie and fill
-cells and the layer RC are taken unchanged, and ``make setup-check`` passes
-on the new layout's build. The margins are derived again by section 7.1 for
+The generator, the don't-use list, the clock cells and the tap, tie and fill
+cells are taken unchanged, and ``make setup-check`` passes on the new
+layout's build. The layer RC could not be taken unchanged: on the first
+record layout the slow corner's correlation failed, which is a finding of
+the release, and the model's layer coverage changed from 0.5 to 0.35 with
+the slow corner's guard (section 3.4). Both grades are judged on run r8_90,
+built with the changed set-up. The margins are derived again by section 7.1 for
 11.111 ns. The critical paths at 90 MHz are about 10.1 ns at the slow corner
 (the glare mask's box compare, run record Layout runs of release 3.0,
 section 1). Their net delays are under 7 % of the path, and the wire load
@@ -791,7 +920,8 @@ The following are open:
 
 - The fast corner's 200 worst hold paths miss the project's own 5% bound on
   5 paths (195 of 200 within, best figure on r16: worst +5.98%, 14 ps; on r19
-  +15.51%, 32.5 ps). The cause is nets whose neighbours differ from the
+  +15.51%, 32.5 ps; on release 3.0's r8_90 193 of 200, worst +6.98%,
+  15.3 ps). The cause is nets whose neighbours differ from the
   typical ones that one value per layer assumes (section 5.1). Three attempts
   were made: two lower track occupancies and the trace of the ``in_data[6]``
   port net (run record, sections 3 and 6). The comparison is recorded in
@@ -801,9 +931,13 @@ The following are open:
   they get no hold margin (section 4.1); they pass sign-off with 76 ps on
   r19. Timing them in the flow, with shift-mode budgets on ``scan_in`` in
   the flow's own constraints, has not been tried.
-- The fast values lie 3% to 9% below extraction on met1, met2 and met4 of
-  the block, where the slow ones lie within 3%. Diagonal coupling, which
-  section 3.2 leaves out, may be part of the cause. It has not been tried.
+- One value per layer cannot follow how a layer's neighbours change with the
+  density of a layout: on r7_90 met3 read 18% above the extraction's mean
+  at the slow corner where met1 and met4 read 3% above (section 3.4). The
+  change of release 3.0 moves all layers together. A value per layer, or
+  the density of the block's own global route as an input of the set-up,
+  has not been tried. Diagonal coupling, which section 3.2 leaves out, may
+  be part of the cause; it has not been tried either.
 - The typical corner has not been correlated on the block.
 - The SRAM macros have typical Liberty only, so every path through them in
   the correlation is an estimate.
