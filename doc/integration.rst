@@ -104,17 +104,18 @@ Release 2.1 required ``fabric_clk`` to run during a core reset.
 The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. No chain crosses a clock domain, so the
 chip may shift them on separate clocks, and no chain needs a lockup latch. In test mode both chip selects of every
 macro are held inactive, and the reset synchronizers pass the reset pins through. The macros are not tested by scan.
-The chains of release 2.2 are given below: those of run r27, as the flow stitched them, with the five flops of ECO 2
-each wired into a chain of its own clock. The hand-off's chain list (``saentis_adb_scan_chains.tsv``) gives every
+The chains of release 3.0 are given below: those of run r8_90, as the flow stitched them, with ECO 2's flops now in
+the RTL and stitched like every other. The hand-off's chain list (``saentis_adb_scan_chains.tsv``) gives every
 chain flop by flop, from ``scan_in`` to ``scan_out``.
 
 =======  ===================================  ==============  ===============  ===========
-Chains   Ports                                Domain          Flops per chain  Release 2.1
+Chains   Ports                                Domain          Flops per chain  Release 2.2
 =======  ===================================  ==============  ===============  ===========
-0 to 2   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1506             1505
+0, 1     ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1506             1506
+2        ``scan_in[2]`` to ``scan_out[2]``    ``core_clk``    1505             1506
 3 to 5   ``scan_in[N]`` to ``scan_out[N]``    ``core_clk``    1505             1505
-6        ``scan_in[6]`` to ``scan_out[6]``    ``core_clk``    1504             1504
-7        ``scan_in[7]`` to ``scan_out[7]``    ``fabric_clk``  670              668
+6        ``scan_in[6]`` to ``scan_out[6]``    ``core_clk``    1505             1504
+7        ``scan_in[7]`` to ``scan_out[7]``    ``fabric_clk``  670              670
 =======  ===================================  ==============  ===============  ===========
 
 The chains hold 11,207 flops. At the shift clock of 20 MHz, one load of the longest chain takes 1506 cycles
@@ -126,8 +127,8 @@ section 4). Release 1.2 repaired function mode alone, and its smallest hold slac
 ``ff_n40C_1v95``, was positive by chance. The shift SDC's minimum input delay on the scan inputs is 0 ns from the
 reference register, and the chip should not bring a scan input earlier than that budget.
 
-The 134 spare flops that ECO 2 leaves free are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one
-leaves it unscanned unless the fix also wires it into a chain, as ECO 2 does.
+The 135 spare flops of release 3.0 (run r8_90) are off the chains (Saentis-ADB layout, section 2.1). A fix that uses one
+leaves it unscanned unless the fix also wires it into a chain, as ECO 2 did.
 
 5 Hand-off views
 ================
