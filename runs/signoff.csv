@@ -6,19 +6,19 @@ saentis_adb,bench_host_write_stalls,333
 saentis_adb,bench_nominal_pixels_per_clock,2
 saentis_adb,bench_stress_pixels_per_clock,1.9296
 saentis_adb,bench_stress_stalls,1344
-saentis_adb,cell_area_um2,664681
+saentis_adb,cell_area_um2,656038
 saentis_adb,core_area_um2,5.87716e+06
 saentis_adb,die_area_um2,6.09821e+06
 saentis_adb,excepted_endpoints,5384
 saentis_adb,exceptions,17
-saentis_adb,hold_slack_ns,0.098113
+saentis_adb,hold_slack_ns,0.115182
 saentis_adb,max_delays_ns,12.5
 saentis_adb,period_ns,12.5
-saentis_adb,power_mw,133.497
-saentis_adb,setup_slack_ns,2.33092
+saentis_adb,power_mw,133.011
+saentis_adb,setup_slack_ns,2.22645
 saentis_adb,synth_cells,37780
-saentis_adb,timed_endpoints,50955
-saentis_adb,wire_length_um,4.25228e+06
+saentis_adb,timed_endpoints,50961
+saentis_adb,wire_length_um,4.2714e+06
 saentis_adb_90,bench_band_pixels_per_clock,2
 saentis_adb_90,bench_band_stalls,0
 saentis_adb_90,bench_cycles,36864
@@ -26,19 +26,19 @@ saentis_adb_90,bench_host_write_stalls,300
 saentis_adb_90,bench_nominal_pixels_per_clock,2
 saentis_adb_90,bench_stress_pixels_per_clock,1.9296
 saentis_adb_90,bench_stress_stalls,1344
-saentis_adb_90,cell_area_um2,664681
+saentis_adb_90,cell_area_um2,656038
 saentis_adb_90,core_area_um2,5.87716e+06
 saentis_adb_90,die_area_um2,6.09821e+06
 saentis_adb_90,excepted_endpoints,5384
 saentis_adb_90,exceptions,17
-saentis_adb_90,hold_slack_ns,0.098113
+saentis_adb_90,hold_slack_ns,0.115182
 saentis_adb_90,max_delays_ns,11.111
 saentis_adb_90,period_ns,11.111
-saentis_adb_90,power_mw,141.72
-saentis_adb_90,setup_slack_ns,0.98292
+saentis_adb_90,power_mw,141.182
+saentis_adb_90,setup_slack_ns,0.878454
 saentis_adb_90,synth_cells,37780
-saentis_adb_90,timed_endpoints,50955
-saentis_adb_90,wire_length_um,4.25228e+06
+saentis_adb_90,timed_endpoints,50961
+saentis_adb_90,wire_length_um,4.2714e+06
 saentis_adb_eco1,bench_band_pixels_per_clock,2
 saentis_adb_eco1,bench_band_stalls,0
 saentis_adb_eco1,bench_cycles,36864
