@@ -50,25 +50,26 @@ relation between them.
 
 The chip balances the clocks of the DMD formatter and the vision interface to the mean insertion delay of the block's
 clock at the corner it times. The block's constraints count the port budgets from the same mean. The insertion delays
-of layout run r27, the layout of release 2.1, are given below, measured on its final layout with the parasitics that
-sign-off extracted at each corner and without derates (``make clock-latency``). The mean is taken over every flop of
-the clock, and the last column gives the port register farthest from it.
+of layout run r8_90, the layout of release 3.0 for both grades, are given below, measured on its final layout with the
+parasitics that sign-off extracted at each corner and without derates (``make clock-latency`` in the record run). The
+mean is taken over every flop of the clock, and the last column gives the port register farthest from it. Insertion
+delay does not depend on the grade.
 
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 Clock           Corner          Sinks   Min (ns)   Mean (ns)  Max (ns)   Skew (ns)  Port regs (ns)
 ==============  ==============  ======  =========  =========  =========  =========  ==============
-``core_clk``    ss_100C_1v60    10676   2.863      3.040      3.302      0.439      0.139
-``core_clk``    ff_n40C_1v95    10676   1.045      1.120      1.250      0.205      0.080
-``fabric_clk``  ss_100C_1v60    681     1.345      1.387      1.455      0.110      0.068
-``fabric_clk``  ff_n40C_1v95    681     0.505      0.534      0.555      0.050      0.029
+``core_clk``    ss_100C_1v60    10674   2.828      2.997      3.218      0.390      0.106
+``core_clk``    ff_n40C_1v95    10674   1.031      1.108      1.191      0.160      0.039
+``fabric_clk``  ss_100C_1v60    684     1.352      1.364      1.385      0.033      0.021
+``fabric_clk``  ff_n40C_1v95    684     0.529      0.535      0.546      0.016      0.011
 ==============  ==============  ======  =========  =========  =========  =========  ==============
 
-The ``core_clk`` sinks include the 16 clock pins of the macros and 126 spare flops, and the ``fabric_clk`` sinks 13
-spare flops. The means equal sign-off's clock arrival figures of run r27, which also gives 1.687 ns (``core_clk``)
-and 0.786 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest ``core_clk`` sink lies 198 ps inside the 3.5 ns limit
-with sign-off's extraction. Against release 2.0 the mean latency of ``core_clk`` at the slow corner is 0.125 ns
-earlier and that of ``fabric_clk`` 0.046 ns earlier, so the chip must balance its side of the port paths to the
-figures above again.
+The ``core_clk`` sinks include the 16 clock pins of the macros and 121 spare flops, and the ``fabric_clk`` sinks 14
+spare flops. The means equal sign-off's clock arrival figures of the record run at both grades, which also give
+1.667 ns (``core_clk``) and 0.782 ns (``fabric_clk``) at ``tt_025C_1v80``. The latest ``core_clk`` sink lies 282 ps
+inside the 3.5 ns limit with sign-off's extraction. Against release 2.2 the mean latency of ``core_clk`` at the slow
+corner is 0.043 ns earlier and that of ``fabric_clk`` 0.023 ns earlier, so the chip must balance its side of the port
+paths to the figures above again.
 
 3.2 Resets
 ----------
@@ -246,19 +247,23 @@ at the middle to I R / 2 at the far end.
 ---------------
 
 The block's share of the static budget is 2% of the 1.8 V supply on each rail (36 mV), counted inside the block from
-the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r27, as
-sign-off measured it with ideal supplies at the 156 points of each rail, is given below.
+the strap ends. The drop of the chip's own grid up to the strap ends is not part of it. The static drop of run r8_90,
+as sign-off measured it in the record run with ideal supplies at the 156 points of each rail, is given below at each
+grade's workload power.
 
-======  ========  ==========  ===============  =====================================
-Rail    Drop      Drop (mV)   Share of budget  Worst place (x, y in um)
-======  ========  ==========  ===============  =====================================
-VDD     0.308%    5.54        15%              ``ctree_node_75`` (1450.38, 1052.64)
-VSS     0.309%    5.57        15%              ``ctree_node_95`` (1440.72, 1044.48)
-======  ========  ==========  ===============  =====================================
+======  =====  ========  ==========  ===============  =====================================
+Rail    Grade  Drop      Drop (mV)   Share of budget  Worst place (x, y in um)
+======  =====  ========  ==========  ===============  =====================================
+VDD     90     0.289%    5.20        14%              ``ctree_node_41`` (1265.92, 1058.08)
+VSS     90     0.284%    5.11        14%              ``ctree_node_4`` (1280.18, 1055.36)
+VDD     80     0.263%    4.74        13%              ``ctree_node_41`` (1265.92, 1058.08)
+VSS     80     0.258%    4.65        13%              ``ctree_node_4`` (1280.18, 1055.36)
+======  =====  ========  ==========  ===============  =====================================
 
-Sign-off put the block at 145.1 mW at ``tt_025C_1v80`` on the ``workload`` test, of which 82.0 mW is in the eight
-macros (10.3 mW each, above the 8 mW a macro assumed in section 2) and 32.0 mW in the clock network. The worst drop lies
-near the middle of the core, among the top-level clock buffers, as far from both strap ends as any point.
+Sign-off put the block at 141.2 mW at 90 MHz and 133.0 mW at 80 MHz, at ``tt_025C_1v80`` on the ``workload`` test, of
+which 84.3 mW and 82.0 mW are in the eight macros (10.5 and 10.3 mW each, above the 8 mW a macro assumed in section 2)
+and 24.5 mW and 21.9 mW in the clock network. The worst drop lies near the middle of the core, among the top-level
+clock buffers, as far from both strap ends as any point.
 
 7 Estimates
 ===========
@@ -276,29 +281,38 @@ Latency at the macro clock pins    The typical view's pin capacitance at both co
 Timing views' arcs through macros  The same typical view (section 5)
 =================================  ======================================================================
 
-8 Changes from release 2.1
+8 Changes from release 2.2
 ==========================
 
-Release 2.2 is ECO 2 on release 2.1's routed layout, a metal-only change on its spare cells. The ports, pins, outline,
-cells and supply straps are those of release 2.1. A core reset may now be given with ``fabric_clk`` stopped (section
-3.2), ``in_ready`` rises later after a core reset than in release 2.1, within the new bound of the interface
-datasheet, section 6 (133 to 148 ns after ``core_rst_n`` rises at 80 and 50 MHz, against 99 to 116 ns; design review,
-section 1.7), and ``fabric_clk`` must never run faster than ``core_clk``. The chains gain five flops (section 4). The
-figures that the chip reads are compared below.
+Release 3.0 is a new layout of release 2.2's function: ECO 2 is in the RTL, and the RTL, bench function and model are
+otherwise those of release 2.2. The ports, the outline, the pin sides, order, rectangles and layers and the met5 grid
+are release 2.2's, checked against a table written from its hand-off LEF (``make check_pins``), so either grade drops
+in where release 2.2 stood. The cells, the chains and the clock trees are new. What the chip must take again:
 
-=================================  ========================  ========================
-Figure                             Release 2.1               Release 2.2
-=================================  ========================  ========================
-Setup slack, ss_100C_1v60          +0.895 ns                 +0.895 ns
-Hold slack, ff_n40C_1v95           +0.105 ns (both modes)    +0.104 ns (both modes)
-Core clock skew (sign-off)         0.439 ns                  0.439 ns
-Power, typical                     145.1 mW                  144.9 mW
-Clock network, typical             32.0 mW                   32.0 mW
-Static drop, worst rail            0.309 %                   0.309 %
-Scan chains                        1505 (6), 1504, 668       1506 (3), 1505 (3), 1504, 670
-=================================  ========================  ========================
+- Clock latency: the means of section 3.1 are 43 ps (``core_clk``) and 23 ps (``fabric_clk``) earlier at the slow
+  corner.
+- Scan: the chains hold the same 11,207 flops in other orders and lengths (section 4); the chain list of the hand-off
+  replaces release 2.2's.
+- Grades: the 90 MHz grade has its own timing models (``saentis_adb_func90_*.lib``) and SDC (``func90.sdc``,
+  ``shift90.sdc``); the 80 MHz views keep release 2.2's names. Shift-mode models serve both grades.
+- Ports: no change of budget, function or latency. ``in_ready``'s bound after a core reset is release 2.2's.
 
-The release 2.2 figures come from its record run (run record ECO 2 on the release 2.1 layout). The clock trees are
-untouched, and the clock latencies of section 3.1 stand (the record run's ``make clock-latency`` gives each figure
-within 2 ps). The hand-off views keep their interfaces, and the chip reads those of release 2.2. Release 2.1's changes
-from release 2.0 are in the run record Release 2.1 against release 2.0.
+The figures that the chip reads are compared below, from the record runs of both releases (run record Layout runs of
+release 3.0, section 5).
+
+=================================  ========================  ==============================================
+Figure                             Release 2.2 (80 MHz)      Release 3.0, 80 MHz and 90 MHz
+=================================  ========================  ==============================================
+Setup slack, ss_100C_1v60          +0.895 ns                 +2.226 ns and +0.878 ns
+Hold slack, ff_n40C_1v95           +0.104 ns (both modes)    +0.115 ns (both modes, both grades)
+Core clock insertion (sign-off)    2.863 to 3.302 ns         2.828 to 3.218 ns
+Core clock skew (sign-off)         0.439 ns                  0.390 ns
+Power, typical                     144.9 mW                  133.0 mW and 141.2 mW
+Clock network, typical             32.0 mW                   21.9 mW and 24.5 mW
+Static drop, worst rail            0.309 %                   0.263 % and 0.289 %
+Scan chains                        1506 (3), 1505 (3),       1506 (2), 1505 (5), 670
+                                   1504, 670
+=================================  ========================  ==============================================
+
+Release 2.2's changes from release 2.1 are in the run record Releases, section Release 2.2 as its README gave it, and
+in release 2.2's own integration notes at its commit.

@@ -898,13 +898,13 @@ which gives W = 2.5 ns. The skew budget stays at 0.45 ns (Saentis-ADB
 specification, section 6). The rules then give the margins below, which
 equal section 4's, so ``SETUP_MARGINS`` is unchanged.
 
-===========  =========================  =========  ==========
-Stage        Rule                       Value      Margin
-===========  =========================  =========  ==========
-Global route 0.05 W + 0.05 ns           0.175 ns   0.20 ns
-Clock tree   global route + 0.05 W      0.325 ns   0.35 ns
-Placement    clock tree + S / 2         0.575 ns   0.60 ns
-===========  =========================  =========  ==========
+============  =========================  =========  ==========
+Stage         Rule                       Value      Margin
+============  =========================  =========  ==========
+Global route  0.05 W + 0.05 ns           0.175 ns   0.20 ns
+Clock tree    global route + 0.05 W      0.325 ns   0.35 ns
+Placement     clock tree + S / 2         0.575 ns   0.60 ns
+============  =========================  =========  ==========
 
 The RC correlation is run at both corners on the release layout against
 ``saentis_adb_90``'s extraction, with the 200 worst setup paths under the

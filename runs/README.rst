@@ -65,4 +65,5 @@ Record                              Runs
 ``layout_release21.rst``            P1 to P5, r26 to r27: macro data registers at their pins, release 2.0's hold loss, routed hold stage
 ``release21.rst``                   r27 against release 2.0: hold by stage, timing, correlation, clocks, power, area
 ``eco2.rst``                        ECO 2 on the release 2.1 layout: trial rounds, record run, release 2.1 against 2.2
+``release30.rst``                   b1 to r8 (``_90``): path classes at 90 MHz, floorplan, set-up finding, record runs, release 2.2 against 3.0
 ==================================  ==================================================================

@@ -199,3 +199,48 @@ that lock holds release 2.2's patched bench in place of the frozen one and the 9
 has. Their lock group passes only against the lock of their time, which is the set of files that each commit holds
 under ``signoff/``, ``tb/`` and ``model/``. Release 2.1's own checks run on any later commit up to release 2.2 by
 ``make signoff-base``, and release 2.2's by ``make signoff`` on 8def85b.
+
+
+Release 2.2 as its README gave it
+=================================
+
+The README of release 2.2 gave the release and what stayed open as below; from release 3.0 that history stands here,
+and the README describes the current release alone. Its picture, drawn from the ECO's final DEF of its record run, is
+``doc/images/saentis_adb_eco2.png``.
+
+ECO 2 removes design review row H1: a core reset given with ``fabric_clk`` stopped, in either mode, was never seen by
+the fabric side, so the core executed ingress words a second time and the fabric side sent replayed answers. A core
+flag now crosses in place of the core reset and is set only once the core has seen the fabric side acknowledge it;
+every new flop resets to 0. The frozen RTL, bench and layout scripts rebuild release 2.1's layout r27 byte for byte,
+``eco/rtl.patch`` and ``eco/tb.patch`` change copies of the RTL and bench, and the ECO is a script on the routed
+database: ten spare cells of r27 take the fix, their five flops stitched into chains of their own clocks, and the 30
+changed nets are routed on met1 to met3 with every other wire held. No cell is added, removed, resized or moved, and
+via4 and met5 are unchanged. The interface datasheet, sections 6 and 6.5, gives the outcome and the new ``in_ready``
+bound; the design review, section 1.7, the cases worked through the fix; the run record ECO 2 on the release 2.1
+layout the spares, layers and figures.
+
+Release 2.2 is signed off: SIGNOFF PASS with the release bars and every own check of the specification's targets
+passing in its release run. The plan's insertion budget is missed as in release 2.1 and listed below. The record and
+release runs are in the run records ECO 2 on the release 2.1 layout and Releases. Release 2.1 keeps its verdict and
+stays buildable from 185670a.
+
+Closed in release 2.2:
+
+- Design review row H1, with the plan's findings X1 to X4 and the review's rows K1 and K16, two ways in which a stale
+  acknowledgement let a core reset through; ``make eco-frozen-case`` shows release 2.1 failing the new test.
+
+Open:
+
+- The plan's insertion budget (signoff/pending): the latest core sink comes at 3.302 ns against 3.2 ns; the
+  specification's 3.5 ns limit holds. ECO 2 leaves the clock trees as they were.
+- ECO 2 changes li1 and mcon (the vias at the 26 pins that take new nets: cell pins are on li1) and takes four old
+  branches off met4 and via3, since four nets lost a pin that they reached on met4; no new wire is drawn above met3.
+- Design review row K18: with ``fabric_clk`` slower than the datasheet's clocks and a synchronizer one edge late,
+  ``in_ready`` can rise one ``fabric_clk`` edge past the fabric reset's bound, in release 2.1 too. Rows H7 and H8 stay
+  as before.
+- Design review rows R1, R3, R5 and R11 of release 2.1, and the global route's one or two tracks over at the east P0
+  gap's inner end (detailed routing clean).
+- Mutants: the two survivors of release 2.1 (``u_ingress_fifo.write_gray`` never reset, the term ``!core_ready_seen``
+  of the response read clear); ``make eco-sync-skew`` fails without that term on the patched copy.
+- The fast corner's 200 worst hold paths, recorded beyond the specification's measure, and the SRAM macros' typical
+  view only; density decks were not run; the fault commands run without CPU pinning.
