@@ -344,3 +344,24 @@ cells, yet the layout has 9 % less cell area and 26 % less wire: release
 3.0 fixes every pin from the floorplan on and keeps the registers of each
 clock gate together, which took the core tree from 659 gate copies in b1 to
 58 from r3 on (section 3), and the clock network's power with it.
+
+6 Release run
+=============
+
+``make release THREADS=8``, pinned to cores 7 to 14, from a clean clone of
+``ceef96f`` with an empty build folder on 2026-12-22 (64 minutes), built a
+final DEF equal byte for byte to r8's record run and gave::
+
+    SIGNOFF PASS saentis_adb_90: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS saentis_adb: 31 passed; not applicable: frozen, rebuilt, levels
+    own checks of the specification's targets: 12 passed, 0 failed
+    plan's budgets: 1 met, 1 missed
+
+Each configuration's record check passed 22 of 22 items against the rows of
+``runs/signoff.csv``, its faults 26 of 26 and its goals 6 of 6. Every figure
+of section 5 came out the same. The missed budget is the insertion budget,
+3.218 ns against 3.2 ns, listed in ``signoff/pending``. The tag v3.0 is on
+``ceef96f``.
+
+CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of ``ceef96f``
+(``THREADS=6`` on cores 0 to 5), ended ``ci: 29 passed, 0 failed``.

@@ -36,6 +36,9 @@ Release  Commit    Run                                   Sign-off command       
 2.2      8def85b   release run of ECO 2 on the layout    SIGNOFF PASS, 32 passed      10 passed, 0        yes
                    of r27 (ECO 2 on the release 2.1                                   failed (budgets: 1
                    layout, section 7)                                                 met, 1 missed)
+3.0      ceef96f   release run of layout r8_90 at 90     SIGNOFF PASS, 31 passed on   12 passed, 0        yes
+                   and 80 MHz (Layout runs of release    ``saentis_adb_90`` and on    failed (budgets: 1
+                   3.0, section 6)                       ``saentis_adb``              met, 1 missed)
 =======  ========  ====================================  ===========================  ==================  ==========
 
 Release 1.2 is ECO 1 on the release 1.1 layout, judged by the configuration ``saentis_adb_eco1``. Its record run
@@ -77,6 +80,21 @@ faults 24 of 24, then ``own checks of the specification's targets: 10 passed, 0 
 Release 2.2 is signed off. The tag v2.2 is on 8def85b. Release 2.1 keeps its verdict and stays buildable from 185670a
 and, on any later commit, by ``make signoff-base``. Beside the new lock, ``signoff lock`` on 185670a fails, because the
 lock gained ``signoff/saentis_adb_eco2.limits.toml``, which that commit does not hold; its full run was not repeated.
+
+
+Release 3.0 is a new layout of release 2.2's function with ECO 2 in the RTL, laid out as run r8_90 and closed at
+90 MHz, signed off by two configurations on the one layout: ``saentis_adb_90`` at 90 MHz and ``saentis_adb`` at the
+specification's 80 MHz. Its record run (commit ec5e0ed) wrote both configurations' rows of ``runs/signoff.csv``
+(``ee844ab``) and gave SIGNOFF PASS on both with every own check of the specification's targets passing. Its release
+run, ``make release THREADS=8`` pinned to cores 7 to 14, from a clean clone of ceef96f with an empty build folder on
+2026-12-22 (64 minutes), built a final DEF equal byte for byte to the record run's and gave ``SIGNOFF PASS
+saentis_adb_90: 31 passed; not applicable: frozen, rebuilt, levels`` and ``SIGNOFF PASS saentis_adb: 31 passed; not
+applicable: frozen, rebuilt, levels``, each with its record check passing 22 of 22 items, faults 26 of 26 and goals 6
+of 6, then ``own checks of the specification's targets: 12 passed, 0 failed`` and ``plan's budgets: 1 met, 1
+missed``. The missed budget is ``insertion-budget`` (3.218 ns against the plan's 3.2 ns, the 3.5 ns limit met), listed
+in ``signoff/pending``. Release 3.0 is signed off at both grades. The tag v3.0 is on ceef96f. Release 2.2 keeps its
+verdict and stays buildable from 8def85b; its layout was rebuilt from that commit in the same session for the set-up's
+correlation check (Technology set-up for sky130hd, section 3.4).
 
 From release 2.0 the RTL and the bench hold ECO 1, and the checked-in lock holds that folded design. Release 1.2
 keeps its verdict and stays buildable: ``make release`` from a clean clone of 6f76a41 (tag v1.2) builds it as before.

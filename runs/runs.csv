@@ -50,3 +50,4 @@ r5_90,2026-12-22,47df822+wt,floorplan check: chain 3 ends within four gates of p
 r6_90,2026-12-22,730a789,full sign-off at 90 and 80 MHz: electrical failed on three test-mode select pins at 1.155 ns,0.983,0.000,0.098,0,0,664620,
 r7_90,2026-12-22,a56e482,record run at 90 and 80 MHz: SIGNOFF PASS on both; own checks 11 of 12 (rc-correlation failed at the slow corner),0.983,0.000,0.098,0,0,664681,
 r8_90,2026-12-22,ec5e0ed,record run at 90 and 80 MHz with the set-up's layer coverage at 0.35: SIGNOFF PASS on both; own checks 12 of 12,0.878,0.000,0.115,0,0,656038,
+release_3_0,2026-12-22,ceef96f,release run at 90 and 80 MHz: SIGNOFF PASS on both with the release bars; own checks 12 of 12,0.878,0.000,0.115,0,0,656038,

@@ -16,11 +16,12 @@ The layout is signed off when the sign-off command gives SIGNOFF PASS with the r
 `saentis_adb_90` (`core_clk` at 11.111 ns) and `saentis_adb` (12.5 ns), and every own check of the specification's
 targets passes on the layout at the grade named for it. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are
 design allocations under the specification's limits; a missed one stands in signoff/pending and does not by itself
-withhold sign-off. The figures below are those of the record run of layout r8_90: `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of ec5e0ed with an empty build folder, on eight threads, which gave
-`SIGNOFF PASS saentis_adb_90: 30 passed` and `SIGNOFF PASS saentis_adb: 30 passed`, then `own checks of the
-specification's targets: 12 passed, 0 failed` and `plan's budgets: 1 met, 1 missed`. The release run is in the run
-record Releases. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are
+withhold sign-off. The figures below are those of the release run of release 3.0: `make release` from a clean clone
+of the release commit ceef96f (tag v3.0) with an empty build folder, on eight threads, which built the record run's
+final DEF of layout r8_90 byte for byte and gave `SIGNOFF PASS saentis_adb_90: 31 passed` and `SIGNOFF PASS
+saentis_adb: 31 passed` with the release bars against the rows in runs/signoff.csv, then `own checks of the
+specification's targets: 12 passed, 0 failed` and `plan's budgets: 1 met, 1 missed`. Release 3.0 is **signed off** at
+both grades. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are
 estimates.
 
 | Target | Limit or goal | 90 MHz grade | 80 MHz grade | Source |
