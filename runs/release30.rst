@@ -252,16 +252,16 @@ committed in ``0864820`` and replaced by r8's.
 4.2 The set-up's finding
 ------------------------
 
-The issue's plan adopted the technology set-up unchanged; the slow corner's
-miss on r7 made that impossible. The layout has 4.25 M um of wire against
-5.78 M um in release 2.2 in the same outline, so its wires have fewer
-neighbours than the set-up's wire model gives them, and the layer RC reads
-high, most on met3 (+18 % by a per-layer fit of the extracted net
+The plan of release 3.0 adopted the technology set-up unchanged; the slow
+corner's miss on r7 made that impossible. The layout has 4.25 M um of wire
+against 5.78 M um in release 2.2 in the same outline, so its wires have
+fewer neighbours than the set-up's wire model gives them, and the layer RC
+reads high, most on met3 (+18 % by a per-layer fit of the extracted net
 capacitance). The model's layer coverage changed from 0.5 to 0.35, and the
 slow corner's guard against the stock values now holds resistance and wire
 delay rather than each value (``ec5e0ed``). The cause, the fit, the four
-settings tried and the check of release 2.2's layout with the new values
-are in Technology set-up for sky130hd, section 3.4.
+settings tried and the check of release 2.2's layout with the new values are
+in Technology set-up for sky130hd, section 3.4.
 
 4.3 r8
 ------
@@ -313,7 +313,7 @@ Check                           r8 record run
 =================================
 
 Release 2.2's figures come from its record run (ECO 2 on the release 2.1
-layout, section 5); release 2.2 was not signed off at 90 MHz, and the issue's
+layout, section 5); release 2.2 was not signed off at 90 MHz, and the plan's
 estimate of its slack there (-0.45 ns) was not measured. Release 3.0's come
 from r8's record run. Power is at ``tt_025C_1v80`` on the workload.
 
