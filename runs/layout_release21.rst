@@ -66,10 +66,11 @@ Release 2.0's layout (r25) held +0.150 ns of hold at global routing and
 +0.063 ns at sign-off in both modes. ``scripts/hold_trace.tcl`` extracted its
 routed layout before and after the routed clock balancing at the fast corner
 as sign-off does, and listed the 300 worst hold paths of the flow's
-constraints with their clock arrivals::
+constraints with their clock arrivals, run in the layout tool (``LAYOUT_TOOL``
+below; the tools record names it)::
 
-    env ... INPUT_DB=route.odb     SDC_FILE=constraints/flow.sdc PATH_COUNT=300 laypnr -exit scripts/hold_trace.tcl
-    env ... INPUT_DB=clock_eco.odb SDC_FILE=constraints/flow.sdc PATH_COUNT=300 laypnr -exit scripts/hold_trace.tcl
+    env ... INPUT_DB=route.odb     SDC_FILE=constraints/flow.sdc PATH_COUNT=300 $LAYOUT_TOOL -exit scripts/hold_trace.tcl
+    env ... INPUT_DB=clock_eco.odb SDC_FILE=constraints/flow.sdc PATH_COUNT=300 $LAYOUT_TOOL -exit scripts/hold_trace.tcl
 
 The worst slack was +0.130 ns before the balancing and +0.063 ns after it,
 as at sign-off. The loss thus divides into 20 ps from the detailed routes and
