@@ -96,8 +96,9 @@ set_input_delay  {*}$core_outside -min 0.0 [get_ports {pix_ready frame_sync}]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Both resets are asserted asynchronously and released through a reset
-# synchronizer, so they are bounded by a datapath delay and have no hold check.
+# Both reset ports are asynchronous inputs to two-flop synchronizers, which
+# act on assertion and release (passed through in test mode), so they are
+# bounded by a datapath delay and have no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # Hold is meaningless on an asynchronous input; the bound above covers setup.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

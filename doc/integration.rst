@@ -91,9 +91,10 @@ only after 2 ``core_clk`` and then 3 ``fabric_clk`` rising edges. In test mode t
 pins through, and the resets act at once.
 
 In test mode a fabric reset may also be given with ``fabric_clk`` stopped, and ``core_clk`` running or stopped. After
-scan, one such reset with the clocks stopped is enough: ``in_ready`` rises on its own once ``fabric_rst_n`` is high,
-``test_mode`` is low and both clocks run, within the bound of the interface datasheet, section 6, and the block can be
-configured at once. Release 1.1 needed a second fabric reset with ``fabric_clk`` running before ``in_ready`` rose.
+scan, a core reset and a fabric reset, both given with the clocks stopped, are enough: ``in_ready`` rises on its own
+once both reset ports are high, ``test_mode`` is low and both clocks run, within the bounds of the interface
+datasheet, section 6, and the block can be configured at once. Release 1.1 needed a second fabric reset with
+``fabric_clk`` running before ``in_ready`` rose.
 
 A core reset may be given with ``fabric_clk`` stopped, in function mode and in test mode, as a power-down or a clock
 switch does. Once ``fabric_clk`` runs, the fabric side acts as after any core reset (interface datasheet, section 6.5).

@@ -73,15 +73,15 @@ Bits     Field     Meaning
 
 The operations are listed below. Any other op value is an unknown operation.
 
-====  ==========  ===============================================================================
+====  ==========  ===========================================================================================
 op    Name        Action
-====  ==========  ===============================================================================
+====  ==========  ===========================================================================================
 1     WRITE_REG   The count words after the header are written to registers address, address+1, ...
 2     WRITE_DIST  The count words after the header are written to distribution words address, ...
 3     READ_REG    Registers address to address+count-1 are answered on the response stream
 4     READ_DIST   Distribution words address to address+count-1 are answered on the response stream
-5     COMMIT      The pending configuration set is committed (section 5.2)
-====  ==========  ===============================================================================
+5     COMMIT      The pending configuration set is committed (section 5.2); count and address are ignored
+====  ==========  ===========================================================================================
 
 3.3 Packet length
 -----------------
@@ -101,7 +101,8 @@ header are:
 
 Packets are executed in the order they arrive, and the words of one packet in address order. A read answers with the
 values written by every earlier packet. Addresses do not wrap: a word whose address is beyond the end of the register
-map or beyond word 4095 of the distribution is out of range. Writes are not answered.
+map or beyond word 4095 of the distribution is out of range. A write out of range is dropped and sets the error flag.
+Writes are not answered.
 
 3.5 Responses
 -------------
@@ -142,7 +143,7 @@ range. The RW registers form the pending set, and a read returns the pending val
 ----------
 
 The STATUS bits are given below. RC bits are cleared by a read of STATUS, after the value is returned. An error found
-on a later word of the same read packet sets ERROR again.
+on a later word of the same read packet, its discarded words included, sets ERROR again.
 
 ====  ==============  ======  ============================================================
 Bit   Name            Access  Set when
@@ -150,7 +151,7 @@ Bit   Name            Access  Set when
 0     COMMIT_PENDING  RO      A commit waits for the end of the frame in progress
 1     FRAME_ACTIVE    RO      A frame is being generated
 2     SYNC_HELD       RO      A frame sync is held for the next frame
-3     ERROR           RC      Any error of sections 3.3, 3.5 or 4 (sticky)
+3     ERROR           RC      Any error of sections 3.3, 3.4, 3.5 or 4 (sticky)
 4     CORE_RESET      RC      The core has been reset since STATUS was last read (sticky, 1 after every core reset)
 ====  ==============  ======  ============================================================
 
@@ -175,6 +176,8 @@ cycle before. The sample before the first cycle after a core reset counts as low
   active frame ends.
 - With a frame active and one held, the event is dropped and DROPPED counts it.
 
+An event at the edge that transfers the last pair of the active frame counts as after its end.
+
 A frame is 576 lines of 576 pixel pairs, in line order and left to right. It ends when its last pair is transferred.
 ``pix_sof`` is set on pair 0 of line 0 and ``pix_eol`` on pair 575 of every line. ``pix_data[9:0]`` is pixel
 u = 2k and ``pix_data[19:10]`` pixel u = 2k+1 of pair k. With ``pix_ready`` high, the first pair is offered within
@@ -198,15 +201,16 @@ one committed set.
 
 While ``pix_ready`` is high, a frame in the supported homography range (specification, section 2.6) leaves one pair
 in every cycle from its first pair to its last, except that each host distribution write can cost one cycle.
-A pair whose footprints conflict in a bank costs one extra cycle, and STALLS counts it. ``pix_ready`` low holds the
-stream and loses nothing.
+A pair whose footprints conflict in a bank costs one extra cycle, and STALLS counts it. A quad outside the
+distribution is not read and never conflicts. ``pix_ready`` low holds the stream and loses nothing.
 
 5.4 Host write against fetch
 ----------------------------
 
 A distribution write and a pixel fetch of the same word never meet at the memory in the same cycle. A fetch that would
-meet a write waits one cycle and then reads the new word, and HOST_STALLS counts the lost cycle. The write itself never
-waits. Each footprint sample therefore comes from either the old or the new word, never from a mixture of a word.
+meet a write waits one cycle and then reads the new word, and HOST_STALLS counts the lost cycle. The write itself
+never waits. Each footprint sample therefore comes from either the old or the new word, never from a mixture of a
+word.
 
 6 Resets
 ========
@@ -215,10 +219,10 @@ Each clock domain has its own active-low reset. ``core_rst_n`` and ``fabric_rst_
 or without the other, and must be held low for at least 4 cycles of the slower clock, with both clocks running.
 Inside, each is synchronized to its clock, on assertion and on release, with two flops, so a reset given while its
 clock is stopped does not take effect. In test mode the reset ports reach the flops directly. SRAM contents survive
-both resets, and a distribution write that is under way when a reset asserts is done whole or not at all. No port accepts a transfer while the logic behind
-it is in reset: ``in_ready``, ``rsp_valid`` and ``pix_valid`` are low while the reset that concerns them is asserted.
-Because each reset is synchronized on assertion, the ports follow it with the latencies given below. A word taken in
-that window is treated as a word accepted before the reset.
+both resets, and a distribution write that is under way when a reset asserts is done whole or not at all. No port
+accepts a transfer while the logic behind it is in reset: ``in_ready``, ``rsp_valid`` and ``pix_valid`` are low while
+the reset that concerns them is asserted. Because each reset is synchronized on assertion, the ports follow it with
+the latencies given below. A word taken in that window is treated as a word accepted before the reset.
 
 ===================  ====================================  ==================================================
 Reset falls          Port                                  Low after at most
@@ -231,8 +235,8 @@ Reset falls          Port                                  Low after at most
 ===================  ====================================  ==================================================
 
 The rise of ``in_ready`` after a reset is counted from the last of three events: the reset port high, ``test_mode``
-low, and both clocks running. The bounds below hold whether the reset was given with the clocks running or stopped
-(sections 6.4 and 6.5).
+low, and both clocks running. With both resets given, each bound counts from the later release. The bounds below hold
+whether the reset was given with the clocks running or stopped (sections 6.4 and 6.5).
 
 ====================  =============  ===========================================================================
 Reset                 Port           High after at most
@@ -258,50 +262,53 @@ so the outcome below is the same. Release 2.1 gave no bound for this rise, which
 
 While the fabric reset is asserted, ``in_ready`` and ``rsp_valid`` are low. The ingress and response FIFOs are flushed
 on both sides, the packet being received is discarded, the packet being executed by the core is cut where it stands,
-and every pending or outstanding response is discarded. The pixel stream goes on with its active configuration, and the
-registers keep their values. ``in_ready`` rises once both sides of both FIFOs are out of reset, and a packet offered in
-the first cycle it is high is taken and executed.
+and every pending or outstanding response is discarded. The pixel stream goes on with its active configuration, and
+the registers keep their values. A packet cut by a reset does not set the error flag. ``in_ready`` rises once both
+sides of both FIFOs are out of reset, and a packet offered in the first cycle it is high is taken and executed.
 
 6.2 Core reset alone
 --------------------
 
-While the core reset is asserted, and until the fabric side has seen it end, ``in_ready`` is low and ``pix_valid`` is
-low. All registers return to their reset values (STATUS.CORE_RESET is set), the frame and any held frame sync are
-abandoned, and both FIFOs are flushed. The fabric side is not reset. It discards the packet that was being received
-when it saw the core reset, up to its ``in_last``. Every read that the fabric side had accepted and not yet fully
-answered is then ended with one response word of zero with ``rsp_last`` set, in request order, ahead of any later
-response, and the words of its answer that were still missing are not sent. A packet that had been accepted but was not
-fully executed when the core reset asserted may be partly executed. ``in_ready`` rises once the core is out of reset
-and has seen the fabric side acknowledge the reset, within the bound of the second table above.
-The words of the cut packet that follow are then taken and discarded up to its ``in_last``, and the next packet,
-including one offered in the first cycle ``in_ready`` is high after a packet boundary, is taken and executed. A frame sync event
-in the first core cycle after the reset ends starts a frame.
+While the core reset is asserted, ``pix_valid`` is low, and ``in_ready`` is low until the fabric side has seen the
+reset end. All registers return to their reset values (STATUS.CORE_RESET is set), the frame and any held frame sync
+are abandoned, and both FIFOs are flushed. The fabric side is not reset. It discards the packet that was being
+received when it saw the core reset, up to its ``in_last``. Every read that the fabric side had accepted and not yet
+fully answered is then ended with one response word of zero with ``rsp_last`` set, in request order, ahead of any
+later response, and the words of its answer that were still missing are not sent. An early end looks like data, so
+answers that arrive before the answer to a STATUS read that returns CORE_RESET may be early ends. A packet that had
+been accepted but was not fully executed when the core reset asserted may be partly executed. ``in_ready`` rises once
+the core is out of reset and has seen the fabric side acknowledge the reset, within the bound of the second table
+above. The words of the cut packet that follow are then taken and discarded up to its ``in_last``, and the next
+packet, including one offered in the first cycle ``in_ready`` is high after a packet boundary, is taken and executed.
+A frame sync event in the first core cycle after the reset ends starts a frame.
 
 6.3 Both resets
 ---------------
 
-With both resets asserted, the block acts as after each alone, and no response of the early end of section 6.2 is sent,
-because the fabric reset discards it.
+With both resets asserted, the block acts as after each alone, and no response of the early end of section 6.2 is
+sent, because the fabric reset discards it.
 
 6.4 Fabric reset with stopped clocks
 ------------------------------------
 
 In test mode a fabric reset takes effect with ``fabric_clk`` stopped, and ``core_clk`` may be running or stopped. The
-reset leaves the fabric side waiting for the core. The core side sees this as soon as ``core_clk`` runs, whether or not
-its clock ran during the reset, and it follows as in section 6.1. The packet being executed is cut where it stands, and
-both FIFOs are flushed on the core side, within 2 ``core_clk`` rising edges after ``core_clk`` starts, or within 3 after
-the reset asserts when ``core_clk`` runs during it. A word that the core takes from the ingress FIFO before then counts
-as taken before the reset. Nothing else accepted before the reset is executed or
-answered after it, no response word from before the reset leaves on ``rsp_data``, and no read is replayed.
-``in_ready`` rises within the bound of the second table above, with no further reset, and a packet offered in the
-first cycle that it is high is taken and executed.
+reset leaves the fabric side waiting for the core. The core side sees this as soon as ``core_clk`` runs, whether or
+not its clock ran during the reset, and it follows as in section 6.1. While ``core_clk`` runs in test mode, the core
+keeps its state only with ``scan_en`` low. The packet being executed is cut where it stands, and both FIFOs are
+flushed on the core side, within 2 ``core_clk`` rising edges after ``core_clk`` starts, or within 3 after the reset
+asserts when ``core_clk`` runs during it. A word that the core takes from the ingress FIFO before then counts as taken
+before the reset. Nothing else accepted before the reset is executed or answered after it, no response word from
+before the reset leaves on ``rsp_data``, and no read is replayed. ``in_ready`` rises within the bound of the second
+table above, with no further reset, and a packet offered in the first cycle that it is high is taken and executed.
+Raise ``test_mode`` only with every packet executed and every read answered, because the macros are not accessed in
+test mode.
 
 In function mode a reset given with its own clock stopped has no effect, as stated above.
 
-Release 1.1 did otherwise. After a fabric reset given in test mode with ``fabric_clk`` stopped, ``in_ready`` stayed low
-until a fabric reset was given with that clock running. With ``core_clk`` stopped as well, the core side kept its FIFO
-pointers, so that it could execute stale ingress words and the fabric side could send stale responses. ECO 1 (release
-1.2) removed both.
+Release 1.1 did otherwise. After a fabric reset given in test mode with ``fabric_clk`` stopped, ``in_ready`` stayed
+low until a fabric reset was given with that clock running. With ``core_clk`` stopped as well, the core side kept its
+FIFO pointers, so that it could execute stale ingress words and the fabric side could send stale responses. ECO 1
+(release 1.2) removed both.
 
 6.5 Core reset with ``fabric_clk`` stopped
 ------------------------------------------

@@ -61,7 +61,7 @@ scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 to     = ["u_reset_sync_core.stage", "u_reset_sync_fabric.stage"]
 modes  = ["func"]
-reason = "each reset port is asserted asynchronously and released through the two-flop reset synchronizer of its domain"
+reason = "each reset port is an asynchronous input to the two-flop reset synchronizer of its domain, which acts on assertion and release (passed through in test mode), so it is bounded by a datapath delay and has no hold check"
 
 [[crossing]]
 scheme = "synchroniser"
