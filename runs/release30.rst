@@ -365,3 +365,35 @@ of section 5 came out the same. The missed budget is the insertion budget,
 
 CI, ``.ci/run`` with an empty ``HOME`` on a clean clone of ``ceef96f``
 (``THREADS=6`` on cores 0 to 5), ended ``ci: 29 passed, 0 failed``.
+
+7 Limits planning 37,000 cells
+==============================
+
+The limits of both configurations plan 37,000 cells, the size the
+requirements give the block, in place of the 74,000 that release 3.0 was
+signed off against, and the sign-off command's size check allows 1.5 times
+the planned size. After the two limits files were copied again, on
+2026-12-23 at the commit that copied them, ``signoff lock`` and
+``signoff run signoff/NAME.toml --only lock,size -v`` on each configuration
+(its own ``--out``, on the synthesized netlist of that commit) gave::
+
+    LOCK PASS
+    saentis_adb:    PASS  lock  3 of 3 items passed
+                    PASS  size  2 of 2 items passed
+                    pass cells: 37770 cells (at most 55500), buffers and ties aside; 37000 planned
+    saentis_adb_90: PASS  lock  3 of 3 items passed
+                    PASS  size  2 of 2 items passed
+                    pass cells: 37770 cells (at most 55500), buffers and ties aside; 37000 planned
+
+Both runs ended ``SIGNOFF PARTIAL`` (``--only``); no other check was run.
+The synthesized netlist has 37,780 cells, 37,770 without buffers and ties,
+the same netlist as the release run's.
+
+The function-mode constraints' comment on the resets and the reset
+crossing's reason in the block's sign-off configuration were changed in the
+same session, and the hand-off was rebuilt with ``make handoff`` (its check
+passed, 20 views on 117 ports). The flow of that commit, from an empty
+build folder on eight threads, built the same synthesized netlist and a
+final DEF equal byte for byte to the one the flow of ``ceef96f`` builds
+(sha256 ``68aa740f...0e52f62`` from both), so the layout and the release
+run's figures stand.

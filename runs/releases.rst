@@ -94,7 +94,10 @@ of 6, then ``own checks of the specification's targets: 12 passed, 0 failed`` an
 missed``. The missed budget is ``insertion-budget`` (3.218 ns against the plan's 3.2 ns, the 3.5 ns limit met), listed
 in ``signoff/pending``. Release 3.0 is signed off at both grades. The tag v3.0 is on ceef96f. Release 2.2 keeps its
 verdict and stays buildable from 8def85b; its layout was rebuilt from that commit in the same session for the set-up's
-correlation check (Technology set-up for sky130hd, section 3.4).
+correlation check (Technology set-up for sky130hd, section 3.4). The limits of both configurations now plan 37,000
+cells, where ceef96f holds 74,000, so ``signoff lock`` on ceef96f fails on the two limits files alone; the synthesized
+netlist and the final DEF are unchanged, and the size check against the 37,000 cells passes on both configurations
+(Layout runs of release 3.0, section 7).
 
 From release 2.0 the RTL and the bench hold ECO 1, and the checked-in lock holds that folded design. Release 1.2
 keeps its verdict and stays buildable: ``make release`` from a clean clone of 6f76a41 (tag v1.2) builds it as before.

@@ -16,13 +16,14 @@ The layout is signed off when the sign-off command gives SIGNOFF PASS with the r
 `saentis_adb_90` (`core_clk` at 11.111 ns) and `saentis_adb` (12.5 ns), and every own check of the specification's
 targets passes on the layout at the grade named for it. The plan's clock budgets (3.2 ns insertion, 0.45 ns skew) are
 design allocations under the specification's limits; a missed one stands in signoff/pending and does not by itself
-withhold sign-off. The figures below are those of the release run of release 3.0: `make release` from a clean clone
-of the release commit ceef96f (tag v3.0) with an empty build folder, on eight threads, which built the record run's
-final DEF of layout r8_90 byte for byte and gave `SIGNOFF PASS saentis_adb_90: 31 passed` and `SIGNOFF PASS
-saentis_adb: 31 passed` with the release bars against the rows in runs/signoff.csv, then `own checks of the
-specification's targets: 12 passed, 0 failed` and `plan's budgets: 1 met, 1 missed`. Release 3.0 is **signed off** at
-both grades. Timing through the SRAMs rests on their typical-only view with a 10% derate, so those paths are
-estimates.
+withhold sign-off. The figures below are those of the release run of release 3.0: `make release` from a clean clone of
+the release commit ceef96f (tag v3.0) with an empty build folder, on eight threads, which built the record run's final
+DEF of layout r8_90 byte for byte and gave `SIGNOFF PASS saentis_adb_90: 31 passed` and `SIGNOFF PASS saentis_adb: 31
+passed` with the release bars against the rows in runs/signoff.csv, then `own checks of the specification's targets:
+12 passed, 0 failed` and `plan's budgets: 1 met, 1 missed`. Release 3.0 is **signed off** at both grades. The limits
+plan 37,000 cells at both grades; the lock check and the size check pass on both configurations on the same netlist
+and final DEF (Layout runs of release 3.0, section 7). Timing through the SRAMs rests on their typical-only view with
+a 10% derate, so those paths are estimates.
 
 | Target | Limit or goal | 90 MHz grade | 80 MHz grade | Source |
 |---|---|---|---|---|
@@ -40,7 +41,7 @@ estimates.
 | Read data capture flop to its pin | within 30 um | 27.1 um | same | `make check_floorplan_final` |
 | Spare cells | at most 2% of the cell area | 121 clusters, 135 flops, 1,107 gates: 1.56% | same | `make check_floorplan_final` |
 | Global route overflow, DRC, LVS, antennas, routing | none, clean | 0 tracks; clean | same | flow log; sign-off |
-| Cells | about 37,000 | 37,780 synthesized | same netlist | sign-off |
+| Cells | about 37,000; 37,000 planned, at most 55,500 by the size check | 37,780 synthesized | same netlist | sign-off |
 | Die area (outline goal of the limits) | 6,037,000 to 6,160,000 um2 | 6,098,212 um2 (2848.78 x 2140.64 um) | same | sign-off |
 | Conflict-free throughput, band at full steering | 2, and >= 1.6 pixels per clock | 2.0000, 2.0000 | same | sign-off bench |
 | Stale acknowledgement cases over every clock alignment | pass | 9 alignments, 1,980 cases | 8 alignments, 1,780 cases | `make alignment-bench` |
